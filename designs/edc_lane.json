@@ -64,7 +64,8 @@
       "+test=reset_both +seed=8 +verilator+rand+reset+2",
       "+test=table_drop +seed=9",
       "+test=fifo_errors +seed=10",
-      "+test=latency +seed=11"
+      "+test=latency +seed=11",
+      "+test=core_stop +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -103,7 +103,7 @@ Other checks of the project's own:
 Open weaknesses
 ---------------
 
-* The lane bench's ``test=core_stop`` fails on the RTL and is kept out of the run list. If core_clk stops for 6 ns or more after an underflow's restart request has reached the write side, but before its pointer reset has crossed back, the read side primes on the stale write pointer and sends words from before the error. This breaks the rule that the FIFO's words are lost in a restart. It needs a change to the restart handshake.
+* The lane bench's ``test=core_stop`` failed on the RTL before the FIFO's restart echo was moved. If core_clk stopped for 6 ns or more after an underflow's restart request had reached the write side, but before its pointer reset had crossed back, the read side primed on the stale write pointer and sent words from before the error. Each side now echoes the other's request from the register that is set on the edge that clears its own pointer, so the echo never crosses ahead of the cleared pointer. The test is in the run list and passes (functional checks on the commit that moved the echo, run so_lane_fn3).
 * Lane mutant survivors 90 and 99 shorten the write side's overflow mask, and 95 removes the echo mask on underflow. They show only when a clock stops inside the restart handshake, where the interface note does not fix the outcome, so no test catches them.
 * With another mutant draw (seed 2) the top bench leaves five survivors: two change only the count at which an underflow restart happens, one needs a hurried underflow that no run reaches, one is probably equivalent (a clamp bit that is always 1 at positions 5 to 7), and one changes an internal mask length.
 * ``test=prbs`` with seed 36, outside the run list, fails with the bench as written. The probable cause is a PRBS7 seed equal to the generator's state at that moment, so the change never shows and the bench's expiry check misjudges it. This is not confirmed.

@@ -79,12 +79,13 @@ module lane_fifo #(
   endfunction
 
   // POINTER AND REQUEST SYNCHRONIZERS
-  // Each side echoes the other's request back through its own synchronizer.
+  // Each side echoes the other's request back through its own synchronizer,
+  // from the register that is set on the edge that also clears its pointer.
   sync_bits #(
     .WIDTH (7)
   ) u_to_core (
     .clk (core_clk),
-    .d   ({write_request_lane, read_request, read_gray}),
+    .d   ({write_request_seen, read_request, read_gray}),
     .q   ({write_echo_core, read_request_core, read_gray_core})
   );
 
@@ -92,7 +93,7 @@ module lane_fifo #(
     .WIDTH (7)
   ) u_to_lane (
     .clk (lane_clk),
-    .d   ({read_request_core, write_request, write_gray}),
+    .d   ({read_request_seen, write_request, write_gray}),
     .q   ({read_echo_lane, write_request_lane, write_gray_lane})
   );
 
@@ -116,7 +117,10 @@ module lane_fifo #(
   // until the other side echoes it and clears its own pointer from the next
   // cycle on, so that the other side is already restarting when the pointer
   // jump arrives. The other side restarts for a few cycles on the rising
-  // request. Neither side trusts the other's pointer until a jump has crossed.
+  // request, and its echo leaves from the edge that clears its pointer, so
+  // the echo never crosses ahead of the cleared pointer, even when that
+  // side's clock stops in between. Neither side trusts the other's pointer
+  // until a jump has crossed.
   assign read_ptr_core = gray_to_binary(read_gray_core);
   assign write_count = write_ptr - read_ptr_core;
   assign read_request_rise = read_request_core & ~read_request_seen;
