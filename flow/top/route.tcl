@@ -45,6 +45,12 @@ set_dont_use $pnr_dont_use
 # smaller reserve, which the detailed router fills cleanly.
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 set_global_routing_layer_adjustment M3 0.15
+# The channel above the lanes carries the feed and chain wires along the
+# lanes' north-edge pins on M4 and M6, and the hold buffers of those pins
+# stand in it as well. After repair one M6 edge there asked for 22 tracks
+# against 21 (and one M4 edge at a reserve of 0.20). M6 is 15% used over
+# the die, so it keeps the smaller reserve too.
+set_global_routing_layer_adjustment M6 0.15
 set overflow [route_globally $out_dir/congestion.rpt -verbose]
 if {$overflow > 0} {
   error "route: the global route leaves $overflow tracks of overflow, listed in $out_dir/congestion.rpt"
@@ -54,7 +60,11 @@ check_antennas -report_file $out_dir/antenna_global.txt
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+# The hold repair here pads mostly the scan inputs of the west leg, about
+# 350 buffers for margins of 3, 5 and 8 ps alike. With 8 ps one gcell edge
+# at the leg's corner ended a track over; 5 ps is the margin that the repair
+# on extracted wires keeps as well.
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 set overflow [route_globally $out_dir/congestion_repaired.rpt -verbose]
