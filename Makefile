@@ -4,6 +4,7 @@ export THREADS FLOW_HOME
 
 include tools/tools.mk
 include tools/fourstate.mk
+include tools/latency.mk
 
 .PHONY: all synth-lane floorplan-lane place-lane picture-lane \
   check-lane-place check-lane-place-cases check-floorplan check-floorplan-cases \
@@ -189,6 +190,35 @@ include flow/top/route.mk
 
 # SCAN SHIFT SIMULATION
 include tools/scan.mk
+
+# OUTLINE, UTILIZATION, CHANNELS AND PER-LANE LATENCY
+include flow/top/outline.mk
+
+# SIGN-OFF
+# Both levels from the RTL to their GDS, the sign-off command on the lane
+# and then on the top, whose levels check reads the lane's run in its
+# default folder, and then the project's own checks. Every step runs, and
+# the target fails at the end if any of them failed or if either level is
+# not SIGNOFF PASS.
+SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
+  check-outline check-latency equiv-lane-final
+SIGNOFF_LEVELS := edc_lane lowari_edc
+
+.PHONY: signoff
+signoff:
+	$(MAKE) lane-views-final final-top
+	@mkdir -p build/signoff; failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml > build/signoff/$$level.log 2>&1; \
+	  verdict=$$(tail -n 1 build/signoff/$$level.log); echo "$$level: $$verdict"; \
+	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 && echo "$$check: passed" || \
+	    { echo "$$check: FAILED, see build/signoff/$$check.log"; failed="$$failed $$check"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
+	echo "every level is SIGNOFF PASS and every own check passed"
 
 # CONTINUOUS INTEGRATION
 # Function first, then the lane through placement with its checks and its
