@@ -70,15 +70,16 @@ set_false_path -hold -from [get_cells u_fifo.read_gray*] -to [get_cells u_fifo.u
 
 # FIFO RESTART HANDSHAKE
 # Restart requests and their echoes are levels held until answered, and the
-# same 600 ps bound keeps them within a cycle of the pointers.
-set_max_delay 600 -ignore_clock_latency -from [get_cells {u_fifo.write_request* u_fifo.u_to_core.q*}] -to [get_cells u_fifo.u_to_lane.meta*]
+# same 600 ps bound keeps them within a cycle of the pointers. Each echo
+# leaves from the answering side's own register.
+set_max_delay 600 -ignore_clock_latency -from [get_cells {u_fifo.write_request?_* u_fifo.read_request_seen*}] -to [get_cells u_fifo.u_to_lane.meta*]
 # Hold has no meaning between the asynchronous core_clk and lane_clk.
-set_false_path -hold -from [get_cells {u_fifo.write_request* u_fifo.u_to_core.q*}] -to [get_cells u_fifo.u_to_lane.meta*]
+set_false_path -hold -from [get_cells {u_fifo.write_request?_* u_fifo.read_request_seen*}] -to [get_cells u_fifo.u_to_lane.meta*]
 # Restart requests and their echoes are levels held until answered, and the
 # same 600 ps bound keeps them within a cycle of the pointers.
-set_max_delay 600 -ignore_clock_latency -from [get_cells {u_fifo.read_request* u_fifo.u_to_lane.q*}] -to [get_cells u_fifo.u_to_core.meta*]
+set_max_delay 600 -ignore_clock_latency -from [get_cells {u_fifo.read_request?_* u_fifo.write_request_seen*}] -to [get_cells u_fifo.u_to_core.meta*]
 # Hold has no meaning between the asynchronous core_clk and lane_clk.
-set_false_path -hold -from [get_cells {u_fifo.read_request* u_fifo.u_to_lane.q*}] -to [get_cells u_fifo.u_to_core.meta*]
+set_false_path -hold -from [get_cells {u_fifo.read_request?_* u_fifo.write_request_seen*}] -to [get_cells u_fifo.u_to_core.meta*]
 
 # FIFO WORDS
 # An entry's word is written at the core_clk edge that moves the pointer

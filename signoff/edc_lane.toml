@@ -72,8 +72,8 @@ reason = "FIFO pointers in Gray code, one bit changing per word, each bit throug
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.write_request", "u_fifo.read_request", "u_fifo.u_to_core.q[5]", "u_fifo.u_to_lane.q[5]"]
-reason = "FIFO restart request and its echo, levels held until the other side answers"
+from = ["u_fifo.write_request", "u_fifo.read_request", "u_fifo.read_request_seen", "u_fifo.write_request_seen"]
+reason = "FIFO restart request and its echo, levels held until the other side answers; the echo leaves from the register that is set with the cleared pointer"
 
 [[crossing]]
 scheme = "synchroniser"
