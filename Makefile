@@ -191,6 +191,9 @@ include flow/top/route.mk
 # SCAN SHIFT SIMULATION
 include tools/scan.mk
 
+# FLAT TIMING ACROSS THE HIERARCHY
+include flow/flat/flat.mk
+
 # OUTLINE, UTILIZATION, CHANNELS AND PER-LANE LATENCY
 include flow/top/outline.mk
 
@@ -201,7 +204,7 @@ include flow/top/outline.mk
 # the target fails at the end if any of them failed or if either level is
 # not SIGNOFF PASS.
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
-  check-outline check-latency equiv-lane-final
+  flat-timing check-outline check-latency equiv-lane-final
 SIGNOFF_LEVELS := edc_lane lowari_edc
 
 .PHONY: signoff
