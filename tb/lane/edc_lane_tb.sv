@@ -316,7 +316,13 @@ module edc_lane_tb;
         lane_last_rise_ps = $time;
         #((period_ps + lane_drift_ps) / 2);
         lane_clk = 1'b0;
-        lane_next_ps = clear_of_core(lane_last_rise_ps + period_ps + lane_drift_ps + lane_jump_ps);
+        lane_next_ps = lane_last_rise_ps + period_ps + lane_drift_ps + lane_jump_ps;
+
+        // Keep the low phase to a quarter cycle at least. A drift that ends inside a slowed
+        // cycle can leave none, and a pulse of zero width is an edge to some processes and
+        // not to others, so the bench and the lane would count lane edges apart.
+        if (lane_next_ps < longint'($time) + period_ps / 4) lane_next_ps = longint'($time) + period_ps / 4;
+        lane_next_ps = clear_of_core(lane_next_ps);
         lane_jump_ps = 0;
       end
     end
@@ -919,9 +925,11 @@ module edc_lane_tb;
     wait_queue(4);
   endtask
 
-  // An asynchronous edge is kept a few picoseconds away from every lane edge
-  task automatic clear_of_lane();
-    while ($time - lane_last_rise_ps < 4 || (lane_next_ps >= $time && lane_next_ps - $time < 4)) #3;
+  // An asynchronous edge is kept a few picoseconds away from every lane edge, and off every core
+  // edge, at which the lane's synchronizer and the bench's read of wr_ready could each go either way
+  task automatic clear_of_clocks();
+    while ($time - lane_last_rise_ps < 4 || (lane_next_ps >= $time && lane_next_ps - $time < 4) ||
+           (longint'($time) - period_ps / 2) % period_ps == 0) #3;
   endtask
 
   // Replace the word on the port, once wr_ready has fallen, by the first word to offer after the reset
@@ -943,7 +951,7 @@ module edc_lane_tb;
     end
     if (lane_side) begin
       #(offset_ps);
-      clear_of_lane();
+      clear_of_clocks();
       if (!write_side) begin
         reset_assert(0);
         lane_fall_ps = $time;
@@ -957,7 +965,7 @@ module edc_lane_tb;
     offer_first(first);
 
     while (core_index < core_start + RESET_CYCLES || lane_index < lane_start + RESET_CYCLES) core_cycles(1);
-    clear_of_lane();
+    clear_of_clocks();
     reset_release();
     wr_rst_n = 1'b1;
     lane_rst_n = 1'b1;
@@ -1508,7 +1516,7 @@ module edc_lane_tb;
     started = 1;
     wait (core_index >= RESET_CYCLES + 1 && lane_index >= RESET_CYCLES + 1);
     core_cycles(1);
-    clear_of_lane();
+    clear_of_clocks();
     reset_release();
     wr_rst_n = 1'b1;
     lane_rst_n = 1'b1;
