@@ -37,9 +37,14 @@ def join_copies(layout):
         for layer in layout.layer_indexes():
             if cell.shapes(layer).size() != original.shapes(layer).size():
                 sys.exit(f"gds: {cell.name} differs from {original.name} on layer {layout.get_info(layer)}")
-        for parent in list(cell.each_parent_inst()):
-            instance = parent.inst()
-            instance.cell_index = original.cell_index()
+        for parent_index in list(cell.each_parent_cell()):
+            parent = layout.cell(parent_index)
+            for instance in [each for each in parent.each_inst() if each.cell_index == cell.cell_index()]:
+                array = instance.cell_inst.dup()
+                array.cell_index = original.cell_index()
+                parent.replace(instance, array)
+        if not cell.is_top():
+            sys.exit(f"gds: {cell.name} is still placed after its instances were moved to {original.name}")
         layout.delete_cell(cell.cell_index())
         joined += 1
     return joined
