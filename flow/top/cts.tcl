@@ -78,6 +78,8 @@ proc lane_trunk {source_net lane_pin root_x root_y trunk_y region} {
   set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
   set east_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2}]
 
+  # Each net is named after the cell it feeds, so that no net shares its
+  # name with a cell in the netlist.
   set root [clock_buffer ${source_net}_trunk_root BUFx16f_ASAP7_75t_SL $root_x $root_y]
   [$root findITerm A] connect $net
   if {$region ne ""} {
@@ -90,17 +92,17 @@ proc lane_trunk {source_net lane_pin root_x root_y trunk_y region} {
   for {set index 1} {$index < $segments} {incr index} {
     set x [expr {$root_x + ($center_x - $root_x) * $index / $segments}]
     set repeater [clock_buffer ${source_net}_trunk_$index BUFx16f_ASAP7_75t_SL $x $trunk_y]
-    clock_net ${source_net}_trunk_$index $driver [list [$repeater findITerm A]]
+    clock_net ${source_net}_trunk_to_$index $driver [list [$repeater findITerm A]]
     lappend cells $repeater
     set driver $repeater
   }
   set center [clock_buffer ${source_net}_trunk_center BUFx24_ASAP7_75t_SL $center_x $trunk_y]
   set west [clock_buffer ${source_net}_trunk_west BUFx16f_ASAP7_75t_SL $west_x $trunk_y]
   set east [clock_buffer ${source_net}_trunk_east BUFx16f_ASAP7_75t_SL $east_x $trunk_y]
-  clock_net ${source_net}_trunk_center $driver [list [$center findITerm A]]
+  clock_net ${source_net}_trunk_to_center $driver [list [$center findITerm A]]
   clock_net ${source_net}_trunk_halves $center [list [$west findITerm A] [$east findITerm A]]
-  clock_net ${source_net}_trunk_west $west [lrange $pins 0 1]
-  clock_net ${source_net}_trunk_east $east [lrange $pins 2 3]
+  clock_net ${source_net}_trunk_west_lanes $west [lrange $pins 0 1]
+  clock_net ${source_net}_trunk_east_lanes $east [lrange $pins 2 3]
   lappend cells $center $west $east
   foreach cell $cells {
     set_dont_touch [get_cells [$cell getName]]
