@@ -62,6 +62,14 @@ set_output_delay {*}$outside -min -20 $scan_outputs
 # scan_out, so its setup is not timed here. Hold stays timed, and shift mode
 # times the whole chain against scan_clk.
 set_false_path -setup -to $scan_outputs
+# Each lane's chain segment starts at its scan_in pin, fed by the top's
+# segment or by the previous lane's last latch, which opens on the falling
+# edge of its own lane clock. With scan_en at 0 every lane flop loads D, so
+# nothing reads scan_in in this mode: the equivalence proof of the routed
+# lane against its RTL, with scan_en at 0 and scan_in free, shows that no
+# lane output depends on it. Setup is not timed to these pins here, hold
+# stays timed, and shift mode times the chains whole.
+set_false_path -setup -to [get_pins u_lane*/scan_in*]
 
 # SERIALIZER
 # Each word must be valid 380 ps before and held 30 ps after lane_clkN at the
