@@ -228,6 +228,19 @@ foreach check {setup hold} delay {max min} {
 set_false_path -from $port_inputs
 set_false_path -to $port_outputs
 
+# LANE SCAN INPUTS IN FUNCTIONAL MODE
+# The top's functional constraints leave setup to the lanes' scan_in pins
+# untimed. Here those are hierarchical pins, which -to does not take, so
+# the same exception is set through them.
+if {$mode eq "func"} {
+  set lane_scan_inputs [get_pins -quiet [lmap lane $lane_names {string cat $lane /scan_in*}]]
+  if {![llength $lane_scan_inputs]} {
+    stop "no lane scan_in pin was found in functional mode"
+  }
+  set_false_path -setup -through $lane_scan_inputs
+  puts "INFO func: setup through [llength $lane_scan_inputs] lane scan_in pins left out, as in the top's constraints"
+}
+
 # SCAN FLOP DATA PINS IN SHIFT MODE
 # Shift mode holds scan_en at 1, so every scan flop loads SI, while the
 # library's checks at D do not depend on SE. D is left out in this mode.
