@@ -322,7 +322,7 @@ package edc_top_bench_pkg;
       seq_end_seen = 1'b0;
       codes_live = 1'b0;
       resync_at = 0;
-      start_gap(8, 1 << 30);
+      start_gap(4, 1 << 30);             // the lane reset is low from the start
       core_gap = 1'b1;
     endfunction
 

@@ -124,6 +124,7 @@ module lowari_edc_tb;
   longint    core_fall_cycle;
   longint    core_rise_cycle;
   bit        core_flushed;
+  bit        ports_defined;     // the core reset has cleared the port registers once
   longint    lane_fall_cycle [4];
   longint    lane_rise_cycle [4];
   longint    lane_word_cycle [4];
@@ -593,6 +594,7 @@ module lowari_edc_tb;
     longint since_fall;
     longint since_rise;
     bit in_reset_window;
+    bit watch_responses;
 
     if (!done && model != null) begin
       core_cycle++;
@@ -604,26 +606,32 @@ module lowari_edc_tb;
 
       if (!core_rst_n && since_fall == 3) for (int k = 0; k < 4; k++) scoreboard[k].core_reset_reached(lane_edges[k] + 2);
 
+      // The ports keep their start state until the core reset has passed both
+      // synchronizer stages and cleared their registers at the third edge after
+      // the fall. Nothing at the ports is judged before the edge that follows.
+      if (!core_rst_n && since_fall >= 4) ports_defined = 1'b1;
+
       // ports in reset
       if (in_reset_window) begin
         if (cfg_in_ready !== 1'b0) fail("cfg_in_ready is not low in reset");
         if (cfg_out_valid !== 1'b0) fail("cfg_out_valid is not low in reset");
         if (!core_flushed) flush_after_reset();
       end
-      if (scan_out !== 8'd0) fail($sformatf("scan_out is %h", scan_out));
+      if (ports_defined && scan_out !== 8'd0) fail($sformatf("scan_out is %h", scan_out));
       if (core_rst_n && since_rise > 8 && $isunknown({cfg_in_ready, cfg_out_valid}))
         fail("cfg_in_ready or cfg_out_valid is unknown");
 
       // request stream
-      accepted = cfg_in_valid && cfg_in_ready === 1'b1;
+      accepted = ports_defined && cfg_in_valid && cfg_in_ready === 1'b1;
       ready_due = core_rst_n && since_rise >= 9 && outstanding_before[0] <= 4 && outstanding_before[1] <= 4;
       if (ready_due && cfg_in_ready !== 1'b1)
         fail($sformatf("cfg_in_ready is low with %0d and %0d response words outstanding", outstanding_before[1], outstanding_before[0]));
       if (core_rst_n && since_rise == 9 && cfg_in_ready !== 1'b1) fail("cfg_in_ready has not risen 8 cycles after the reset");
 
       // responses
-      if (!in_reset_window && cfg_out_valid !== 1'b1 && cfg_out_ready) idle_ready_edge = core_cycle;
-      if (!in_reset_window && cfg_out_valid === 1'b1 && cfg_out_ready) begin
+      watch_responses = ports_defined && !in_reset_window;
+      if (watch_responses && cfg_out_valid !== 1'b1 && cfg_out_ready) idle_ready_edge = core_cycle;
+      if (watch_responses && cfg_out_valid === 1'b1 && cfg_out_ready) begin
         received_q.push_back(cfg_out_data);
         received_edge_q.push_back(core_cycle);
         if (trace) $display("core cycle %0d: response %h", core_cycle, cfg_out_data);
@@ -1548,6 +1556,7 @@ module lowari_edc_tb;
     core_fall_cycle = 0;
     core_rise_cycle = 0;
     core_flushed = 1'b0;
+    ports_defined = 1'b0;
     seq_end_cycle = -1;
     change_tag = 0;
     start_tag = -1;
