@@ -55,7 +55,10 @@ def main():
     for index in list(layout.each_top_cell()):
         if index != top.cell_index():
             layout.delete_cell_rec(index)
-    layout.write(arguments.out)
+    # Without timestamps the same layout always gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"gds: wrote {arguments.out} with {len(top.called_cells())} cells under {arguments.top}")
 
 
