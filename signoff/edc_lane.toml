@@ -64,6 +64,15 @@ name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 8.0]
 
+# REGISTER NAMES
+# Synthesis names the bits of each group-sum array by group and bit, where
+# the RTL reader numbers them across the whole array, so the two sides find
+# no partner for them. The equivalence proof of the routed lane against its
+# RTL matches them and proves the lane equal.
+[[retimed]]
+registers = ["u_sum.g_position[*].partial_s4"]
+reason = "the group sums of each position are an unpacked array, whose bits synthesis names by group and bit and the RTL reader by their place in the whole array"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
