@@ -57,19 +57,29 @@ set_input_delay {*}$outside -max 550 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max 550 $scan_outputs
 set_output_delay {*}$outside -min -20 $scan_outputs
-# A chain ends in lane 3, whose last latch opens on the falling edge of its
-# own lane clock 570 um from the west edge. In functional mode nothing reads
-# scan_out, so its setup is not timed here. Hold stays timed, and shift mode
-# times the whole chain against scan_clk.
+# A chain ends on the top's lockup latch, which opens on the falling edge
+# of core_clk. In functional mode nothing reads scan_out, so its setup is
+# not timed here. Hold stays timed, and shift mode times the whole chain
+# against scan_clk.
 set_false_path -setup -to $scan_outputs
-# Each lane's chain segment starts at its scan_in pin, fed by the top's
-# segment or by the previous lane's last latch, which opens on the falling
-# edge of its own lane clock. With scan_en at 0 every lane flop loads D, so
-# nothing reads scan_in in this mode: the equivalence proof of the routed
-# lane against its RTL, with scan_en at 0 and scan_in free, shows that no
-# lane output depends on it. Setup is not timed to these pins here, hold
-# stays timed, and shift mode times the chains whole.
-set_false_path -setup -to [get_pins u_lane*/scan_in*]
+# Chain k enters lane 0 straight from scan_in[k]. With scan_en at 0 every
+# lane flop loads D, so nothing reads the lanes' scan_in in this mode: the
+# equivalence proof of the routed lane against its RTL, with scan_en at 0
+# and scan_in free, shows that no lane output depends on it. Setup from the
+# port into lane 0 is therefore not timed here. Its hold stays timed, and
+# shift mode times the chains whole.
+set_false_path -setup -from [get_clocks core_clk] -to [get_pins u_lane0/scan_in*]
+# Between lanes each chain leaves from a latch that opens on the falling
+# edge of that lane's own clock and runs into the next lane's core_clk
+# flops. These clocks are asynchronous in functional mode, where scan_en
+# holds every capturing flop on D, so the wires keep the bound of the lane
+# reset wires and no hold check. Shift mode times them against scan_clk.
+# After lane 3 the chain enters the top's own flops at SI, which scan_en
+# leaves untimed in this mode.
+set lane_scan_launch [get_clocks {lane_clk0 lane_clk1 lane_clk2}]
+set lane_scan_capture [get_pins {u_lane1/scan_in* u_lane2/scan_in* u_lane3/scan_in*}]
+set_max_delay 600 -ignore_clock_latency -from $lane_scan_launch -to $lane_scan_capture
+set_false_path -hold -from $lane_scan_launch -to $lane_scan_capture
 
 # SERIALIZER
 # Each word must be valid 380 ps before and held 30 ps after lane_clkN at the

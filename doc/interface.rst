@@ -533,4 +533,4 @@ Scan
 In scan mode (``scan_mode`` = 1) a clock mux at each clock root selects ``scan_clk``, and each reset synchronizer passes its reset input straight through, so that every register is clocked and reset from the pins.
 ``scan_en`` = 1 shifts the chains.
 Each lane has 8 chains from ``scan_in[k]`` to ``scan_out[k]`` on its north edge.
-Top chain k runs through its own segment and then chain k of lanes 0 to 3 in turn.
+Top chain k runs from ``scan_in[k]`` through chain k of lanes 0 to 3 in turn, then through the top's own segment, to ``scan_out[k]``.

@@ -249,7 +249,10 @@ Scan
 ----
 
 Each lane has 8 chains stitched by location, with ports on its north edge.
-The top has 8 chains. Top chain k runs through the top's own segment, then chain k of lanes 0 to 3 in turn, to ``scan_out[k]``, with a lockup latch at each segment end.
+The top has 8 chains. Top chain k runs from ``scan_in[k]`` through chain k of lanes 0 to 3 in turn, then through the top's own segment, to ``scan_out[k]``, with a lockup latch at each segment end.
+The plan put the top's segment first.
+We moved it to the end because the RTL can then wire the lanes' chains in a row, so that every lane pin of the functional netlist matches the RTL and the equivalence check compares them unchanged.
+Only the scan outputs are rewired after synthesis.
 No chain ends on the first stage of a synchronizer.
 
 Targets that the project measures itself

@@ -117,7 +117,7 @@ foreach lane $lanes {
     stop "[get_full_name $lane] is not linked to the lane netlist"
   }
 }
-set lane_names [lmap lane $lanes {get_full_name $lane}]
+set lane_names [lsort [lmap lane $lanes {get_full_name $lane}]]
 verdict link 1 "$design_top with [llength $lanes] lanes ([join $lane_names {, }]), [sta::network_leaf_instance_count] cells"
 
 # PARASITICS
@@ -229,16 +229,26 @@ set_false_path -from $port_inputs
 set_false_path -to $port_outputs
 
 # LANE SCAN INPUTS IN FUNCTIONAL MODE
-# The top's functional constraints leave setup to the lanes' scan_in pins
-# untimed. Here those are hierarchical pins, which -to does not take, so
-# the same exception is set through them.
+# The top's functional constraints leave setup from core_clk to lane 0's
+# scan_in pins untimed, and bound the wires from each lane's last latch to
+# the next lane's scan_in pins by 600 ps with no hold check. Here those are
+# hierarchical pins, which -to does not take, so the same exceptions are
+# set through them.
 if {$mode eq "func"} {
-  set lane_scan_inputs [get_pins -quiet [lmap lane $lane_names {string cat $lane /scan_in*}]]
-  if {![llength $lane_scan_inputs]} {
+  set first_lane [lindex $lane_names 0]
+  set first_scan_inputs [get_pins -quiet $first_lane/scan_in*]
+  set chained_scan_inputs [get_pins -quiet [lmap lane [lrange $lane_names 1 end] {string cat $lane /scan_in*}]]
+  set chained_launch [get_clocks -quiet [lmap lane [lrange $lane_names 0 end-1] {string cat lane_clk [string index $lane end]}]]
+  if {![llength $first_scan_inputs] || ![llength $chained_scan_inputs]} {
     stop "no lane scan_in pin was found in functional mode"
   }
-  set_false_path -setup -through $lane_scan_inputs
-  puts "INFO func: setup through [llength $lane_scan_inputs] lane scan_in pins left out, as in the top's constraints"
+  if {[llength $chained_launch] != [llength $lane_names] - 1} {
+    stop "the lane clocks that launch into the next lane's scan_in are not all defined"
+  }
+  set_false_path -setup -from [get_clocks core_clk] -through $first_scan_inputs
+  set_max_delay 600 -ignore_clock_latency -from $chained_launch -through $chained_scan_inputs
+  set_false_path -hold -from $chained_launch -through $chained_scan_inputs
+  puts "INFO func: setup from core_clk through [llength $first_scan_inputs] scan_in pins of $first_lane left out, and [llength $chained_scan_inputs] scan_in pins of the other lanes bounded by 600 ps from [get_full_name $chained_launch], as in the top's constraints"
 }
 
 # SCAN FLOP DATA PINS IN SHIFT MODE

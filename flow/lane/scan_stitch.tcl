@@ -2,8 +2,13 @@
 # Chain k runs from scan_in[k] through its share of this level's scan flops
 # and a lockup latch, then through chain k of each hardened block in name
 # order, to scan_out[k]. The latch is there because the next segment is
-# clocked by another tree.
+# clocked by another tree. A level whose RTL already wires the blocks'
+# chains in a row sets scan_blocks_first, and its own segment then follows
+# the last block.
 set scan_chains 8
+if {![info exists scan_blocks_first]} {
+  set scan_blocks_first 0
+}
 set lockup_master_name DLLx1_ASAP7_75t_R
 
 set db [ord::get_db]
@@ -295,9 +300,26 @@ proc scan_output_net {flop} {
   return $net
 }
 
+proc scan_through_blocks {chain net} {
+  global scan_blocks
+  foreach inst $scan_blocks {
+    set input [$inst findITerm "scan_in\[$chain\]"]
+    scan_release $input
+    $input connect $net
+    set output [$inst findITerm "scan_out\[$chain\]"]
+    scan_release $output
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out_$chain"]
+    $output connect $net
+  }
+  return $net
+}
+
 set lockups {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [scan_port_net [scan_port "scan_in\[$chain\]"]]
+  if {$scan_blocks_first} {
+    set net [scan_through_blocks $chain $net]
+  }
   foreach flop $chain_flops($chain) {
     set input [$flop findITerm SI]
     if {[$input getNet] ne "NULL"} {
@@ -319,15 +341,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lockups $lockup
   set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
   [$lockup findITerm Q] connect $net
-
-  foreach inst $scan_blocks {
-    set input [$inst findITerm "scan_in\[$chain\]"]
-    scan_release $input
-    $input connect $net
-    set output [$inst findITerm "scan_out\[$chain\]"]
-    scan_release $output
-    set net [odb::dbNet_create $block "[$inst getName]_scan_out_$chain"]
-    $output connect $net
+  if {!$scan_blocks_first} {
+    set net [scan_through_blocks $chain $net]
   }
 
   # The chain's last net takes over the port.

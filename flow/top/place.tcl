@@ -85,10 +85,13 @@ global_placement -timing_driven -density $place_density
 write_db $build_dir/3_1_global.odb
 
 # SCAN CHAINS
-# The top's own segment of each chain is stitched on the global placement
-# and then runs on through the four lanes, ahead of the repairs, so that
-# they buffer the long wires between the lanes' scan pins.
+# The RTL runs each chain from scan_in through the four lanes. The top's own
+# segment is stitched on the global placement after lane 3, ahead of the
+# repairs, so that they buffer the long wires between the lanes' scan pins
+# and the way back from lane 3. The functional netlist then keeps every
+# lane pin as the RTL has it.
 set scan_record $build_dir/place/scan_chains.txt
+set scan_blocks_first 1
 source $project_dir/flow/lane/scan_stitch.tcl
 write_db $build_dir/3_1_stitched.odb
 

@@ -23,9 +23,7 @@ module lowari_edc (
   input  logic        scan_clk,
   input  logic        scan_mode,
   input  logic        scan_en,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]  scan_in,
-  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0]  scan_out
 );
 
@@ -265,7 +263,7 @@ module lowari_edc (
     .scan_clk        (scan_clk),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (scan_in),
     .scan_out        (lane_scan_out[0])
   );
 
@@ -287,7 +285,7 @@ module lowari_edc (
     .scan_clk        (scan_clk),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (lane_scan_out[0]),
     .scan_out        (lane_scan_out[1])
   );
 
@@ -309,7 +307,7 @@ module lowari_edc (
     .scan_clk        (scan_clk),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (lane_scan_out[1]),
     .scan_out        (lane_scan_out[2])
   );
 
@@ -331,7 +329,7 @@ module lowari_edc (
     .scan_clk        (scan_clk),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (8'd0),
+    .scan_in         (lane_scan_out[2]),
     .scan_out        (lane_scan_out[3])
   );
 
@@ -341,7 +339,9 @@ module lowari_edc (
   assign ser_data3 = ser_data[3];
 
   // SCAN
-  // The chains are stitched after synthesis, so the ports are placeholders here.
+  // Chain k runs from scan_in[k] through chain k of lanes 0 to 3. The top's
+  // own segment is stitched after synthesis between lane 3 and scan_out[k],
+  // so scan_out is a placeholder here.
   assign scan_out = 8'd0;
 
 endmodule
