@@ -41,6 +41,15 @@ proc clock_net {name driver loads} {
   }
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: net [$net getName] has no driver"
+}
+
 proc pin_center {iterm} {
   global dbu
   set box [$iterm getBBox]
@@ -134,6 +143,7 @@ foreach lane $lanes {
 # The tree builder puts macro clock pins on leaves of their own and places
 # those leaves far from the pins. Each bank gets its own clock buffer beside
 # its clock pin instead, which the tree then reaches as one of its sinks.
+set bank_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $bank_macro} continue
   set iterm [$inst findITerm clk]
@@ -144,6 +154,7 @@ foreach inst [$block getInsts] {
     -location [list [expr {$x + $inward}] [expr {$y - 1.0}]] -buffer_name ${name}_clock -net_name ${name}_clock]
   set_dont_touch $buffer
   $leg_region addInst [$block findInst [get_name $buffer]]
+  lappend bank_buffers [get_name $buffer]
 }
 detailed_placement
 check_placement
@@ -225,6 +236,22 @@ while {$gap > $step / 2 || ([delay_buffers] == 0 && $gap > 0)} {
   set gap [lane_gap ss $top_pins $lanes]
   set step [expr {$previous - $gap}]
   puts [format "cts: %d buffers ahead of the root clock mux, gap %.1f ps" [delay_buffers] $gap]
+}
+
+# BANK OFFSETS
+# The tree balances each bank's own buffer with the registers, so a bank
+# pin comes out only a buffer's delay early, about 35 ps against the 50 ps
+# of its schedule. Each bank buffer is therefore fed from one level higher
+# in the tree, from the net ahead of the leaf buffer that reached it.
+foreach name $bank_buffers {
+  set input [[$block findInst $name] findITerm A]
+  set leaf [[net_driver [$input getNet]] getInst]
+  set upper [[$leaf findITerm A] getNet]
+  unset_dont_touch [get_cells $name]
+  $input disconnect
+  $input connect $upper
+  set_dont_touch [get_cells $name]
+  puts "cts: $name fed from [$upper getName] ahead of [$leaf getName]"
 }
 detailed_placement
 estimate_parasitics -placement
