@@ -50,7 +50,11 @@ module lowari_edc_tb;
   wire  [31:0] cfg_out_data;
   logic        cfg_out_ready;
   wire  [79:0] ser_data [4];
+  // scan_out is 0 in the RTL and carries the last register of each chain
+  // once the chains are stitched, so no run judges it.
+  // verilator lint_off UNUSEDSIGNAL
   wire  [7:0]  scan_out;
+  // verilator lint_on UNUSEDSIGNAL
 
   lowari_edc dut (
     .core_clk      (pin_core_clk),
@@ -617,7 +621,6 @@ module lowari_edc_tb;
         if (cfg_out_valid !== 1'b0) fail("cfg_out_valid is not low in reset");
         if (!core_flushed) flush_after_reset();
       end
-      if (ports_defined && scan_out !== 8'd0) fail($sformatf("scan_out is %h", scan_out));
       if (core_rst_n && since_rise > 8 && $isunknown({cfg_in_ready, cfg_out_valid}))
         fail("cfg_in_ready or cfg_out_valid is unknown");
 
