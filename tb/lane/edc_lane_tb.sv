@@ -72,6 +72,8 @@ module edc_lane_tb;
   localparam int HELD_AFTER_WORDS = 14;
   localparam int CORE_STOP_EDGES = 2;
   localparam int CORE_STOP_CYCLES = 12;
+  localparam int LANE_STOP_CYCLES = 8;     // longest lane clock stop after an underflow, in core cycles
+  localparam int STOP_GAP_CYCLES = 10;
 
   localparam int OVERFLOW = 0;
   localparam int UNDERFLOW = 1;
@@ -213,6 +215,10 @@ module edc_lane_tb;
   bit release_at_error;
   int core_stop_edges;                     // core edges after a predicted underflow before the core clock stops
   int core_stop_countdown;
+  int lane_stop_cycles;                    // core edges after a predicted underflow with the lane clock stopped
+  int lane_stop_countdown;
+  int gap_at_written;                      // pointer value, modulo 32, at which the next gap starts
+  int underflows_predicted;
 
   // LATENCY
   int latency_measured[$];
@@ -467,7 +473,17 @@ module edc_lane_tb;
     check_flag(TABLE_DROP, stat_table_drop, t);
 
     ready_before = (wr_ready === 1'b1);
+    if (gap_at_written >= 0 && accept_mode == ACCEPT_EPOCH && read_state == RUNNING &&
+        (epoch_entry.size() + int'(input_valid)) % 32 == gap_at_written) begin
+      gap_cycles = STOP_GAP_CYCLES;
+      gap_at_written = -1;
+    end
     drive(accepted);
+
+    if (lane_stop_countdown > 0) begin
+      lane_stop_countdown--;
+      if (lane_stop_countdown == 0) lane_hold = 0;
+    end
 
     if (core_stop_countdown > 0) begin
       core_stop_countdown--;
@@ -608,9 +624,14 @@ module edc_lane_tb;
 
   function automatic void underflow_event(longint t);
     $display("info: underflow predicted at lane edge %0d", lane_index);
+    underflows_predicted++;
     flag_event(UNDERFLOW, t, UNDERFLOW_FLAG_CYCLES * period_ps);
     fifo_error(t, lane_index);
     if (core_stop_edges > 0) core_stop_countdown = core_stop_edges;
+    if (lane_stop_cycles > 0) begin
+      lane_hold = 1;
+      lane_stop_countdown = lane_stop_cycles;
+    end
   endfunction
 
   // The first word after a restart names the first entry that the FIFO kept. From it the
@@ -1415,6 +1436,40 @@ module edc_lane_tb;
     fifo_errors_allowed = 0;
   endtask
 
+  // Underflows with the lane clock stopped just after the error, so that the write side restarts
+  // and takes new words while it still holds the read pointer from before the error. The restart
+  // lost the words in the FIFO, so no new word may meet 16 entries in use. Every stop length runs
+  // with the gap starting at each of the 32 pointer values. Stops beyond 8 core cycles
+  // (+lane_stop=N) set stat_overflow on the RTL with a few words in the FIFO, a case that the
+  // interface note leaves open.
+  task automatic test_lane_stop();
+    int longest;
+    int seen;
+
+    if (!$value$plusargs("lane_stop=%d", longest)) longest = LANE_STOP_CYCLES;
+    for (int i = 0; i < 64; i++) table_value[i] = random_table(12000);
+    load_table();
+    load_settings($urandom_range(20, 1), 300);
+    send_config(ADDR_CTRL, 1);
+    send_fillers(40);
+    fifo_errors_allowed = 1;
+
+    for (int stop = 1; stop <= longest; stop++) begin
+      for (int pointer = 0; pointer < 32; pointer++) begin
+        seen = underflows_predicted;
+        gap_at_written = pointer;
+        lane_stop_cycles = stop;
+        for (int cycle = 0; cycle < 200 && underflows_predicted == seen; cycle++) core_cycles(1);
+        lane_stop_cycles = 0;
+        if (underflows_predicted == seen)
+          fail($sformatf("no underflow from the gap at pointer %0d", pointer));
+        while (lane_hold) core_cycles(1);
+        send_fillers(40);
+      end
+    end
+    fifo_errors_allowed = 0;
+  endtask
+
   task automatic test_latency();
     for (int i = 0; i < 64; i++) table_value[i] = random_table(12000);
     load_table();
@@ -1454,6 +1509,10 @@ module edc_lane_tb;
     core_hold = 0;
     core_stop_edges = 0;
     core_stop_countdown = 0;
+    lane_stop_cycles = 0;
+    lane_stop_countdown = 0;
+    gap_at_written = -1;
+    underflows_predicted = 0;
     lane_resume_ps = period_ps / 2;
     lane_last_rise_ps = 0;
     core_index = 0;
@@ -1540,6 +1599,7 @@ module edc_lane_tb;
       end
       "core_stop":   test_core_stop();
       "latency":     test_latency();
+      "lane_stop":   test_lane_stop();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
