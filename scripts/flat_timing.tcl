@@ -248,7 +248,7 @@ if {$mode eq "func"} {
   set_false_path -setup -from [get_clocks core_clk] -through $first_scan_inputs
   set_max_delay 600 -ignore_clock_latency -from $chained_launch -through $chained_scan_inputs
   set_false_path -hold -from $chained_launch -through $chained_scan_inputs
-  puts "INFO func: setup from core_clk through [llength $first_scan_inputs] scan_in pins of $first_lane left out, and [llength $chained_scan_inputs] scan_in pins of the other lanes bounded by 600 ps from [get_full_name $chained_launch], as in the top's constraints"
+  puts "INFO func: setup from core_clk through [llength $first_scan_inputs] scan_in pins of $first_lane left out, and [llength $chained_scan_inputs] scan_in pins of the other lanes bounded by 600 ps from [join [lmap clock $chained_launch {get_name $clock}] {, }], as in the top's constraints"
 }
 
 # SCAN FLOP DATA PINS IN SHIFT MODE
