@@ -65,8 +65,7 @@
       "+test=table_drop +seed=9",
       "+test=fifo_errors +seed=10",
       "+test=latency +seed=11",
-      "+test=core_stop +seed=12",
-      "+test=lane_stop +seed=13"
+      "+test=core_stop +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

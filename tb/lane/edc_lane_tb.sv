@@ -1597,7 +1597,10 @@ module edc_lane_tb;
         test_fifo_errors();
         test_restart_timing();
       end
-      "core_stop":   test_core_stop();
+      "core_stop":   begin
+        test_core_stop();
+        test_lane_stop();
+      end
       "latency":     test_latency();
       "lane_stop":   test_lane_stop();
       default:       fail($sformatf("unknown test %s", test_name));
