@@ -24,11 +24,14 @@ add_pdn_stripe -grid top -layer M5 -width $m5_strap_width -spacing $m5_strap_spa
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.35
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.45
+# M8 and M9 carry nothing else, so their straps stand at the layers' 2 um
+# maximum width, with an M8 pair every 6.25 um, to spread each bump's
+# current under the lanes and across the west leg.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.45
 
 # M9 pairs stand on a 10 um pitch with VDD at 7.5 um and VSS at 2.5 um past
 # each multiple of 10, so each bump's pad covers two straps of its own net.
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset [expr {7.5 - $margin}]
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset [expr {7.5 - $margin}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -61,7 +64,7 @@ check_power_grid -net $ground_net
 # Flip-chip bumps stand on a 50 um pitch for each rail, in rows 50 um apart,
 # with VSS 25 um east of VDD. A bump is kept where its 16 um pad lies inside
 # the L, and it feeds the grid where its pad covers the M9 straps of its own
-# net, at three points along each strap.
+# net, at points 1.6 um apart along the whole covered length of each strap.
 set half [expr {$bump_size / 2}]
 proc inside_die {x y half} {
   global width height leg_width south_height
@@ -91,7 +94,7 @@ foreach net [list $power_net $ground_net] x_offset {12.5 37.5} {
       incr bumps
       foreach strap $straps {
         if {abs($strap - $x) > $half - 0.8} continue
-        foreach dy {-6.0 0.0 6.0} {
+        for {set dy [expr {0.8 - $half}]} {$dy < $half} {set dy [expr {$dy + 1.6}]} {
           puts $sources [format "%s M9 %.3f %.3f" $net $strap [expr {$y + $dy}]]
         }
       }

@@ -63,6 +63,13 @@ $(TOP_BUILD)/1_floorplan.odb: $(TOP_FLOORPLAN_STAMP) $(TOP_BUILD)/synth/lowari_e
 $(TOP_BUILD)/2_pdn.odb: $(TOP_PDN_STAMP) $(TOP_BUILD)/1_floorplan.odb
 	$(call layout,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/pdn/pdn.log)
 
+# BUMP FEED POINTS
+# The sign-off configuration carries the grid step's feed points, rewritten
+# here whenever the grid changes. The rewritten file is committed.
+.PHONY: power-sources
+power-sources: $(TOP_BUILD)/2_pdn.odb
+	python3 scripts/power_sources.py $(TOP_BUILD)/pdn/bump_sources.txt signoff/lowari_edc.toml
+
 $(TOP_BUILD)/3_place.odb: $(TOP_PLACE_STAMP) $(TOP_BUILD)/2_pdn.odb
 	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place/place.log)
 	grep -E "^(setup|hold)_wns|^slvt" $(TOP_BUILD)/place/timing.txt
