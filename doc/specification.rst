@@ -259,3 +259,10 @@ Targets that the project measures itself
 ----------------------------------------
 
 Utilization and lane channels, insertion delay and skew, scheduled sinks, the hold-buffer share, the SLVT share (at most 35% of cells), per-lane latency, flat timing across the hierarchy, scan shift through every chain, and a four-state simulation in which no control output is unknown after reset.
+
+RTL freeze
+----------
+
+The RTL is frozen after the first full pass of both levels through routing and sign-off.
+The outline of each level at the freeze, with its die area and utilization, is in the run record "Outline at RTL freeze", and the outline check holds the layouts to it.
+A later RTL change needs a reason from a report, a review or a failing test.
