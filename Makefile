@@ -223,6 +223,20 @@ signoff:
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
 	echo "every level is SIGNOFF PASS and every own check passed"
 
+# PICTURES OF THE GDS
+# KLayout draws the signal metals of each final GDS; the pictures are
+# committed under runs/img.
+PYTHON_EXE ?= python3
+GDS_PICTURES := runs/img/edc_lane_gds.png runs/img/lowari_edc_gds.png
+.PHONY: gds-pictures
+gds-pictures: $(GDS_PICTURES)
+
+runs/img/edc_lane_gds.png: flow/gds_picture.py $(LANE_BUILD)/final/edc_lane.gds
+	$(PYTHON_EXE) flow/gds_picture.py --gds $(LANE_BUILD)/final/edc_lane.gds --width 1400 --show 20 30 40 50 60 --out $@
+
+runs/img/lowari_edc_gds.png: flow/gds_picture.py build/lowari_edc/final/lowari_edc.gds
+	$(PYTHON_EXE) flow/gds_picture.py --gds build/lowari_edc/final/lowari_edc.gds --width 1800 --show 20 30 40 50 60 70 --out $@
+
 # CONTINUOUS INTEGRATION
 # Function first, then the lane through placement with its checks and its
 # equivalence proof, then both levels' early sign-off and the four-state
