@@ -81,7 +81,7 @@ No run judges ``scan_out``. It is 0 in the RTL, and once the chains are stitched
 Sign-off figures
 ----------------
 
-From the sign-off command's functional checks: the lane's on the commit that joins the lane clock stops to ``test=core_stop`` (run so_lane_fn2), the top's in its whole sign-off run top-signoff-3.
+From the sign-off command's functional checks: the lane's on the commit that joins the lane clock stops to ``test=core_stop`` (run so_lane_fn2), the top's in its whole sign-off run top-signoff-4.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ From the sign-off command's functional checks: the lane's on the commit that joi
      - Coverage (lines, branches)
      - Mutants (all, control)
    * - lane
-     - 17 of 17
+     - 16 of 16
      - 100%, 100%
      - 29 of 30, 19 of 20 (one proved equivalent)
    * - top

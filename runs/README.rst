@@ -138,6 +138,126 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - 0
      - 0
      - 5,043
+   * - top-route-6
+     - top
+     - 5ec160a
+     - GDS
+     - +6.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     -
+   * - lane-signoff-4
+     - lane
+     - 7f1858d, whole sign-off run, failed crossings
+     - GDS
+     -
+     -
+     -
+     - 0
+     - 0
+     - 5,081
+   * - lane-signoff-5
+     - lane
+     - 241697f, whole sign-off run with --record, SIGNOFF PASS
+     - GDS
+     - +39.1 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 5,081
+   * - top-signoff-1
+     - top
+     - before e9f38ab, whole sign-off run
+     - GDS
+     - -24.6 (sign-off)
+     -
+     -
+     - 0
+     -
+     -
+   * - top-signoff-2
+     - top
+     - 0b78afe, whole sign-off run, cut off
+     - GDS
+     - passed (sign-off)
+     - 0
+     - passed (sign-off)
+     - 0
+     - not run
+     -
+   * - lane-signoff-6
+     - lane
+     - 5a207a1 rebuilt, whole sign-off run, failed rtl
+     - GDS
+     - +39.1 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 5,081
+   * - lane-signoff-7
+     - lane
+     - 13c8aed, whole sign-off run with --record, SIGNOFF PASS
+     - GDS
+     - +39.1 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 5,081
+   * - top-route-7
+     - top
+     - 109f888
+     - GDS
+     - +52.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 2,433
+   * - top-route-8
+     - top
+     - 8c399c9
+     - GDS
+     - +31.3
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 2,342
+   * - top-signoff-3
+     - top
+     - 8c399c9, whole sign-off run with --record
+     - GDS
+     - +12.1 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 1,209 (M4.W.3)
+     - 2,342
+   * - top-route-9
+     - top
+     - 9d2083f, wider M8 and M9
+     - GDS
+     - +31.5
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 2,342
+   * - top-signoff-4
+     - top
+     - 9d2083f, whole sign-off run with --record, SIGNOFF OPEN (ir, drc)
+     - GDS
+     - +12.9 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 1,209 (M4.W.3)
+     - 2,342
 
 Records, in the order of the runs:
 
@@ -146,3 +266,5 @@ Records, in the order of the runs:
 * Top placement at 1.0 GHz
 * Lane and top from clock tree to GDS
 * The lane's whole sign-off runs
+* The top's route and whole sign-off runs
+* Outline at RTL freeze

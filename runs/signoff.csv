@@ -1,16 +1,36 @@
 name,figure,value
 edc_lane,bench_cycles,3217
 edc_lane,bench_latency_lane_cycles,10
-edc_lane,cell_area_um2,5043.12
-edc_lane,core_area_um2,9822.95
-edc_lane,die_area_um2,10279.2
+edc_lane,cell_area_um2,5081.06
+edc_lane,core_area_um2,9761.37
+edc_lane,die_area_um2,10215.8
 edc_lane,excepted_endpoints,142
 edc_lane,exceptions,24
-edc_lane,hold_slack_ns,0.007154
+edc_lane,hold_slack_ns,0.007104
 edc_lane,max_delays_ns,0.6
 edc_lane,period_ns,1
-edc_lane,power_mw,41.4445
-edc_lane,setup_slack_ns,0.023251
-edc_lane,synth_cells,22230
+edc_lane,power_mw,41.4048
+edc_lane,setup_slack_ns,0.039094
+edc_lane,synth_cells,21846
 edc_lane,timed_endpoints,32644
-edc_lane,wire_length_um,151867
+edc_lane,wire_length_um,147796
+lowari_edc,bench_latency_lane0_cycles,27
+lowari_edc,bench_latency_lane1_cycles,27
+lowari_edc,bench_latency_lane2_cycles,27
+lowari_edc,bench_latency_lane3_cycles,27
+lowari_edc,bench_symbols_per_lane_cycle,8
+lowari_edc,bench_workload_end_ns,6926
+lowari_edc,bench_workload_start_ns,2926
+lowari_edc,cell_area_um2,2341.91
+lowari_edc,core_area_um2,158946
+lowari_edc,die_area_um2,161749
+lowari_edc,excepted_endpoints,74
+lowari_edc,exceptions,15
+lowari_edc,hold_slack_ns,0.008002
+lowari_edc,max_delays_ns,0.6
+lowari_edc,period_ns,1
+lowari_edc,power_mw,209.442
+lowari_edc,setup_slack_ns,0.01289
+lowari_edc,synth_cells,9377
+lowari_edc,timed_endpoints,13750
+lowari_edc,wire_length_um,197758
