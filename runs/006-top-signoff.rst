@@ -174,3 +174,38 @@ top-signoff-4 ran with ``--record`` on the layout of commit 9d2083f (top-route-9
 A probe outside the project clipped the band of lane 0's tables (0 to 140 by 31 to 45 um) from the top's GDS of commit 9d2083f, drew the LEF pins of fakeram7_64x21 into its empty cell in one copy, and ran the platform's KLayout deck on both copies.
 M4.W.3 went from 2 hierarchical markers to none, but M4.S.2 rose from none to 96 and the stock rules M4.S.3 and M4.S.4 from 14 to 214, between the drawn pins and the wires beside them.
 The lane's own check, which draws the same pins, passed the same shapes, so the probe does not reproduce what that check draws, and it stands in for nothing. The DRC miss stays open without a stand-in check.
+
+Flat timing
+-----------
+
+``make flat-timing`` links the top's final netlist with the routed lane netlist in all four lanes and reads each SPEF, the lane's with -path for each copy, at SS and FF in both modes.
+The first run on top-route-8 stopped with an error in the script's own log line (STA-2204, a list of clocks where one was wanted); with that mended it passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst top-to-lane setup (ps)
+   * - func, SS
+     - +42.0
+     - +21.1
+     - +133.5, g_feed[2] wr_symbols[9] to lane 2's input register
+   * - func, FF
+     - +204.0
+     - +8.7
+     - +572.8
+   * - shift, SS
+     - +4112.0
+     - +21.1
+     - no timed path
+   * - shift, FF
+     - +4429.4
+     - +8.7
+     - no timed path
+
+On top-route-9 the same run gave +42.2 ps of setup at SS and +8.7 ps of hold at FF in functional mode, and +134.5 ps on the worst top-to-lane path.
+
+The worst functional setup, from lane 3's last lockup latch to the top's first scan flop at SI, is a chain wire. Sign-off times it as a core_clk path too (+12.9 ps in top-signoff-4), and it passes in both.
+Port paths are reported and left to the top's sign-off, since the lanes' registers move the mean-arrival reference of the port budgets.
