@@ -241,7 +241,22 @@ Every offset is a hold risk at FF. Hold buffers must stay under 10% of the stand
 Power and IR drop
 -----------------
 
-Static IR drop is limited to 2% per rail in total, split 0.5% inside the lane and 1.5% at the top, since the drops add.
+Static IR drop is limited to 2% per rail in total. The drops of the two levels add, so the budget is split between them at the RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Static IR drop per rail at SS
+     - Die area at the RTL freeze
+   * - Lane (``edc_lane``)
+     - 0.3%
+     - at most 10,216 um2 (139.104 x 73.440 um)
+   * - Top (``lowari_edc``)
+     - 1.7%
+     - at most 161,750 um2 for the L's bounding box (634.608 x 254.880 um)
+
+The lane's share was 0.5% until the freeze. The lane measured 0.21% in its whole sign-off run lane-signoff-7, so its share was cut to 0.3% and the top's raised to 1.7%.
 Macro power is taken as 0.5 mW per 64x21 table and 2 mW per 256x64 bank, at SS where the targets are stated.
 The fakeram macros have a typical view only, so every figure that rests on them is an estimate.
 

@@ -6,7 +6,7 @@ kit = "asap7"
 cells = 42000                  # ceiling: twice the 21,000-cell estimate
 
 [limits]
-ir_drop_pct = 0.5              # the lane's share of the 2% per rail; the top has 1.5
+ir_drop_pct = 0.3              # the lane's share of the 2% per rail; the top has 1.7
 
 [routing]
 top_layer = "M6"
@@ -37,3 +37,8 @@ modes = ["func"]
 output_ns = [-0.030, 0.380]
 against = "pin"
 load_ff = 3.0
+
+# Outline at RTL freeze: 139.104 x 73.440 um
+[[goal]]
+figure = "die_area_um2"
+max = 10216.0

@@ -6,7 +6,7 @@ kit = "asap7"
 cells = 22000                  # ceiling: twice the 11,000-cell estimate of the top's own logic
 
 [limits]
-ir_drop_pct = 1.5              # the top's share of the 2% per rail; each lane has 0.5
+ir_drop_pct = 1.7              # the top's share of the 2% per rail; each lane has 0.3
 
 [routing]
 top_layer = "M7"
@@ -56,3 +56,8 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_symbols_per_lane_cycle"
 min = 8.0
+
+# Outline at RTL freeze: the L's bounding box, 634.608 x 254.880 um
+[[goal]]
+figure = "die_area_um2"
+max = 161750.0
