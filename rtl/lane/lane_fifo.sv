@@ -23,7 +23,6 @@ module lane_fifo #(
   localparam int DEPTH = 16;
   localparam int PRIME_LEVEL = 6;
   localparam int PEER_CYCLES = 4;
-  localparam int MASK_CYCLES = 4;
 
   // STORAGE
   logic [WIDTH-1:0] entries [DEPTH];
@@ -43,8 +42,8 @@ module lane_fifo #(
   logic             read_request_seen;
   logic             read_request_rise;
   logic [2:0]       write_peer_count;
-  logic [2:0]       write_mask_count;
   logic             write_restart;
+  logic             write_hold;
   logic             overflow_now;
   logic             write_now;
 
@@ -61,7 +60,6 @@ module lane_fifo #(
   logic       write_request_seen;
   logic       write_request_rise;
   logic [2:0] read_peer_count;
-  logic [2:0] read_mask_count;
   logic       read_restart;
   logic       running;
   logic       empty;
@@ -79,8 +77,9 @@ module lane_fifo #(
   endfunction
 
   // POINTER AND REQUEST SYNCHRONIZERS
-  // Each side echoes the other's request back through its own synchronizer,
-  // from the register that is set on the edge that also clears its pointer.
+  // A request leaves from the edge that clears its side's pointer, and its
+  // echo from the edge that clears the other side's pointer, so neither can
+  // cross ahead of the pointer it announces.
   sync_bits #(
     .WIDTH (7)
   ) u_to_core (
@@ -113,24 +112,21 @@ module lane_fifo #(
   end
 
   // WRITE CONTROL
-  // An error restarts both halves. The side that finds it holds a request
-  // until the other side echoes it and clears its own pointer from the next
-  // cycle on, so that the other side is already restarting when the pointer
-  // jump arrives. The other side restarts for a few cycles on the rising
-  // request, and its echo leaves from the edge that clears its pointer, so
-  // the echo never crosses ahead of the cleared pointer, even when that
-  // side's clock stops in between. Neither side trusts the other's pointer
-  // until a jump has crossed.
+  // An error starts a four-phase handshake, and the side that found it takes
+  // no word until its echo has fallen again. The answering side holds its
+  // pointer at zero and ignores the other one for PEER_CYCLES, because a
+  // jump to zero is not a Gray step and its bits may land a cycle apart.
   assign read_ptr_core = gray_to_binary(read_gray_core);
   assign write_count = write_ptr - read_ptr_core;
   assign read_request_rise = read_request_core & ~read_request_seen;
-  assign write_restart = write_request | read_request_rise | (write_peer_count != 3'd0);
-  assign overflow_now = accepted & ~write_restart & ~write_echo_core & (write_mask_count == 3'd0) & (write_count == 5'd16);
-  assign write_now = accepted & ~write_restart & ~overflow_now;
+  assign write_restart = read_request_rise | (write_peer_count != 3'd0);
+  assign write_hold = write_request | write_echo_core | write_restart;
+  assign overflow_now = accepted & ~write_hold & (write_count == 5'd16);
+  assign write_now = accepted & ~write_hold & ~overflow_now;
 
   always_comb begin
     write_ptr_next = write_ptr;
-    if (write_restart) begin
+    if (overflow_now | write_restart) begin
       write_ptr_next = 5'd0;
     end else if (write_now) begin
       write_ptr_next = write_ptr + 5'd1;
@@ -144,7 +140,6 @@ module lane_fifo #(
       write_request <= 1'b0;
       read_request_seen <= 1'b0;
       write_peer_count <= 3'd0;
-      write_mask_count <= 3'd0;
       stat_overflow <= 1'b0;
       wr_ready <= 1'b0;
     end else begin
@@ -156,11 +151,6 @@ module lane_fifo #(
         write_peer_count <= 3'(PEER_CYCLES - 1);
       end else if (write_peer_count != 3'd0) begin
         write_peer_count <= write_peer_count - 3'd1;
-      end
-      if (write_restart | overflow_now) begin
-        write_mask_count <= 3'(MASK_CYCLES);
-      end else if (write_mask_count != 3'd0) begin
-        write_mask_count <= write_mask_count - 3'd1;
       end
       stat_overflow <= stat_overflow | overflow_now;
       wr_ready <= read_released;
@@ -194,14 +184,14 @@ module lane_fifo #(
   assign read_count = write_ptr_lane - read_ptr;
   assign empty = (read_count == 5'd0);
   assign write_request_rise = write_request_lane & ~write_request_seen;
-  assign read_restart = read_request | write_request_rise | (read_peer_count != 3'd0);
-  assign underflow_now = running & ~read_restart & ~read_echo_lane & empty;
-  assign prime_now = ~running & ~read_restart & (read_mask_count == 3'd0) & (read_count >= 5'(PRIME_LEVEL));
+  assign read_restart = write_request_rise | (read_peer_count != 3'd0);
+  assign underflow_now = running & ~read_restart & empty;
+  assign prime_now = ~running & ~read_request & ~read_echo_lane & ~read_restart & (read_count >= 5'(PRIME_LEVEL));
   assign read_now = (running & ~read_restart & ~empty) | prime_now;
 
   always_comb begin
     read_ptr_next = read_ptr;
-    if (read_restart) begin
+    if (underflow_now | read_restart) begin
       read_ptr_next = 5'd0;
     end else if (read_now) begin
       read_ptr_next = read_ptr + 5'd1;
@@ -215,9 +205,7 @@ module lane_fifo #(
       read_request <= 1'b0;
       write_request_seen <= 1'b0;
       read_peer_count <= 3'd0;
-      read_mask_count <= 3'd0;
       running <= 1'b0;
-      out_valid <= 1'b0;
       underflow_flag <= 1'b0;
     end else begin
       read_ptr <= read_ptr_next;
@@ -229,16 +217,12 @@ module lane_fifo #(
       end else if (read_peer_count != 3'd0) begin
         read_peer_count <= read_peer_count - 3'd1;
       end
-      if (read_request | underflow_now) begin
-        read_mask_count <= 3'(MASK_CYCLES);
-      end else if (read_mask_count != 3'd0) begin
-        read_mask_count <= read_mask_count - 3'd1;
-      end
-      running <= ~read_restart & ~underflow_now & (running | prime_now);
-      out_valid <= read_now;
+      running <= read_now;
       underflow_flag <= underflow_flag | underflow_now;
     end
   end
+
+  assign out_valid = running;
 
   // OUTPUT REGISTER
   always_ff @(posedge lane_clk) begin
