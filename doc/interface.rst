@@ -496,9 +496,35 @@ FIFO errors: when a word is accepted with 16 entries in use, as the write side s
 When the running read side finds the FIFO empty, ``stat_underflow`` is set.
 Either error restarts both halves, so that the read side primes again and ``ser_data`` is idle until it has.
 A restart keeps the lane settings.
-Words already read from the FIFO still leave the lane in order. The words in the FIFO and those offered during the restart are lost, so a restart always loses at least one offered word.
-``wr_ready`` stays high during a restart, since a restart is not a reset, and words offered then are dropped.
-With both clocks running the restart ends within 8 cycles of either clock. A stopped clock holds it until that clock runs again.
+``wr_ready`` stays high during a restart, since a restart is not a reset.
+Words already read from the FIFO still leave the lane in order.
+The words in the FIFO and those offered before the write side takes words again are lost, so a restart always loses at least one offered word.
+
+A restart is a four-phase handshake between the two halves:
+
+* The side that finds the error clears its own pointer at the edge at which it raises its restart request, so the cleared pointer crosses with the request and never after it.
+* On the rising request, the other side clears its pointer and holds it at 0 for 4 cycles, ignoring the first side's pointer. Its echo comes from the register that is set at the edge that clears its pointer.
+* The first side holds its request until it sees the echo. The echo falls once the other side sees the request fall.
+* The restart ends when the request and the echo are both low again, as the first side sees them.
+
+The side that raised the request takes no word until its restart has ended, so the write side writes none of the words offered and the read side does not prime.
+A side is therefore never running while its own request or the echo of it is high, and it never raises a second request before its first restart has ended.
+The other side takes words again after its 4 cycles.
+If it finds an error of its own in the meantime, it raises its own request, and the two restarts run side by side.
+
+With both clocks running, a restart ends at the ninth edge of the first side's clock after the edge E at which it raised its request (for an overflow, the edge that sets ``stat_overflow``):
+
+* After an overflow at core_clk edge E, the first word kept is the one offered at edge E+9. The read side primes on the words written from edge E+10.
+* After an underflow at lane_clk edge E, the write side clears its pointer at the third core_clk edge after E and keeps the words offered from the sixth core_clk edge after E. The read side primes by the rule above, at the tenth lane_clk edge after E at the earliest.
+
+In silicon each of the four crossings of the handshake can take one cycle more, so a restart can last up to 13 cycles.
+
+A stopped clock holds the restart until that clock runs again:
+
+* While core_clk is stopped during a restart, the read side stays idle (not running, ``ser_data`` idle) until the restart has ended.
+* While lane_clk is stopped during an underflow restart, the write side counts only the words written after its own restart, against the cleared read pointer. It sets ``stat_overflow`` when a word is accepted with 16 of them in the FIFO, and that starts an overflow restart.
+  With a word offered in every core cycle and lane_clk stopped just after edge E, the sixteenth word is written at the 22nd core_clk edge after E, and ``stat_overflow`` is set at the 23rd.
+  That needs a stop of 13 lane cycles or more (no lane_clk edge from E+1 to E+13). After a shorter stop, the read side ends its restart and primes before the write side sees 16 entries.
 
 The FIFO tolerates a drift of the lane clock's phase of 4 lane cycles either way from its phase at priming without an error.
 

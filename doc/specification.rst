@@ -281,3 +281,6 @@ RTL freeze
 The RTL is frozen after the first full pass of both levels through routing and sign-off.
 The outline of each level at the freeze, with its die area and utilization, is in the run record "Outline at RTL freeze", and the outline check holds the layouts to it.
 A later RTL change needs a reason from a report, a review or a failing test.
+
+The lane FIFO's restart was changed after the freeze into a full four-phase handshake, in which the side that finds an error clears its pointer at the edge that raises its request (interface note, "Timing of the lane").
+The reason is two failing cases listed under "Open weaknesses" in the verification note, a read side that ran on an empty FIFO after lane_clk and then core_clk stopped inside a restart, and ``stat_overflow`` set with about 4 words in the FIFO after lane_clk stopped for 9 core cycles following an underflow.
