@@ -51,20 +51,32 @@ add_pdn_connect -grid banks -layers {M4 M5}
 
 # LANES
 # The lanes have their supply pins on M6 and route nothing above it, so the
-# top's M7 straps drop straight onto them.
+# top's M7 straps drop straight onto them. Over a lane they stand every
+# 5.376 um (two of the lane's M6 pitches) instead of the core's 10.8 um,
+# because a 0.288 um M6 pin strap drops 1.3 ohm per um. One pair stands on
+# the lane's vertical centre line, where the IR analysis draws the lane's
+# current from each pin strap.
 define_pdn_grid -name lanes -macro -cells $lane_macro -voltage_domains CORE \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.256 -pitch 5.376 -offset 4.368
 add_pdn_connect -grid lanes -layers [list $lane_supply_layer M7] -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8}
 
 pdngen
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
 
 # BUMPS
-# Flip-chip bumps stand on a 50 um pitch for each rail, in rows 50 um apart,
-# with VSS 25 um east of VDD. A bump is kept where its 16 um pad lies inside
-# the L, and it feeds the grid where its pad covers the M9 straps of its own
-# net, at points 1.6 um apart along the whole covered length of each strap.
+# Flip-chip bumps stand on a 50 um pitch for each rail. The rails alternate
+# by row, 25 um apart, with VSS rows at 12.5 and 62.5 um across the south
+# leg and VDD between them, and their columns stand 5 um apart. The lanes
+# sit at a 143.424 um pitch, so columns at 22.5 and 27.5 um past each
+# multiple of 50 put a column of each rail within 15 um of every lane's
+# centre line. A VDD column at 2.5 um past a multiple of 10 covers two VDD
+# M9 straps, and a VSS column at 7.5 two VSS straps. A bump is kept where
+# its 16 um pad lies inside the L, and it feeds the grid where its pad
+# covers the M9 straps of its own net, at points 1.6 um apart along the
+# whole covered length of each strap.
 set half [expr {$bump_size / 2}]
 proc inside_die {x y half} {
   global width height leg_width south_height
@@ -76,7 +88,7 @@ proc inside_die {x y half} {
 
 set block [ord::get_db_block]
 set sources [open $report_dir/bump_sources.txt w]
-foreach net [list $power_net $ground_net] x_offset {12.5 37.5} {
+foreach net [list $power_net $ground_net] x_offset {22.5 27.5} y_offset {37.5 12.5} {
   set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -88,7 +100,7 @@ foreach net [list $power_net $ground_net] x_offset {12.5 37.5} {
   }
   set straps [lsort -real -unique $straps]
   set bumps 0
-  for {set y 12.5} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
+  for {set y $y_offset} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
     for {set x $x_offset} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
       if {![inside_die $x $y $half]} continue
       incr bumps

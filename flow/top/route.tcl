@@ -51,6 +51,10 @@ set_global_routing_layer_adjustment M3 0.15
 # against 21 (and one M4 edge at a reserve of 0.20). M6 is 15% used over
 # the die, so it keeps the smaller reserve too.
 set_global_routing_layer_adjustment M6 0.15
+# With the lanes' finer M7 grid the placement shifted, and one M2 edge in
+# the same channel, at lane 0's north-west corner, asked for 25 tracks
+# against 24. M2 is 13% used over the die.
+set_global_routing_layer_adjustment M2 0.20
 set overflow [route_globally $out_dir/congestion.rpt -verbose]
 if {$overflow > 0} {
   error "route: the global route leaves $overflow tracks of overflow, listed in $out_dir/congestion.rpt"
