@@ -74,12 +74,16 @@ set_false_path -setup -from [get_clocks core_clk] -to [get_pins u_lane0/scan_in*
 # flops. These clocks are asynchronous in functional mode, where scan_en
 # holds every capturing flop on D, so the wires keep the bound of the lane
 # reset wires and no hold check. Shift mode times them against scan_clk.
-# After lane 3 the chain enters the top's own flops at SI, which scan_en
-# leaves untimed in this mode.
 set lane_scan_launch [get_clocks {lane_clk0 lane_clk1 lane_clk2}]
 set lane_scan_capture [get_pins {u_lane1/scan_in* u_lane2/scan_in* u_lane3/scan_in*}]
 set_max_delay 600 -ignore_clock_latency -from $lane_scan_launch -to $lane_scan_capture
 set_false_path -hold -from $lane_scan_launch -to $lane_scan_capture
+# After lane 3 each chain runs back along the lanes into the SI pin of the
+# first flop of the top's own segment. lane_clk3 and core_clk are
+# asynchronous in this mode too, and scan_en holds that flop on D, so the
+# wire's setup is not timed here. Its hold stays timed, and shift mode
+# times it against scan_clk.
+set_false_path -setup -from [get_clocks lane_clk3] -through [get_pins u_lane3/scan_out*]
 
 # SERIALIZER
 # Each word must be valid 380 ps before and held 30 ps after lane_clkN at the
