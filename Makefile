@@ -197,6 +197,88 @@ include flow/flat/flat.mk
 # OUTLINE, UTILIZATION, CHANNELS AND PER-LANE LATENCY
 include flow/top/outline.mk
 
+# SKEW SCHEDULE REPORT
+# Every scheduled sink of both levels against its written offset, measured
+# on the final layouts at SS and at FF, one corner a session, together with
+# the clock reports' figures at both corners. SS is judged. The report is
+# written to runs/ and committed with the databases that it read.
+SCHEDULE_DIR := build/schedule
+SCHEDULE_REPORT := runs/schedule-report.rst
+
+# $(call schedule_session,LEVEL,CORNER,DEF,SCHEDULE,TABLE,LOG)
+schedule_session = SCHEDULE_LEVEL=$(1) SCHEDULE_CORNER=$(2) SCHEDULE_DEF=$(3) SCHEDULE_CSV=$(4) SCHEDULE_OUT=$(5) \
+  SCHEDULE_SETTINGS=$(if $(filter lane,$(1)),$(LANE_SETTINGS),$(TOP_SETTINGS)) \
+  SCHEDULE_LANE_ARRIVALS=$(LANE_BUILD)/views/edc_lane_clocks_$$(echo $(2) | tr A-Z a-z).txt \
+  THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_FF=$(TOP_LANE_LIB_FF) \
+  $(PNR_SCRIPT_RUN) scripts/schedule_report.tcl > $(6) 2>&1
+
+SCHEDULE_LANE_DEF := $(LANE_BUILD)/final/edc_lane.def
+SCHEDULE_TOP_DEF := $(TOP_BUILD)/final/lowari_edc.def
+SCHEDULE_DOCUMENT = python3 scripts/schedule_document.py \
+  --lane $(SCHEDULE_DIR)/lane_ss.tsv $(SCHEDULE_DIR)/lane_ff.tsv \
+  --top $(SCHEDULE_DIR)/top_ss.tsv $(SCHEDULE_DIR)/top_ff.tsv \
+  --lane-schedule $(LANE_SCHEDULE) --top-schedule $(TOP_SCHEDULE) \
+  --lane-clock-reports $(SCHEDULE_DIR)/clock_lane_ss.txt $(SCHEDULE_DIR)/clock_lane_ff.txt \
+  --top-clock-reports $(SCHEDULE_DIR)/clock_top_ss.txt $(1) \
+  --lane-arrivals $(LANE_BUILD)/views/edc_lane_clocks_ss.txt $(LANE_BUILD)/views/edc_lane_clocks_ff.txt \
+  --source $(SCHEDULE_DIR)/source.txt --out $(2)
+
+.PHONY: schedule-report schedule-report-cases
+schedule-report: $(LANE_BUILD)/final/edc_lane.gds $(TOP_BUILD)/final/lowari_edc.gds $(LANE_VIEWS_SOURCE)
+	rm -rf $(SCHEDULE_DIR) && mkdir -p $(SCHEDULE_DIR)
+	{ echo "the routed lane \`\`$(SCHEDULE_LANE_DEF)\`\`, SHA-256 $$(sha256sum $(SCHEDULE_LANE_DEF) | cut -c1-16)"; \
+	  echo "the routed top \`\`$(SCHEDULE_TOP_DEF)\`\`, SHA-256 $$(sha256sum $(SCHEDULE_TOP_DEF) | cut -c1-16)"; \
+	  echo "the lane's tables of arrivals in \`\`$(LANE_BUILD)/views\`\`, SHA-256 $$(cat $(LANE_BUILD)/views/edc_lane_clocks_ss.txt $(LANE_BUILD)/views/edc_lane_clocks_ff.txt | sha256sum | cut -c1-16)"; \
+	  echo "the scripts and schedules of commit $$(git rev-parse --short=12 HEAD)$$(git diff --quiet HEAD -- scripts flow constraints || echo ', with changes not committed')"; } > $(SCHEDULE_DIR)/source.txt
+	@status=0; \
+	for corner in SS FF; do \
+	  suffix=$$(echo $$corner | tr A-Z a-z); \
+	  $(call schedule_session,lane,$$corner,$(SCHEDULE_LANE_DEF),$(LANE_SCHEDULE),$(SCHEDULE_DIR)/lane_$$suffix.tsv,$(SCHEDULE_DIR)/lane_$$suffix.log) || status=1; \
+	  $(call schedule_session,top,$$corner,$(SCHEDULE_TOP_DEF),$(TOP_SCHEDULE),$(SCHEDULE_DIR)/top_$$suffix.tsv,$(SCHEDULE_DIR)/top_$$suffix.log) || status=1; \
+	  $(call lane_clock_report,$(SCHEDULE_LANE_DEF),$(LANE_SCHEDULE),$$corner,$(SCHEDULE_DIR)/clock_lane_$$suffix.txt) || true; \
+	  $(call top_clock_report,$(SCHEDULE_TOP_DEF),$(TOP_SCHEDULE),$$corner,$(SCHEDULE_DIR)/clock_top_$$suffix.txt,$(LANE_BUILD)/views/edc_lane_clocks_$$suffix.txt) || true; \
+	done; \
+	grep -hE "^(FAIL|schedule report)" $(SCHEDULE_DIR)/*.log; \
+	$(call SCHEDULE_DOCUMENT,$(SCHEDULE_DIR)/clock_top_ff.txt,$(SCHEDULE_REPORT)) || status=1; \
+	exit $$status
+
+# The lane's SS session must fail without its layout and on each schedule
+# in tests/cases/schedule, naming the rule that cases.txt gives, while the
+# written schedule passes. The report must also fail when a clock report
+# disagrees with a session by 1 ps at one sink.
+SCHEDULE_CASE_SOURCE := tests/cases/schedule
+SCHEDULE_CASE_DIR := $(SCHEDULE_DIR)/cases
+
+schedule-report-cases: schedule-report
+	rm -rf $(SCHEDULE_CASE_DIR) && mkdir -p $(SCHEDULE_CASE_DIR)
+	@if $(call schedule_session,lane,SS,$(SCHEDULE_CASE_DIR)/missing.def,$(LANE_SCHEDULE),$(SCHEDULE_CASE_DIR)/missing.tsv,$(SCHEDULE_CASE_DIR)/missing.log); then \
+	  echo "schedule_report passed without its layout"; exit 1; fi
+	@grep -q "^FAIL inputs:" $(SCHEDULE_CASE_DIR)/missing.log || \
+	  { echo "schedule_report failed without its layout but not on its inputs"; exit 1; }
+	@echo "schedule_report failed without its layout, as it must"
+	@grep -q "^schedule report: every scheduled sink measured at SS" $(SCHEDULE_DIR)/lane_ss.log || \
+	  { echo "the written schedule fails too, so the cases show nothing"; exit 1; }
+	@while read case rule; do \
+	  log=$(SCHEDULE_CASE_DIR)/$$case.log; \
+	  if $(call schedule_session,lane,SS,$(SCHEDULE_LANE_DEF),$(SCHEDULE_CASE_SOURCE)/$$case.csv,$(SCHEDULE_CASE_DIR)/$$case.tsv,$$log); then \
+	    echo "schedule_report passed the broken case $$case"; exit 1; fi; \
+	  grep -q "^FAIL $$rule:" $$log || \
+	    { echo "schedule_report failed $$case without failing $$rule"; tail -n 5 $$log; exit 1; }; \
+	  grep "^FAIL $$rule:" $$log | head -n 1; \
+	  echo "schedule_report failed $$case on $$rule, as it must"; \
+	done < $(SCHEDULE_CASE_SOURCE)/cases.txt
+	awk '/^(INFO|PASS|FAIL) schedule:/ && !done { match($$0, /offset -?[0-9.]+ ps/); \
+	  value = substr($$0, RSTART + 7, RLENGTH - 10) + 1.0; \
+	  $$0 = substr($$0, 1, RSTART - 1) sprintf("offset %.1f ps", value) substr($$0, RSTART + RLENGTH); done = 1 } {print}' \
+	  $(SCHEDULE_DIR)/clock_top_ff.txt > $(SCHEDULE_CASE_DIR)/clock_top_ff.txt
+	@if $(call SCHEDULE_DOCUMENT,$(SCHEDULE_CASE_DIR)/clock_top_ff.txt,$(SCHEDULE_CASE_DIR)/report.rst) \
+	  > $(SCHEDULE_CASE_DIR)/document.log 2>&1; then \
+	  echo "schedule_document passed a clock report that disagrees with it"; exit 1; fi
+	@grep -q "in the clock report" $(SCHEDULE_CASE_DIR)/document.log || \
+	  { echo "schedule_document failed the disagreeing clock report for another reason"; cat $(SCHEDULE_CASE_DIR)/document.log; exit 1; }
+	@cat $(SCHEDULE_CASE_DIR)/document.log
+	@echo "schedule_document failed a clock report that disagrees with it, as it must"
+
 # SIGN-OFF
 # Both levels from the RTL to their GDS, the sign-off command on the lane
 # and then on the top, whose levels check reads the lane's run in its

@@ -165,6 +165,7 @@ proc mean_arrival {pin clock} {
 # for every pin on the way, so each tree cell is traced once.
 set part_names {input logic buffer delay wire}
 set cached_parts {}
+set cached_stages {}
 
 proc zero_parts {} {
   global part_names
@@ -181,11 +182,12 @@ proc add_part {parts name value} {
 }
 
 proc clock_parts {pin clock} {
-  global cached_parts delay_buffer_pattern
+  global cached_parts cached_stages delay_buffer_pattern
   set name [get_full_name $pin]
   if {[dict exists $cached_parts $clock $name]} {
     return [dict get $cached_parts $clock $name]
   }
+  set stages {logic 0 buffer 0 delay 0}
   set here [mean_arrival $pin $clock]
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] != 1} {
@@ -198,6 +200,7 @@ proc clock_parts {pin clock} {
       stop "the clock net of $name has no driver"
     }
     set parts [add_part [zero_parts] input $here]
+    dict set cached_stages $clock $name $stages
   } elseif {[llength $drivers] == 1} {
     set driver [lindex $drivers 0]
     set cell [get_cells -of_objects $driver]
@@ -226,6 +229,9 @@ proc clock_parts {pin clock} {
     set driven [mean_arrival $driver $clock]
     set parts [clock_parts $input $clock]
     set parts [add_part $parts $kind [expr {$driven - [mean_arrival $input $clock]}]]
+    set stages [dict get $cached_stages $clock [get_full_name $input]]
+    dict incr stages $kind
+    dict set cached_stages $clock $name $stages
     set parts [add_part $parts wire [expr {$here - $driven}]]
   } else {
     stop "the clock net of $name has [llength $drivers] drivers"
@@ -239,6 +245,16 @@ proc clock_parts {pin clock} {
   }
   dict set cached_parts $clock $name $parts
   return $parts
+}
+
+# Cells of each kind on the clock path to a pin already traced.
+proc clock_stages {pin clock} {
+  global cached_stages
+  dict get $cached_stages $clock [get_full_name $pin]
+}
+
+proc format_stages {stages} {
+  lmap {kind count} $stages {format "%s_stages=%.2f" $kind $count}
 }
 
 proc scale_parts {parts factor} {
@@ -284,6 +300,7 @@ foreach clock $clocks {
   set count 0
   set parts [zero_parts]
   dict set parts lane 0.0
+  set stages {logic 0 buffer 0 delay 0}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -293,6 +310,7 @@ foreach clock $clocks {
     lassign [arrival $pin $clock] early late
     set total [expr {$total + ($early + $late) / 2.0}]
     set parts [sum_parts $parts [dict merge [clock_parts $pin $clock] {lane 0.0}]]
+    set stages [sum_parts $stages [clock_stages $pin $clock]]
     incr count
   }
   if {$count == 0} {
@@ -301,7 +319,8 @@ foreach clock $clocks {
   if {$level eq "top"} {
     set own_parts [scale_parts $parts [expr {1.0 / $count}]]
     record reference [concat clock=$clock scope=own registers=$count [format mean=%.3f [expr {$total / $count}]] \
-      [format_parts $own_parts] [format lane=%.3f [dict get $own_parts lane]]]
+      [format_parts $own_parts] [format lane=%.3f [dict get $own_parts lane]] \
+      [format_stages [scale_parts $stages [expr {1.0 / $count}]]]]
     lassign [dict get $lane_arrivals $clock] lane_count lane_mean
     set lanes [get_cells -filter "ref_name == $lane_macro"]
     if {[llength $lanes] != 4} {
@@ -312,13 +331,15 @@ foreach clock $clocks {
       set total [expr {$total + $lane_count * ([mean_arrival $pin $clock] + $lane_mean)}]
       set lane_parts [dict merge [clock_parts $pin $clock] [list lane $lane_mean]]
       set parts [sum_parts $parts [scale_parts $lane_parts $lane_count]]
+      set stages [sum_parts $stages [scale_parts [clock_stages $pin $clock] $lane_count]]
       incr count $lane_count
     }
   }
   set mean [expr {$total / $count}]
   set parts [scale_parts $parts [expr {1.0 / $count}]]
   dict set references $clock [list $mean $parts]
-  record reference [concat clock=$clock scope=all registers=$count [format mean=%.3f $mean] [format_parts $parts] [format lane=%.3f [dict get $parts lane]]]
+  record reference [concat clock=$clock scope=all registers=$count [format mean=%.3f $mean] [format_parts $parts] \
+    [format lane=%.3f [dict get $parts lane]] [format_stages [scale_parts $stages [expr {1.0 / $count}]]]]
   puts [format "INFO reference: %s mean arrival %.1f ps over %d registers off the schedule" $clock $mean $count]
 }
 
@@ -395,7 +416,7 @@ dict for {name entry} $scheduled_pins {
   }
   record sink [concat sink=$sink pin=$name clock=$clock offset=$offset \
     [format early=%.3f $early] [format late=%.3f $late] [format measured=%.3f $measured] \
-    [format_parts [clock_parts $pin $clock]] $paths]
+    [format_parts [clock_parts $pin $clock]] [format_stages [clock_stages $pin $clock]] $paths]
 }
 close $table
 file rename -force $::env(SCHEDULE_OUT).part $::env(SCHEDULE_OUT)
