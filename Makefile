@@ -226,8 +226,8 @@ SCHEDULE_DOCUMENT = python3 scripts/schedule_document.py \
 .PHONY: schedule-report schedule-report-cases
 schedule-report: $(LANE_BUILD)/final/edc_lane.gds $(TOP_BUILD)/final/lowari_edc.gds $(LANE_VIEWS_SOURCE)
 	rm -rf $(SCHEDULE_DIR) && mkdir -p $(SCHEDULE_DIR)
-	{ echo "the routed lane \`\`$(SCHEDULE_LANE_DEF)\`\`, SHA-256 $$(sha256sum $(SCHEDULE_LANE_DEF) | cut -c1-16)"; \
-	  echo "the routed top \`\`$(SCHEDULE_TOP_DEF)\`\`, SHA-256 $$(sha256sum $(SCHEDULE_TOP_DEF) | cut -c1-16)"; \
+	{ echo "the routed lane \`\`$(SCHEDULE_LANE_DEF)\`\`, SHA-256 $$(sha256sum $(SCHEDULE_LANE_DEF) | cut -c1-16), whose GDS has SHA-256 $$(sha256sum $(LANE_BUILD)/final/edc_lane.gds | cut -c1-16)"; \
+	  echo "the routed top \`\`$(SCHEDULE_TOP_DEF)\`\`, SHA-256 $$(sha256sum $(SCHEDULE_TOP_DEF) | cut -c1-16), whose GDS has SHA-256 $$(sha256sum $(TOP_BUILD)/final/lowari_edc.gds | cut -c1-16)"; \
 	  echo "the lane's tables of arrivals in \`\`$(LANE_BUILD)/views\`\`, SHA-256 $$(cat $(LANE_BUILD)/views/edc_lane_clocks_ss.txt $(LANE_BUILD)/views/edc_lane_clocks_ff.txt | sha256sum | cut -c1-16)"; \
 	  echo "the scripts and schedules of commit $$(git rev-parse --short=12 HEAD)$$(git diff --quiet HEAD -- scripts flow constraints || echo ', with changes not committed')"; } > $(SCHEDULE_DIR)/source.txt
 	@status=0; \
