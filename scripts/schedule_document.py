@@ -218,7 +218,8 @@ def level_section(title, level, schedule, ss, ff, clock_reports):
     # SLACKS
     lines.append("The worst hold paths at FF and setup paths at SS into and out of each sink are listed below. "
                  "Where the worst path into or out of a register is a scan path (its ``SI`` pin or the next flop's), "
-                 "the worst functional path is given beside it.")
+                 "the worst functional path is given beside it. A slack into a macro pin is what is left after "
+                 "the macro's own hold or setup time from its Liberty view.")
     lines.append("")
     rows = []
     for sink in schedule:
