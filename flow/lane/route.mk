@@ -3,16 +3,18 @@
 # it uses.
 include tools/route.mk
 
-.PHONY: cts-lane route-lane final-lane clock-report-lane clock-report-lane-cases equiv-lane-final
+.PHONY: cts-lane route-lane eco-lane final-lane clock-report-lane clock-report-lane-cases equiv-lane-final
 
 LANE_SCHEDULE := $(LANE_FLOW)/skew_schedule.csv
 LANE_SHIFT_SDC := constraints/edc_lane.shift.sdc
 LANE_CTS_STAMP := $(call lane_stamp,cts,$(LANE_FLOW)/cts.tcl $(LAYOUT_HOOKS) $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SCHEDULE),$(THREADS))
 LANE_ROUTE_STAMP := $(call lane_stamp,route,$(LANE_FLOW)/route.tcl $(LAYOUT_HOOKS) $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC),$(THREADS))
+LANE_ECO_STAMP := $(call lane_stamp,eco,$(LANE_FLOW)/eco.tcl $(LAYOUT_HOOKS) $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC),$(THREADS))
 LANE_FINAL_STAMP := $(call lane_stamp,final,$(LANE_FLOW)/finish.tcl $(LAYOUT_HOOKS) $(LANE_FLOW)/gds.py $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC),$(THREADS))
 
 cts-lane: $(LANE_BUILD)/cts/edc_lane.odb
 route-lane: $(LANE_BUILD)/route/edc_lane.odb
+eco-lane: $(LANE_BUILD)/eco/edc_lane.odb
 final-lane: $(LANE_BUILD)/final/edc_lane.gds
 
 # CLOCK TREES TO THE SKEW SCHEDULE
@@ -27,13 +29,21 @@ $(LANE_BUILD)/route/edc_lane.odb: $(LANE_ROUTE_STAMP) $(LANE_BUILD)/cts/edc_lane
 	$(call layout,$(LANE_FLOW)/route.tcl,$(LANE_BUILD)/route/route.log)
 	cat $(LANE_BUILD)/route/summary.txt
 
+# ECO STAGE
+# The last hold, setup, slew and load repairs on the routed database, each
+# with an incremental route, and the router's check of the result.
+$(LANE_BUILD)/eco/edc_lane.odb: $(LANE_ECO_STAMP) $(LANE_BUILD)/route/edc_lane.odb
+	rm -rf $(LANE_BUILD)/eco
+	$(call layout,$(LANE_FLOW)/eco.tcl,$(LANE_BUILD)/eco/eco.log)
+	cat $(LANE_BUILD)/eco/summary.txt
+
 # FILL, CHECKS AND FINAL VIEWS
 # The GDS is streamed by KLayout from the final DEF, with the cells' own
 # layouts. The table has no layout in the platform and stays an empty cell.
 LANE_STREAM_LEFS = $(shell printf 'source %s\nputs [concat $$tech_lef $$cell_lefs $$macro_lefs]\n' $(LANE_SETTINGS) | tclsh)
 LANE_STREAM_GDS = $(shell printf 'source %s\nputs [lmap vt $$vt_flavours {string cat $$platform_dir/gds/asap7sc7p5t_28_ [string map {VT {}} $$vt] _220121a.gds}]\n' $(LANE_SETTINGS) | tclsh)
 
-$(LANE_BUILD)/final/edc_lane.gds: $(LANE_FINAL_STAMP) $(LANE_BUILD)/route/edc_lane.odb
+$(LANE_BUILD)/final/edc_lane.gds: $(LANE_FINAL_STAMP) $(LANE_BUILD)/eco/edc_lane.odb
 	rm -rf $(LANE_BUILD)/final
 	$(call layout,$(LANE_FLOW)/finish.tcl,$(LANE_BUILD)/final/finish.log)
 	python3 $(LANE_FLOW)/gds.py --def $(LANE_BUILD)/final/edc_lane.def --top edc_lane \

@@ -56,36 +56,15 @@ write_db $out_dir/${design_top}_global.odb
 set rules_file $platform_dir/rcx_patterns.rules
 detailed_route -output_drc $out_dir/drc_first.rpt -verbose 1
 
-# REPAIR ON EXTRACTED WIRES
-# Hold keeps a few ps in hand for fill and for the gap to the sign-off
-# extraction.
-repair_routed $rules_file 5
 write_db $out_dir/$design_top.odb
 
-# ROUTER CHECK
-set violations [router_violations $out_dir/drc.rpt]
-if {$violations > 0} {
-  error "route: $violations router violations remain, listed in $out_dir/drc.rpt"
-}
-check_antennas -report_file $out_dir/antenna.txt
-
-# REPORTS
+# SLACK BEFORE THE ECO STAGE
 extract_for_timing $rules_file
-foreach mode {func shift} {
-  report_checks -path_delay max -scene ${mode}_SS -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/setup_paths_$mode.txt
-  foreach corner {SS FF} {
-    report_checks -path_delay min -scene ${mode}_$corner -group_path_count 10 -format full_clock_expanded -digits 1 > $out_dir/hold_paths_${mode}_[string tolower $corner].txt
-  }
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
-
 set summary [open $out_dir/summary.txt w]
 foreach mode {func shift} {
   puts $summary [format "${mode}_setup_wns_ps %.1f" [worst_slack -max -scene ${mode}_SS]]
-  puts $summary [format "${mode}_setup_tns_ps %.1f" [total_negative_slack -max -scene ${mode}_SS]]
   foreach corner {SS FF} {
     puts $summary [format "${mode}_hold_wns_[string tolower $corner]_ps %.1f" [worst_slack -min -scene ${mode}_$corner]]
   }
 }
-puts $summary "router_violations $violations"
 close $summary

@@ -15,7 +15,7 @@ foreach corner $corners {
     read_liberty $lib
   }
 }
-read_db $build_dir/route/$design_top.odb
+read_db $build_dir/eco/$design_top.odb
 set ::clock_tree_built 1
 read_sdc -mode func $func_sdc
 read_sdc -mode shift $project_dir/constraints/lowari_edc.shift.sdc

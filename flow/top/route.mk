@@ -1,15 +1,16 @@
 # TOP CLOCK TREES, ROUTING AND FINAL VIEWS
 # Included after flow/top/top.mk, whose stamp macro, folders and lane views
 # it uses.
-.PHONY: cts-top route-top final-top clock-report-top clock-report-top-cases
+.PHONY: cts-top route-top eco-top final-top clock-report-top clock-report-top-cases
 
 TOP_SCHEDULE := $(TOP_FLOW)/skew_schedule.csv
 TOP_SHIFT_SDC := constraints/lowari_edc.shift.sdc
 TOP_CTS_STAMP := $(call top_stamp,cts,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SCHEDULE),$(THREADS))
 TOP_ROUTE_STAMP := $(call top_stamp,route,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_SCHEDULE) $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS))
+TOP_ECO_STAMP := $(call top_stamp,eco,$(TOP_FLOW)/eco.tcl $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS))
 TOP_FINAL_STAMP := $(call top_stamp,final,$(TOP_FLOW)/finish.tcl $(TOP_FLOW)/gds.py $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS))
 
-TOP_ROUTE_TARGETS := $(TOP_BUILD)/cts/lowari_edc.odb $(TOP_BUILD)/route/lowari_edc.odb $(TOP_BUILD)/final/lowari_edc.gds
+TOP_ROUTE_TARGETS := $(TOP_BUILD)/cts/lowari_edc.odb $(TOP_BUILD)/route/lowari_edc.odb $(TOP_BUILD)/eco/lowari_edc.odb $(TOP_BUILD)/final/lowari_edc.gds
 $(TOP_ROUTE_TARGETS): export THREADS := $(THREADS)
 $(TOP_ROUTE_TARGETS): export TOP_BUILD := $(TOP_BUILD)
 $(TOP_ROUTE_TARGETS): export LANE_LEF := $(TOP_LANE_LEF)
@@ -18,6 +19,7 @@ $(TOP_ROUTE_TARGETS): export LANE_LIB_FF := $(TOP_LANE_LIB_FF)
 
 cts-top: $(TOP_BUILD)/cts/lowari_edc.odb
 route-top: $(TOP_BUILD)/route/lowari_edc.odb
+eco-top: $(TOP_BUILD)/eco/lowari_edc.odb
 final-top: $(TOP_BUILD)/final/lowari_edc.gds
 
 # CLOCK TREES TO THE SKEW SCHEDULE
@@ -33,6 +35,14 @@ $(TOP_BUILD)/route/lowari_edc.odb: $(TOP_ROUTE_STAMP) $(TOP_BUILD)/cts/lowari_ed
 	$(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route/route.log)
 	cat $(TOP_BUILD)/route/summary.txt
 
+# ECO STAGE
+# The last hold, setup, slew and load repairs on the routed database, each
+# with an incremental route, and the router's check of the result.
+$(TOP_BUILD)/eco/lowari_edc.odb: $(TOP_ECO_STAMP) $(TOP_BUILD)/route/lowari_edc.odb
+	rm -rf $(TOP_BUILD)/eco
+	$(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco/eco.log)
+	cat $(TOP_BUILD)/eco/summary.txt
+
 # FILL, CHECKS AND FINAL VIEWS
 # The GDS is streamed by KLayout from the final DEF, with the cells' own
 # layouts and the routed lane's GDS. The pattern banks and the lane's tables
@@ -45,7 +55,7 @@ TOP_STREAM_LEFS = $(call top_settings_value,concat $$tech_lef $$cell_lefs $$macr
 TOP_STREAM_GDS = $(call top_settings_value,lmap vt $$vt_flavours {string cat $$platform_dir/gds/asap7sc7p5t_28_ [string map {VT {}} $$vt] _220121a.gds}) \
   $(abspath $(LANE_BUILD)/final/edc_lane.gds)
 
-$(TOP_BUILD)/final/lowari_edc.gds: $(TOP_FINAL_STAMP) $(TOP_BUILD)/route/lowari_edc.odb $(LANE_BUILD)/final/edc_lane.gds
+$(TOP_BUILD)/final/lowari_edc.gds: $(TOP_FINAL_STAMP) $(TOP_BUILD)/eco/lowari_edc.odb $(LANE_BUILD)/final/edc_lane.gds
 	rm -rf $(TOP_BUILD)/final
 	$(call layout,$(TOP_FLOW)/finish.tcl,$(TOP_BUILD)/final/finish.log)
 	python3 $(TOP_FLOW)/gds.py --def $(TOP_BUILD)/final/lowari_edc.def --top lowari_edc \
