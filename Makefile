@@ -319,6 +319,18 @@ runs/img/edc_lane_gds.png: flow/gds_picture.py $(LANE_BUILD)/final/edc_lane.gds
 runs/img/lowari_edc_gds.png: flow/gds_picture.py build/lowari_edc/final/lowari_edc.gds
 	$(PYTHON_EXE) flow/gds_picture.py --gds build/lowari_edc/final/lowari_edc.gds --width 1800 --show 20 30 40 50 60 70 --out $@
 
+# IR DROP MAPS
+# The top's drop on each rail, drawn from the voltage files of the last
+# sign-off run of the top. The die is the frozen L's bounding box.
+IR_DIR ?= build/signoff/lowari_edc/ir
+IR_MAPS := runs/img/lowari_edc_ir_vdd.png runs/img/lowari_edc_ir_vss.png
+.PHONY: ir-maps
+ir-maps:
+	python3 scripts/ir_map.py --voltage $(IR_DIR)/VDD.voltage.csv --net VDD --limit 1.7 \
+	  --width 634.608 --height 254.88 --out runs/img/lowari_edc_ir_vdd.png
+	python3 scripts/ir_map.py --voltage $(IR_DIR)/VSS.voltage.csv --net VSS --limit 1.7 \
+	  --width 634.608 --height 254.88 --out runs/img/lowari_edc_ir_vss.png
+
 # CONTINUOUS INTEGRATION
 # Function first, then the lane through placement with its checks and its
 # equivalence proof, then both levels' early sign-off and the four-state
