@@ -102,6 +102,7 @@
       "+test=busy +seed=3",
       "+test=sequencer +seed=4",
       "+test=prbs +seed=5",
+      "+test=prbs +seed=36",
       "+test=resets +seed=6",
       "+test=resets +seed=16",
       "+test=latency +seed=7",

@@ -17,6 +17,14 @@ package edc_top_bench_pkg;
     int        tag;
   } stream_change_t;
 
+  typedef struct {
+    longint    cycle;
+    bit [30:0] state;
+  } prbs_sample_t;
+
+  // PRBS states shown are kept this many lane cycles, longer than a change's deadline.
+  localparam int PRBS_HISTORY = 256;
+
   // WORD EXPECTATION
   localparam int WORD_KNOWN        = 0;
   localparam int WORD_ANY          = 1;
@@ -295,6 +303,12 @@ package edc_top_bench_pkg;
     longint         change_edge [int];
     bit             seq_end_seen;
 
+    // lane cycles from a request to the word that shows its change, and the PRBS
+    // state behind each word shown, to judge a seed that equals the state it replaces
+    longint         change_delay;
+    bit             change_delay_known;
+    prbs_sample_t   shown_prbs [$];
+
     function new(int lane_index, edc_top_model lane_view);
       lane = lane_index;
       name = $sformatf("lane %0d", lane);
@@ -320,6 +334,7 @@ package edc_top_bench_pkg;
       paused_steps = 0;
       lag = 0;
       seq_end_seen = 1'b0;
+      change_delay_known = 1'b0;
       codes_live = 1'b0;
       resync_at = 0;
       start_gap(4, 1 << 30);             // the lane reset is low from the start
@@ -539,7 +554,12 @@ package edc_top_bench_pkg;
       last = pending[count - 1];
       change_words[last.tag] = candidate.cursor.running ? candidate.cursor.words : -1;
       change_edge[last.tag] = launch_edge;
-      if (verbose) $display("%s: change %0d (kind %0d) seen at lane cycle %0d", name, last.tag, last.kind, cycle);
+      if (last.kind != CHANGE_SEQ_CTRL) begin
+        change_delay = cycle - last.armed;
+        change_delay_known = 1'b1;
+      end
+      if (verbose) $display("%s: change %0d (kind %0d) seen at lane cycle %0d, %0d after its request", name, last.tag,
+                            last.kind, cycle, cycle - last.armed);
       for (int i = 0; i < count; i++) void'(pending.pop_front());
       state = candidate;
     endfunction
@@ -667,6 +687,20 @@ package edc_top_bench_pkg;
       if (recent_words.size() > 64) void'(recent_words.pop_front());
     endfunction
 
+    // A seed that equals the state that the generator would have reached at the
+    // load changes nothing. The load is due at the same delay after its request
+    // as the last change that showed, since all of them take effect at A+3.
+    local function bit seed_unseen_at_load(stream_change_t change);
+      longint load_cycle;
+      if (change.kind != CHANGE_PRBS_SEED || !change_delay_known) return 1'b0;
+      load_cycle = change.armed + change_delay;
+      foreach (shown_prbs[i]) begin
+        if (shown_prbs[i].cycle == load_cycle)
+          return shown_prbs[i].state == prbs_seed_state(change.value[30:0], state.prbs_cfg);
+      end
+      return 1'b0;
+    endfunction
+
     // A change still unseen at its deadline must be one that changes nothing
     // that this lane shows. It is then applied quietly.
     local function void expire_changes();
@@ -689,6 +723,13 @@ package edc_top_bench_pkg;
         changed.apply(pending[0], view);
         changed.settle(view);
         kind_after = changed.expect_word(view, word_after);
+        if (kind_before == WORD_KNOWN && kind_after == WORD_KNOWN && word_before != word_after
+            && seed_unseen_at_load(pending[0])) begin
+          if (verbose) $display("%s: change %0d loads the state that the generator held at lane cycle %0d", name,
+                                pending[0].tag, pending[0].armed + change_delay);
+          void'(pending.pop_front());
+          continue;
+        end
         if (kind_before == WORD_KNOWN && kind_after == WORD_KNOWN && word_before != word_after) begin
           fail($sformatf("change %0d (kind %0d, value %h) never showed", pending[0].tag, pending[0].kind, pending[0].value));
           lost = 1'b1;
@@ -721,6 +762,7 @@ package edc_top_bench_pkg;
       bit [15:0] expected;
       bit running_before;
       bit free;
+      prbs_sample_t shown;
       launch_edge = edge_count;
       if (core_falling && (gap || launch_edge > protect_edge)) enter_core_gap();
 
@@ -800,6 +842,12 @@ package edc_top_bench_pkg;
       end
 
       remember_expected();
+      if (!gap && state.source == SRC_PRBS && state.prbs_known && !state.prbs_rewind) begin
+        shown.cycle = cycle;
+        shown.state = state.prbs;
+        shown_prbs.push_back(shown);
+        if (shown_prbs.size() > PRBS_HISTORY) void'(shown_prbs.pop_front());
+      end
       if (running_before && !state.cursor.running) seq_end_seen = 1'b1;
       if (counting && !gap && state.is_data()) data_words++;
       if (state.prbs_rewind) begin
