@@ -72,45 +72,79 @@ check-outline-cases:
 	done < $(OUTLINE_CASE_SOURCE)/cases.txt
 
 # PER-LANE LATENCY
-# The top testbench's latency run, once on the RTL. Each lane's figure must
-# give the interface specification's latency from FIFO read to ser_data
-# (10 lane cycles), within the limit of 14, and the same in every lane.
+# The top testbench's latency run with the FIFO read probe bound into every
+# lane, once on the RTL and once on the routed top netlist with the routed
+# lane netlist in each lane. Each lane's latency from FIFO read to ser_data
+# must be the interface specification's (10 lane cycles), within the limit of
+# 14, and the same in every lane, and every later word must follow its read at
+# that distance. At least one play of the run's 20-word segment is compared.
+.PHONY: latency-report
+
 LATENCY_DIR ?= $(OUTLINE_DIR)/latency
 LATENCY_EXPECTED ?= 10
 LATENCY_LIMIT := 14
+LATENCY_MIN_WORDS := 20
 LATENCY_DESIGN := designs/lowari_edc.json
+LATENCY_TOP_NETLIST ?= $(TOP_BUILD)/final/lowari_edc.v
+LATENCY_LANE_NETLIST ?= $(LANE_BUILD)/final/edc_lane.v
+LATENCY_REPORT := runs/latency.rst
 LATENCY_BENCH = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(LATENCY_DESIGN))
+latency_limits = --expected $(LATENCY_EXPECTED) --limit $(LATENCY_LIMIT) --min-words $(LATENCY_MIN_WORDS)
 
-check-latency:
-	rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)
-	python3 scripts/lane_latency.py sources $(LATENCY_DESIGN) > $(LATENCY_DIR)/lowari_edc.f
+check-latency: $(SCAN_CELLS_COPIED)
+	rm -rf $(LATENCY_DIR) && mkdir -p $(LATENCY_DIR)/rtl $(LATENCY_DIR)/netlist
 	python3 scripts/lane_latency.py plusargs $(LATENCY_DESIGN) > $(LATENCY_DIR)/plusargs.txt
-	@$(call latency_simulate,$(LATENCY_DIR)/lowari_edc.f,$(LATENCY_BENCH),$$(cat $(LATENCY_DIR)/plusargs.txt),$(LATENCY_DIR)/latency.log); \
-	python3 scripts/lane_latency.py judge $(LATENCY_DIR)/latency.log --status $$simulator_status \
-	  --expected $(LATENCY_EXPECTED) --limit $(LATENCY_LIMIT)
+	python3 scripts/lane_latency.py sources $(LATENCY_DESIGN) > $(LATENCY_DIR)/rtl/lowari_edc.f
+	python3 scripts/lane_latency.py netlist-sources $(LATENCY_DESIGN) --top $(LATENCY_TOP_NETLIST) \
+	  --lane $(LATENCY_LANE_NETLIST) > $(LATENCY_DIR)/netlist/lowari_edc.f
+	@status=0; \
+	$(call latency_simulate,$(LATENCY_DIR)/rtl/lowari_edc.f,$(LATENCY_BENCH),$$(cat $(LATENCY_DIR)/plusargs.txt),$(LATENCY_DIR)/rtl/latency.log); \
+	echo $$simulator_status > $(LATENCY_DIR)/rtl/status; \
+	python3 scripts/lane_latency.py judge $(LATENCY_DIR)/rtl/latency.log --view rtl --status $$simulator_status \
+	  $(latency_limits) || status=1; \
+	$(call latency_simulate_netlist,$(LATENCY_DIR)/netlist/lowari_edc.f,$(LATENCY_BENCH),$$(cat $(LATENCY_DIR)/plusargs.txt),$(LATENCY_DIR)/netlist/latency.log); \
+	echo $$simulator_status > $(LATENCY_DIR)/netlist/status; \
+	python3 scripts/lane_latency.py judge $(LATENCY_DIR)/netlist/latency.log --view netlist --status $$simulator_status \
+	  $(latency_limits) || status=1; \
+	exit $$status
+
+# The table of both runs, written only where both pass. It names the commit,
+# with -dirty where tracked files differ from it.
+latency-report: check-latency
+	python3 scripts/lane_latency.py report $(latency_limits) \
+	  --rtl-log $(LATENCY_DIR)/rtl/latency.log --rtl-status $$(cat $(LATENCY_DIR)/rtl/status) \
+	  --netlist-log $(LATENCY_DIR)/netlist/latency.log --netlist-status $$(cat $(LATENCY_DIR)/netlist/status) \
+	  --top-netlist $(LATENCY_TOP_NETLIST) --lane-netlist $(LATENCY_LANE_NETLIST) \
+	  --plusargs "$$(cat $(LATENCY_DIR)/plusargs.txt)" \
+	  --commit "$$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo -dirty)" --out $(LATENCY_REPORT)
 
 # WRONG EXPECTATIONS AND BROKEN LOGS
 # The judgement must fail on a latency that the specification does not give,
-# on a simulator that stops with an error, without a log, and on each case
-# that tests/cases/latency/make_cases.py writes from the real log. The real
-# log must pass each rule that a case breaks.
+# without the routed netlist, on a simulator that stops with an error,
+# without a log, and on each case that tests/cases/latency/make_cases.py
+# writes from the real RTL log. The real log must pass each rule that a case
+# breaks.
 LATENCY_CASE_SOURCE := tests/cases/latency
 LATENCY_CASE_DIR := $(OUTLINE_DIR)/latency_cases
-latency_judge = python3 scripts/lane_latency.py judge $(1) --status 0 --expected $(LATENCY_EXPECTED) --limit $(LATENCY_LIMIT) > $(2) 2>&1
+latency_judge = python3 scripts/lane_latency.py judge $(1) --view rtl --status 0 $(latency_limits) > $(2) 2>&1
 
 check-latency-cases:
 	rm -rf $(LATENCY_CASE_DIR) && mkdir -p $(LATENCY_CASE_DIR)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-latency LATENCY_DIR=$(LATENCY_CASE_DIR)/base > $(LATENCY_CASE_DIR)/base.log 2>&1 || \
-	  { echo "the latency run fails on the RTL, so the cases show nothing, see $(LATENCY_CASE_DIR)/base.log"; exit 1; }
+	  { echo "the latency runs fail as they stand, so the cases show nothing, see $(LATENCY_CASE_DIR)/base.log"; exit 1; }
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-latency LATENCY_DIR=$(LATENCY_CASE_DIR)/expected_11 LATENCY_EXPECTED=11 \
 	    > $(LATENCY_CASE_DIR)/expected_11.log 2>&1; then \
 	  echo "check-latency passed with an expected latency of 11"; exit 1; fi
-	@grep -q "^FAIL latency/lane0:" $(LATENCY_CASE_DIR)/expected_11.log || \
-	  { echo "check-latency failed with an expected latency of 11, but not on the latency"; exit 1; }
+	@test $$(grep -c "^FAIL latency/lane0:" $(LATENCY_CASE_DIR)/expected_11.log) -eq 2 || \
+	  { echo "check-latency failed with an expected latency of 11, but not on both views' latency"; exit 1; }
 	@echo "check-latency failed with an expected latency of 11, as it must"
-	@$(call latency_simulate,$(LATENCY_CASE_DIR)/base/lowari_edc.f,no_such_bench,$$(cat $(LATENCY_CASE_DIR)/base/plusargs.txt),$(LATENCY_CASE_DIR)/no_bench.sim.log); \
-	if python3 scripts/lane_latency.py judge $(LATENCY_CASE_DIR)/no_bench.sim.log --status $$simulator_status \
-	    --expected $(LATENCY_EXPECTED) --limit $(LATENCY_LIMIT) > $(LATENCY_CASE_DIR)/no_bench.log 2>&1; then \
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-latency LATENCY_DIR=$(LATENCY_CASE_DIR)/no_netlist \
+	    LATENCY_TOP_NETLIST=$(LATENCY_CASE_DIR)/missing.v > $(LATENCY_CASE_DIR)/no_netlist.log 2>&1; then \
+	  echo "check-latency passed without the routed top netlist"; exit 1; fi
+	@echo "check-latency failed without the routed top netlist, as it must"
+	@$(call latency_simulate,$(LATENCY_CASE_DIR)/base/rtl/lowari_edc.f,no_such_bench,$$(cat $(LATENCY_CASE_DIR)/base/plusargs.txt),$(LATENCY_CASE_DIR)/no_bench.sim.log); \
+	if python3 scripts/lane_latency.py judge $(LATENCY_CASE_DIR)/no_bench.sim.log --view rtl --status $$simulator_status \
+	    $(latency_limits) > $(LATENCY_CASE_DIR)/no_bench.log 2>&1; then \
 	  echo "the judgement passed a simulator that stopped with exit code $$simulator_status"; exit 1; fi; \
 	grep -q "^FAIL simulation:" $(LATENCY_CASE_DIR)/no_bench.log || \
 	  { echo "the judgement failed a stopped simulator, but not on the simulation"; exit 1; }
@@ -118,8 +152,8 @@ check-latency-cases:
 	@if $(call latency_judge,$(LATENCY_CASE_DIR)/missing.sim.log,$(LATENCY_CASE_DIR)/missing.log); then \
 	  echo "the judgement passed without a log"; exit 1; fi
 	@echo "the judgement failed without a log, as it must"
-	python3 $(LATENCY_CASE_SOURCE)/make_cases.py $(LATENCY_CASE_DIR)/base/latency.log $(LATENCY_CASE_DIR)
-	@$(call latency_judge,$(LATENCY_CASE_DIR)/base/latency.log,$(LATENCY_CASE_DIR)/base.judge.log) || true
+	python3 $(LATENCY_CASE_SOURCE)/make_cases.py $(LATENCY_CASE_DIR)/base/rtl/latency.log $(LATENCY_CASE_DIR)
+	@$(call latency_judge,$(LATENCY_CASE_DIR)/base/rtl/latency.log,$(LATENCY_CASE_DIR)/base.judge.log) || true
 	@while read case rule; do \
 	  case $$case in ''|'#'*) continue;; esac; \
 	  if $(call latency_judge,$(LATENCY_CASE_DIR)/$$case.log,$(LATENCY_CASE_DIR)/$$case.judge.log); then \

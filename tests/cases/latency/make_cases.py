@@ -5,8 +5,8 @@ import sys
 
 def edit(text, pattern, replacement, case):
     result, found = re.subn(pattern, replacement, text, flags=re.MULTILINE)
-    if found != 1:
-        sys.exit("make_cases: %s: %d matches of %s, not 1" % (case, found, pattern))
+    if found == 0:
+        sys.exit("make_cases: %s: no match of %s" % (case, pattern))
     return result
 
 
@@ -15,11 +15,15 @@ def main():
     with open(log) as handle:
         text = handle.read()
 
-    # Lane 2's figure left out, and lane 3 one cycle later than the others.
+    # Lane 2's figure left out, lane 3 one cycle later than the others, every
+    # lane at 15 cycles, two misses in lane 1 and five words compared in lane 0.
     cases = {
-        "missing_figure": edit(text, r"^FIGURE latency_lane2_cycles .*\n", "", "missing_figure"),
-        "unequal_lanes": edit(text, r"^(FIGURE latency_lane3_cycles )(\d+)$",
+        "missing_figure": edit(text, r"^FIGURE fifo_to_ser_lane2_cycles .*\n", "", "missing_figure"),
+        "unequal_lanes": edit(text, r"^(FIGURE fifo_to_ser_lane3_cycles )(\d+)$",
                               lambda match: match.group(1) + str(int(match.group(2)) + 1), "unequal_lanes"),
+        "over_limit": edit(text, r"^(FIGURE fifo_to_ser_lane\d_cycles )\d+$", r"\g<1>15", "over_limit"),
+        "misses": edit(text, r"^(FIGURE fifo_to_ser_lane1_misses )\d+$", r"\g<1>2", "misses"),
+        "few_words": edit(text, r"^(FIGURE fifo_to_ser_lane0_data_words )\d+$", r"\g<1>5", "few_words"),
     }
     for name, content in cases.items():
         with open("%s/%s.log" % (folder, name), "w") as handle:
