@@ -98,11 +98,11 @@ check-latency: $(SCAN_CELLS_COPIED)
 	python3 scripts/lane_latency.py netlist-sources $(LATENCY_DESIGN) --top $(LATENCY_TOP_NETLIST) \
 	  --lane $(LATENCY_LANE_NETLIST) > $(LATENCY_DIR)/netlist/lowari_edc.f
 	@status=0; \
-	$(call latency_simulate,$(LATENCY_DIR)/rtl/lowari_edc.f,$(LATENCY_BENCH),$$(cat $(LATENCY_DIR)/plusargs.txt),$(LATENCY_DIR)/rtl/latency.log); \
+	$(call bench_simulate,$(LATENCY_DIR)/rtl/lowari_edc.f,$(LATENCY_BENCH),$$(cat $(LATENCY_DIR)/plusargs.txt),$(LATENCY_DIR)/rtl/latency.log); \
 	echo $$simulator_status > $(LATENCY_DIR)/rtl/status; \
 	python3 scripts/lane_latency.py judge $(LATENCY_DIR)/rtl/latency.log --view rtl --status $$simulator_status \
 	  $(latency_limits) || status=1; \
-	$(call latency_simulate_netlist,$(LATENCY_DIR)/netlist/lowari_edc.f,$(LATENCY_BENCH),$$(cat $(LATENCY_DIR)/plusargs.txt),$(LATENCY_DIR)/netlist/latency.log); \
+	$(call bench_simulate_netlist,$(LATENCY_DIR)/netlist/lowari_edc.f,$(LATENCY_BENCH),$$(cat $(LATENCY_DIR)/plusargs.txt),$(LATENCY_DIR)/netlist/latency.log); \
 	echo $$simulator_status > $(LATENCY_DIR)/netlist/status; \
 	python3 scripts/lane_latency.py judge $(LATENCY_DIR)/netlist/latency.log --view netlist --status $$simulator_status \
 	  $(latency_limits) || status=1; \
@@ -142,7 +142,7 @@ check-latency-cases:
 	    LATENCY_TOP_NETLIST=$(LATENCY_CASE_DIR)/missing.v > $(LATENCY_CASE_DIR)/no_netlist.log 2>&1; then \
 	  echo "check-latency passed without the routed top netlist"; exit 1; fi
 	@echo "check-latency failed without the routed top netlist, as it must"
-	@$(call latency_simulate,$(LATENCY_CASE_DIR)/base/rtl/lowari_edc.f,no_such_bench,$$(cat $(LATENCY_CASE_DIR)/base/plusargs.txt),$(LATENCY_CASE_DIR)/no_bench.sim.log); \
+	@$(call bench_simulate,$(LATENCY_CASE_DIR)/base/rtl/lowari_edc.f,no_such_bench,$$(cat $(LATENCY_CASE_DIR)/base/plusargs.txt),$(LATENCY_CASE_DIR)/no_bench.sim.log); \
 	if python3 scripts/lane_latency.py judge $(LATENCY_CASE_DIR)/no_bench.sim.log --view rtl --status $$simulator_status \
 	    $(latency_limits) > $(LATENCY_CASE_DIR)/no_bench.log 2>&1; then \
 	  echo "the judgement passed a simulator that stopped with exit code $$simulator_status"; exit 1; fi; \
