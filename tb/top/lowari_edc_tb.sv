@@ -1024,6 +1024,21 @@ module lowari_edc_tb;
     pat_read(100);
     cycles(40);
 
+    // a pattern read in the cycle after a SEQ_CTRL write goes by the run bit
+    // just written, whether it stops or starts the sequencer
+    wait_quiet();
+    gap_percent = 0;
+    stall_percent = 0;
+    reg_write(REG_SEQ_CTRL, 0);
+    pat_read(101);
+    wait_stopped();
+    reg_write(REG_SEQ_CTRL, 3);
+    pat_read(102);
+    wait_quiet();
+    gap_percent = 20;
+    stall_percent = 30;
+    cycles(40);
+
     // a read of STATUS shows no event of a request behind it
     wait_quiet();
     gap_percent = 0;
