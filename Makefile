@@ -197,6 +197,9 @@ include flow/flat/flat.mk
 # OUTLINE, UTILIZATION, CHANNELS AND PER-LANE LATENCY
 include flow/top/outline.mk
 
+# CLAMP PREFIX BIT
+include flow/top/bench_probes.mk
+
 # SIGN-OFF
 # Both levels from the RTL to their GDS, the sign-off command on the lane
 # and then on the top, whose levels check reads the lane's run in its
