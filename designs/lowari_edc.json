@@ -106,6 +106,7 @@
       "+test=resets +seed=6",
       "+test=resets +seed=16",
       "+test=latency +seed=7",
+      "+test=lockstep +seed=9",
       "+test=scan +seed=8"
     ]
   },

@@ -27,6 +27,8 @@ module lowari_edc_tb;
   int          lane_fast [4];       // lane cycles at twice the rate
   bit          clocks_go;
   longint      lane_edges [4];
+  bit          lockstep;            // every lane must show lane 0's ser_data
+  longint      lockstep_edges;
 
   // In a scan-mode run the testbench's core clock drives scan_clk, and the
   // functional clock pins carry free-running clocks of other periods.
@@ -267,6 +269,19 @@ module lowari_edc_tb;
       if (scoreboard[k] != null && !done) begin
         scoreboard[k].observe(ser_data[k], lane_edges[k]);
         if (total_errors() > 20) finish_run();
+      end
+    end
+  end
+
+  // LANES IN LOCKSTEP
+  // With one lane clock phase, one stream and the same disturbances, the
+  // four lanes are copies of one block, so any difference is a fault of one.
+  always @(negedge lane_clk[0]) begin
+    if (lockstep && !done) begin
+      lockstep_edges++;
+      for (int k = 1; k < 4; k++) begin
+        if (ser_data[k] !== ser_data[0])
+          fail($sformatf("lane %0d shows %h at lane edge %0d, lane 0 %h", k, ser_data[k], lane_edges[0], ser_data[0]));
       end
     end
   end
@@ -1517,6 +1532,55 @@ module lowari_edc_tb;
     for (int k = 0; k < 4; k++) $display("FIGURE latency_lane%0d_cycles %0d", k, first[k]);
   endtask
 
+  // TEST: LANES IN LOCKSTEP
+  // Every lane plays the same PRBS7 stream, since the generators step
+  // together from reset and keep their reset order. Underflows from a
+  // hurried lane clock and overflows from a paused one, at a spread of
+  // lengths, restart every FIFO at the same edge.
+  task automatic test_lockstep();
+    int fast_cycles;
+    int pause_cycles;
+    power_up();
+    gap_percent = 10;
+    stall_percent = 20;
+    reg_write(REG_SOURCE, 8'b01_01_01_01);
+    wait_settled();
+    cycles(60);
+    lockstep = 1'b1;
+
+    // A hurried spell of more than about 40 fast cycles underflows twice.
+    for (int trial = 0; trial < 5; trial++) begin
+      fast_cycles = 22 + 4 * trial;
+      @(negedge lane_clk[0]);
+      for (int k = 0; k < 4; k++) begin
+        lane_fast[k] = fast_cycles;
+        scoreboard[k].restart_gap(-fast_cycles / 2);
+        model.lane_underflow[k] = 1'b1;
+        flags_unknown_until[k] = core_cycle + 150;
+      end
+      cycles(120 + random_below(30));
+    end
+    check_status();
+    wait_quiet();
+
+    for (int trial = 0; trial < 4; trial++) begin
+      pause_cycles = 14 + 3 * trial;
+      @(negedge lane_clk[0]);
+      for (int k = 0; k < 4; k++) begin
+        lane_pause[k] = pause_cycles;
+        scoreboard[k].restart_gap(pause_cycles);
+        model.lane_overflow[k] = 1'b1;
+        flags_unknown_until[k] = core_cycle + 150;
+      end
+      cycles(120 + random_below(30));
+    end
+    check_status();
+    wait_quiet();
+    lockstep = 1'b0;
+    $display("lanes compared with lane 0 at %0d lane edges", lockstep_edges);
+    if (lockstep_edges == 0) fail("no lane edge compared");
+  endtask
+
   // TEST: SCAN MODE WITHOUT SHIFT
   task automatic test_scan();
     power_up();
@@ -1578,6 +1642,8 @@ module lowari_edc_tb;
     seq_end_cycle = -1;
     change_tag = 0;
     start_tag = -1;
+    lockstep = 1'b0;
+    lockstep_edges = 0;
     for (int k = 0; k < 4; k++) begin
       lane_rst_n[k] = 1'b0;
       lane_pause[k] = 0;
@@ -1608,7 +1674,7 @@ module lowari_edc_tb;
       if (phase_value > 0.45 && phase_value < 0.55) phase_value += 0.1;
       lane_phase[k] = phase_value * period_ns;
     end
-    if (test_name == "latency") for (int k = 1; k < 4; k++) lane_phase[k] = lane_phase[0];
+    if (test_name == "latency" || test_name == "lockstep") for (int k = 1; k < 4; k++) lane_phase[k] = lane_phase[0];
 
     // The lanes run from scan_clk too, so they are observed on its edges.
     scan_run = test_name == "scan";
@@ -1632,6 +1698,7 @@ module lowari_edc_tb;
       "prbs":      test_prbs();
       "resets":    test_resets();
       "latency":   test_latency();
+      "lockstep":  test_lockstep();
       "scan":      test_scan();
       default:     fail($sformatf("no test named %s", test_name));
     endcase
