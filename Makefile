@@ -197,7 +197,7 @@ include flow/flat/flat.mk
 # OUTLINE, UTILIZATION, CHANNELS AND PER-LANE LATENCY
 include flow/top/outline.mk
 
-# CLAMP PREFIX BIT
+# ASSERTIONS BOUND INTO THE LANES
 include flow/top/bench_probes.mk
 
 # SIGN-OFF
