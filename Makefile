@@ -207,7 +207,7 @@ include flow/top/bench_probes.mk
 # the target fails at the end if any of them failed or if either level is
 # not SIGNOFF PASS.
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
-  flat-timing check-outline check-latency equiv-lane-final
+  flat-timing check-outline check-latency check-bench-assertions equiv-lane-final
 SIGNOFF_LEVELS := edc_lane lowari_edc
 
 .PHONY: signoff
@@ -242,8 +242,9 @@ runs/img/lowari_edc_gds.png: flow/gds_picture.py build/lowari_edc/final/lowari_e
 
 # CONTINUOUS INTEGRATION
 # Function first, then the lane through placement with its checks and its
-# equivalence proof, then both levels' early sign-off and the four-state
-# reset check. The first failure ends the run.
+# equivalence proof, then both levels' early sign-off, the four-state
+# reset check and the assertions bound into the lanes. The first failure
+# ends the run.
 CI_DIR := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
@@ -260,3 +261,4 @@ ci:
 	$(MAKE) early-top EARLY_TOP_OUT=$(CI_DIR)/lowari_edc.early
 	$(MAKE) check-fourstate
 	$(MAKE) check-fourstate-bad
+	$(MAKE) check-bench-assertions

@@ -64,24 +64,34 @@ The top bench sends request packets with random gaps, applies random back-pressu
    * - ``test=regs`` (seeds 2 and 12)
      - register and pattern read-back under back-pressure, and response timing
    * - ``test=busy``
-     - pattern access during wrap playback, a lane word to a lane in reset, then stop
+     - pattern access during wrap playback, a pattern read in the cycle after a ``SEQ_CTRL`` write that stops playback and after one that starts it, a lane word to a lane in reset, then stop
    * - ``test=sequencer``
      - segments, loops, wrap and stop, word by word in every lane
-   * - ``test=prbs``
-     - every PRBS order, invert and seed
+   * - ``test=prbs`` (seeds 5 and 36)
+     - every PRBS order, invert and seed; seed 36 loads a PRBS7 seed equal to the state that the generator reaches at the load, which must leave the stream unchanged
    * - ``test=resets`` (seeds 6 and 16)
      - core reset and each lane reset alone in mid-traffic at the minimum length, lane_reset_seen, FIFO restarts checked through their drain
    * - ``test=latency``
      - equal latency in the four lanes (27 lane cycles from the ``SEQ_CTRL`` data word to the first pattern word on each ``ser_data``)
+   * - ``test=lockstep``
+     - all four lanes on one clock phase with the same PRBS7 stream, hurried five times and paused four times together, so that each FIFO underflows or overflows and restarts at the same edge; every lane's ``ser_data`` must equal lane 0's at every edge
    * - ``test=scan``
      - scan mode with the functional clock pins toggling freely
 
 No run judges ``scan_out``. It is 0 in the RTL, and once the chains are stitched it carries the last register of each chain, which the interface leaves open in functional mode.
 
+The lockstep run finds a fault only where it makes one lane differ from the others. The mutants of the sign-off command are drawn in one lane instance each, so it catches those that move a restart, but a fault of the lane design as a whole shows there only through the stream check.
+
+Three checks bind a module of their own into the lanes, because the sign-off bench does not reach inside the design:
+
+* ``make check-latency`` runs ``test=latency`` with a probe in every lane that records the edge that loads each word into the FIFO output register and the edge that launches it on ``ser_data``. It runs once on the RTL and once on the routed top netlist with the routed lane netlist in each lane, where the register keeps its name. Every lane must measure the interface note's 10 lane cycles, within the limit of 14, with every later word at the same distance. ``make latency-report`` writes the table of both runs (Per-lane latency, in the run records).
+* ``make check-bench-assertions`` runs every run of the list with two checkers. One asserts that bit 10 of the clamp's prefix is 1 at positions 5 to 7, whose code ranges (1152 to 1919) keep it there. The other asserts that a running FIFO read side that is not restarting never counts 16 words.
+* Each fails on a case of its own: the latency judgement on a missing figure, unequal lanes, a lane over 14, a miss, too few words, a missing netlist, a stopped simulator, a missing log and an expected 11; each checker on a case that holds it to a rule that the design does not keep (position 4, and a count below 6).
+
 Sign-off figures
 ----------------
 
-From the sign-off command's functional checks: the lane's on the commit that joins the lane clock stops to ``test=core_stop`` (run so_lane_fn2), the top's in its whole sign-off run top-signoff-4.
+From the sign-off command's functional checks: the lane's on the commit that joins the lane clock stops to ``test=core_stop`` (run so_lane_fn2), the top's on the commit that adds the FIFO count assertion (runs so_fn for bench and coverage, mut_s1_final for mutants).
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +105,7 @@ From the sign-off command's functional checks: the lane's on the commit that joi
      - 100%, 100%
      - 29 of 30, 19 of 20 (one proved equivalent)
    * - top
-     - 17 of 17
+     - 19 of 19
      - 100%, 100%
      - 30 of 30, 20 of 20 (one proved equivalent, one set aside by rule)
 
@@ -112,8 +122,10 @@ Open weaknesses
 * Lane mutant survivor 20 clears bit 13 of the clamp's base operand at positions 4 to 7. By reasoning, every value there lies between 896 and 1919, so the bit is always 0 and the mutant changes nothing; the sign-off command's own proof did not finish, and no formal proof was run.
 * ``+test=lane_stop +lane_stop=9`` or longer, outside the run list, fails on the RTL: with lane_clk stopped for 9 or more core cycles after an underflow, the write side still holds a read pointer from before the error and sets ``stat_overflow`` with about 4 words in the FIFO. The interface note counts entries "as the write side sees them" and lets a stopped clock hold the restart, which may allow this, but it does not say so.
 * After a restart the lane bench replays reads from the priming edge without checking for an empty FIFO, so the underflow case above fails in the bench itself ("a read of a word that was never written"). No run in the list reaches it.
-* With another mutant draw (seed 2) the top bench leaves five survivors: two change only the count at which an underflow restart happens, one needs a hurried underflow that no run reaches, one is probably equivalent (a clamp bit that is always 1 at positions 5 to 7), and one changes an internal mask length.
-* ``test=prbs`` with seed 36, outside the run list, fails with the bench as written. The probable cause is a PRBS7 seed equal to the generator's state at that moment, so the change never shows and the bench's expiry check misjudges it. This is not confirmed.
+* The top's mutant draw with seed 2 left five survivors on the four-phase FIFO (run mut_s2_merged). Three changed behaviour and are now caught: 17 (lane 0's synchronized write pointer bit 0 stuck at 0) and 26 (lane 0's read count bit 0 inverted) by ``test=lockstep``, and 108 (the decoder's ``control_write_q`` stuck at 0) by the pattern read after a ``SEQ_CTRL`` write in ``test=busy``. Two change nothing that any run reaches and are answered by the assertions above, which hold in all 12 runs but are not proofs: 2 (bit 10 of lane 2's clamp prefix at position 5 stuck at 1) and 25 (bit 4 of lane 3's read count left out of the empty test). The seed-2 draw on the same commit as the sign-off figures catches 28 of 30 and 20 of 20, with only 2 and 25 surviving (run mut_s2_final).
+* The clamp bit checker judges only known values. The prefix is unknown for the first 5 to 7 lane cycles after reset in the four-state simulator, and the sign-off command's proof starts from zeros, where the bit is 0 until the pipeline fills; no word is on ``ser_data`` then.
+* The FIFO count checker leaves out the edge that brings a write restart and the lane cycles in which a reset of the write half alone crosses to the read half. The count wraps there (to 20 to 27 in ``test=resets``), and the read side reads entries that were never written until its own reset clears them from the pipeline. By reasoning, not by a run, a core reset that meets a read pointer of 16 gives the count of 16 that survivor 25 needs, with no effect at the ports, since the read half's reset clears the words read before they reach ``ser_data``.
+* The latency probe and the lockstep comparison only work where every lane plays a gapless stream, so the probe runs in ``test=latency`` alone; in the runs with restarts it reports misses by design.
+* The routed netlists of the latency report predate the four-phase FIFO restart, so its netlist figure is that of the earlier FIFO. The RTL figure is from the current RTL.
 * The lane bench does not judge ``scan_out`` either, and neither bench shifts the chains; the scan shift simulation of the netlists (``make check-scan``) covers them.
-* The per-lane latency check reads the FIFO read edge from the top bench's 27 cycles and subtracts a 17-cycle lead-in (configuration word, sequencer start, feed and FIFO priming) that is derived from the interface note, not measured in the netlist.
 * The lane bench's ``fifo_errors`` run once failed in the simulator but not in Verilator. The bench drove a zero-width lane_clk pulse when it restarted the clock inside a core cycle, which the two simulators order differently. The clock's low phase is now at least a quarter cycle, and all 13 lane runs pass in both simulators.
