@@ -91,7 +91,7 @@ Three checks bind a module of their own into the lanes, because the sign-off ben
 Sign-off figures
 ----------------
 
-From the sign-off command's functional checks: the lane's on the commit that joins the lane clock stops to ``test=core_stop`` (run so_lane_fn2), the top's on the commit that adds the FIFO count assertion (runs so_fn for bench and coverage, mut_s1_final for mutants).
+From the sign-off command's functional checks: the lane's on the commit that joins the lane clock stops to ``test=core_stop`` (run so_lane_fn2), the top's bench and coverage on the commit that adds ``test=lockstep`` (run so_fn) and its mutants on the next, which adds the FIFO count assertion outside the sign-off bench (run mut_s1_final).
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ Open weaknesses
 * Lane mutant survivor 20 clears bit 13 of the clamp's base operand at positions 4 to 7. By reasoning, every value there lies between 896 and 1919, so the bit is always 0 and the mutant changes nothing; the sign-off command's own proof did not finish, and no formal proof was run.
 * ``+test=lane_stop +lane_stop=9`` or longer, outside the run list, fails on the RTL: with lane_clk stopped for 9 or more core cycles after an underflow, the write side still holds a read pointer from before the error and sets ``stat_overflow`` with about 4 words in the FIFO. The interface note counts entries "as the write side sees them" and lets a stopped clock hold the restart, which may allow this, but it does not say so.
 * After a restart the lane bench replays reads from the priming edge without checking for an empty FIFO, so the underflow case above fails in the bench itself ("a read of a word that was never written"). No run in the list reaches it.
-* The top's mutant draw with seed 2 left five survivors on the four-phase FIFO (run mut_s2_merged). Three changed behaviour and are now caught: 17 (lane 0's synchronized write pointer bit 0 stuck at 0) and 26 (lane 0's read count bit 0 inverted) by ``test=lockstep``, and 108 (the decoder's ``control_write_q`` stuck at 0) by the pattern read after a ``SEQ_CTRL`` write in ``test=busy``. Two change nothing that any run reaches and are answered by the assertions above, which hold in all 12 runs but are not proofs: 2 (bit 10 of lane 2's clamp prefix at position 5 stuck at 1) and 25 (bit 4 of lane 3's read count left out of the empty test). The seed-2 draw on the same commit as the sign-off figures catches 28 of 30 and 20 of 20, with only 2 and 25 surviving (run mut_s2_final).
+* The top's mutant draw with seed 2 left five survivors on the four-phase FIFO (run mut_s2_merged). Three changed behaviour and are now caught: 17 (lane 0's synchronized write pointer bit 0 stuck at 0) and 26 (lane 0's read count bit 0 inverted) by ``test=lockstep``, and 108 (the decoder's ``control_write_q`` stuck at 0) by the pattern read after a ``SEQ_CTRL`` write in ``test=busy``. Two change nothing that any run reaches and are answered by the assertions above, which hold in all 12 runs but are not proofs: 2 (bit 10 of lane 2's clamp prefix at position 5 stuck at 1) and 25 (bit 4 of lane 3's read count left out of the empty test). The seed-2 draw on the same commit as the mutant figures catches 28 of 30 and 20 of 20, with only 2 and 25 surviving (run mut_s2_final).
 * The clamp bit checker judges only known values. The prefix is unknown for the first 5 to 7 lane cycles after reset in the four-state simulator, and the sign-off command's proof starts from zeros, where the bit is 0 until the pipeline fills; no word is on ``ser_data`` then.
 * The FIFO count checker leaves out the edge that brings a write restart and the lane cycles in which a reset of the write half alone crosses to the read half. The count wraps there (to 20 to 27 in ``test=resets``), and the read side reads entries that were never written until its own reset clears them from the pipeline. By reasoning, not by a run, a core reset that meets a read pointer of 16 gives the count of 16 that survivor 25 needs, with no effect at the ports, since the read half's reset clears the words read before they reach ``ser_data``.
 * The latency probe and the lockstep comparison only work where every lane plays a gapless stream, so the probe runs in ``test=latency`` alone; in the runs with restarts it reports misses by design.
