@@ -82,11 +82,11 @@ No run judges ``scan_out``. It is 0 in the RTL, and once the chains are stitched
 
 The lockstep run finds a fault only where it makes one lane differ from the others. The mutants of the sign-off command are drawn in one lane instance each, so it catches those that move a restart, but a fault of the lane design as a whole shows there only through the stream check.
 
-Three checks bind a module of their own into the lanes, because the sign-off bench does not reach inside the design:
+Two checks bind modules of their own into the lanes, because the sign-off bench does not reach inside the design:
 
 * ``make check-latency`` runs ``test=latency`` with a probe in every lane that records the edge that loads each word into the FIFO output register and the edge that launches it on ``ser_data``. It runs once on the RTL and once on the routed top netlist with the routed lane netlist in each lane, where the register keeps its name. Every lane must measure the interface note's 10 lane cycles, within the limit of 14, with every later word at the same distance. ``make latency-report`` writes the table of both runs (Per-lane latency, in the run records).
 * ``make check-bench-assertions`` runs every run of the list with two checkers. One asserts that bit 10 of the clamp's prefix is 1 at positions 5 to 7, whose code ranges (1152 to 1919) keep it there. The other asserts that a running FIFO read side that is not restarting never counts 16 words.
-* Each fails on a case of its own: the latency judgement on a missing figure, unequal lanes, a lane over 14, a miss, too few words, a missing netlist, a stopped simulator, a missing log and an expected 11; each checker on a case that holds it to a rule that the design does not keep (position 4, and a count below 6).
+* Both fail on cases of their own: the latency judgement on a missing figure, unequal lanes, a lane over 14, a miss, too few words, a missing netlist, a stopped simulator, a missing log and an expected 11; each checker on a case that holds it to a rule that the design does not keep (position 4, and a count below 6).
 
 Sign-off figures
 ----------------
