@@ -279,6 +279,9 @@ schedule-report-cases: schedule-report
 	@cat $(SCHEDULE_CASE_DIR)/document.log
 	@echo "schedule_document failed a clock report that disagrees with it, as it must"
 
+# ASSERTIONS BOUND INTO THE LANES
+include flow/top/bench_probes.mk
+
 # SIGN-OFF
 # Both levels from the RTL to their GDS, the sign-off command on the lane
 # and then on the top, whose levels check reads the lane's run in its
@@ -286,7 +289,7 @@ schedule-report-cases: schedule-report
 # the target fails at the end if any of them failed or if either level is
 # not SIGNOFF PASS.
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
-  flat-timing check-outline check-latency equiv-lane-final
+  flat-timing check-outline check-latency check-bench-assertions equiv-lane-final
 SIGNOFF_LEVELS := edc_lane lowari_edc
 
 .PHONY: signoff
@@ -333,8 +336,9 @@ ir-maps:
 
 # CONTINUOUS INTEGRATION
 # Function first, then the lane through placement with its checks and its
-# equivalence proof, then both levels' early sign-off and the four-state
-# reset check. The first failure ends the run.
+# equivalence proof, then both levels' early sign-off, the four-state
+# reset check and the assertions bound into the lanes. The first failure
+# ends the run.
 CI_DIR := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
@@ -351,3 +355,4 @@ ci:
 	$(MAKE) early-top EARLY_TOP_OUT=$(CI_DIR)/lowari_edc.early
 	$(MAKE) check-fourstate
 	$(MAKE) check-fourstate-bad
+	$(MAKE) check-bench-assertions

@@ -102,9 +102,11 @@
       "+test=busy +seed=3",
       "+test=sequencer +seed=4",
       "+test=prbs +seed=5",
+      "+test=prbs +seed=36",
       "+test=resets +seed=6",
       "+test=resets +seed=16",
       "+test=latency +seed=7",
+      "+test=lockstep +seed=9",
       "+test=scan +seed=8"
     ]
   },
