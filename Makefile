@@ -279,6 +279,11 @@ schedule-report-cases: schedule-report
 	@cat $(SCHEDULE_CASE_DIR)/document.log
 	@echo "schedule_document failed a clock report that disagrees with it, as it must"
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlists, SPEF and stand-alone constraints of both
+# levels, from their final layouts (make views, views-lane, views-top).
+include flow/views/views.mk
+
 # SIGN-OFF
 # Both levels from the RTL to their GDS, the sign-off command on the lane
 # and then on the top, whose levels check reads the lane's run in its
