@@ -39,6 +39,8 @@ if {[llength $clocks] == 0} {
 set report [open $report_file.part w]
 foreach clock [lsort -unique $clocks] {
   set total 0.0
+  set early_total 0.0
+  set late_total 0.0
   set count 0
   set earliest Inf
   set latest -Inf
@@ -62,6 +64,8 @@ foreach clock [lsort -unique $clocks] {
       error "arrival: [get_full_name $pin] has no $clock arrival"
     }
     set total [expr {$total + ($early + $late) / 2.0}]
+    set early_total [expr {$early_total + $early}]
+    set late_total [expr {$late_total + $late}]
     set earliest [expr {min($earliest, $early)}]
     set latest [expr {max($latest, $late)}]
     incr count
@@ -76,7 +80,8 @@ foreach clock [lsort -unique $clocks] {
   if {abs($reference - $mean) > 0.05} {
     error [format "arrival: %s at %s measures %.3f ps, the constraints' helper %.3f ps" $clock $corner $mean $reference]
   }
-  puts $report [format "%s %s %d %.3f %.3f %.3f %.3f" $clock $corner $count $mean $earliest $latest $reference]
+  puts $report [format "%s %s %d %.3f %.3f %.3f %.3f %.3f %.3f" $clock $corner $count $mean \
+    [expr {$early_total / $count}] [expr {$late_total / $count}] $earliest $latest $reference]
   puts [format "arrival: %s at %s mean %.1f ps over %d registers (%.1f to %.1f ps)" $clock $corner $mean $count $earliest $latest]
 }
 close $report

@@ -18,14 +18,15 @@ def read_arrivals(path, corner):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if len(fields) != 7:
+            if len(fields) != 9:
                 fail("%s line %d can't be read: %s" % (path, number, line.strip()))
-            clock, measured_corner, count, mean = fields[0], fields[1], int(fields[2]), float(fields[3])
+            clock, measured_corner, count = fields[0], fields[1], int(fields[2])
+            mean, early, late = (float(field) for field in fields[3:6])
             if measured_corner != corner:
                 fail("%s holds the %s corner, not %s" % (path, measured_corner, corner))
             if count <= 0:
                 fail("%s counts no register of %s" % (path, clock))
-            arrivals[clock] = (mean, count)
+            arrivals[clock] = (mean, count, early, late)
     if not arrivals:
         fail("%s holds no arrival" % path)
     return arrivals
@@ -44,11 +45,12 @@ def convert(lines, arrivals, corner):
             indent, name, clock = match.groups()
             if clock not in arrivals:
                 fail("line %d counts from %s, whose arrival was not measured" % (number, clock))
-            mean, count = arrivals[clock]
+            mean, count, early, late = arrivals[clock]
             references[name] = clock
-            result.append("%s# The mean %s arrival at %s is %.1f ps over %d registers of the routed layout." % (
-                indent, clock, corner, mean, count))
-            result.append("%s# It is added to the input delays and taken from the output delays below." % indent)
+            result.append("%s# The mean %s arrival at %s is %.1f ps (early %.1f ps, late %.1f ps)" % (
+                indent, clock, corner, mean, early, late))
+            result.append("%s# over %d registers of the routed layout. It is added to the input delays" % (indent, count))
+            result.append("%s# and taken from the output delays below." % indent)
             continue
 
         match = DELAY.match(line)
