@@ -96,3 +96,64 @@ check-views-lef-cases: $(VIEWS_DIR)/lowari_edc/MANIFEST
 	    { echo "check_abstract failed $$case without failing $$rule"; cat $$log; exit 1; }; \
 	  echo "check_abstract failed $$case on $$rule, as it must"; \
 	done < $(ABSTRACT_CASE_SOURCE)/cases.txt
+
+# HAND-OFF CONSTRAINTS CHECK
+# Each mode and corner of each level is timed twice with the hand-off
+# parasitics: the final database with the sign-off constraints, and the
+# hand-off netlist with the stand-alone constraints alone. Every port must
+# keep its budget within the spread that the mean arrival allows.
+# $(call handoff_sdc_check,LEVEL,ENVIRONMENT,MODE,CORNER,HAND-OFF SDC,LOG)
+handoff_sdc_check = \
+  $(2) CHECK_CORNER=$(4) CHECK_SIDE=reference CHECK_SDC=constraints/$(1).$(3).sdc \
+    CHECK_DB=$(VIEW_FINAL_$(1))/$(1).odb CHECK_SPEF=$(VIEWS_DIR)/$(1)/$(1).spef CHECK_SLACKS=$(6).slacks \
+    $(PNR_SCRIPT_RUN) scripts/check_handoff_sdc.tcl > $(6).reference 2>&1 && \
+  $(2) CHECK_CORNER=$(4) CHECK_SIDE=handoff CHECK_SDC=$(5) CHECK_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v \
+    CHECK_SPEF=$(VIEWS_DIR)/$(1)/$(1).spef CHECK_SLACKS=$(6).slacks \
+    $(PNR_SCRIPT_RUN) scripts/check_handoff_sdc.tcl > $(6) 2>&1
+
+VIEW_FINAL_edc_lane := $(LANE_BUILD)/final
+VIEW_FINAL_lowari_edc := $(TOP_BUILD)/final
+VIEW_CHECK_ENV_edc_lane = THREADS=$(VIEW_THREADS) CHECK_SETTINGS=$(LANE_SETTINGS)
+VIEW_CHECK_ENV_lowari_edc = THREADS=$(VIEW_THREADS) CHECK_SETTINGS=$(TOP_SETTINGS) TOP_BUILD=$(TOP_BUILD) \
+  LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_TT=$(LANE_BUILD)/views/edc_lane_tt.lib \
+  LANE_LIB_FF=$(TOP_LANE_LIB_FF)
+
+.PHONY: check-views-sdc check-views-sdc-cases
+check-views-sdc: $(VIEWS_DIR)/edc_lane/MANIFEST $(VIEWS_DIR)/lowari_edc/MANIFEST
+	@status=0; mkdir -p $(VIEWS_DIR)/sdc_check; \
+	for level in edc_lane lowari_edc; do for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  suffix=$$(echo $$corner | tr A-Z a-z); log=$(VIEWS_DIR)/sdc_check/$$level.$$mode.$$suffix.log; \
+	  case $$level in \
+	    edc_lane) $(call handoff_sdc_check,edc_lane,$(VIEW_CHECK_ENV_edc_lane),$$mode,$$corner,$(VIEWS_DIR)/edc_lane/edc_lane.$$mode.$$suffix.sdc,$$log) || status=1;; \
+	    lowari_edc) $(call handoff_sdc_check,lowari_edc,$(VIEW_CHECK_ENV_lowari_edc),$$mode,$$corner,$(VIEWS_DIR)/lowari_edc/lowari_edc.$$mode.$$suffix.sdc,$$log) || status=1;; \
+	  esac; \
+	  echo "$$level $$mode $$corner: $$(grep -hE '^(PASS|FAIL) ' $$log $$log.reference | tr '\n' ' ')"; \
+	done; done; done; exit $$status
+
+# The check must fail without its inputs, on the sign-off constraints
+# themselves, on the FF constraints taken for SS, and on each case that
+# tests/cases/handoff_sdc/make_cases.py writes from the lane's functional SS
+# constraints.
+SDC_CASE_SOURCE := tests/cases/handoff_sdc
+SDC_CASE_DIR := $(VIEWS_DIR)/sdc_cases
+lane_sdc_case = $(call handoff_sdc_check,edc_lane,$(VIEW_CHECK_ENV_edc_lane),func,SS,$(1),$(2))
+
+check-views-sdc-cases: $(VIEWS_DIR)/edc_lane/MANIFEST
+	rm -rf $(SDC_CASE_DIR) && mkdir -p $(SDC_CASE_DIR)
+	python3 $(SDC_CASE_SOURCE)/make_cases.py $(VIEWS_DIR)/edc_lane/edc_lane.func.ss.sdc $(SDC_CASE_DIR)
+	cp $(LANE_FUNC_SDC) $(SDC_CASE_DIR)/signoff.sdc
+	cp $(VIEWS_DIR)/edc_lane/edc_lane.func.ff.sdc $(SDC_CASE_DIR)/fast_arrival.sdc
+	@$(call lane_sdc_case,$(VIEWS_DIR)/edc_lane/edc_lane.func.ss.sdc,$(SDC_CASE_DIR)/base.log) || \
+	  { echo "check_handoff_sdc fails the unbroken constraints"; cat $(SDC_CASE_DIR)/base.log; exit 1; }
+	@if $(call lane_sdc_case,$(SDC_CASE_DIR)/missing.sdc,$(SDC_CASE_DIR)/missing.log); then \
+	  echo "check_handoff_sdc passed without its constraints"; exit 1; fi
+	@grep -q "^FAIL inputs:" $(SDC_CASE_DIR)/missing.log || { echo "check_handoff_sdc failed without its constraints but not on its inputs"; exit 1; }
+	@echo "check_handoff_sdc failed without its constraints, as it must"
+	@while read case rule; do \
+	  log=$(SDC_CASE_DIR)/$$case.log; \
+	  if $(call lane_sdc_case,$(SDC_CASE_DIR)/$$case,$$log); then \
+	    echo "check_handoff_sdc passed the broken case $$case"; exit 1; fi; \
+	  grep -q "^FAIL $$rule:" $$log || \
+	    { echo "check_handoff_sdc failed $$case without failing $$rule"; tail -n 5 $$log; exit 1; }; \
+	  echo "check_handoff_sdc failed $$case on $$rule, as it must"; \
+	done < $(SDC_CASE_SOURCE)/cases.txt
