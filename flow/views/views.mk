@@ -2,7 +2,7 @@
 # Included after flow/top/route.mk. Each level's views come from its final
 # database alone, and land in $(VIEWS_DIR)/LEVEL with a manifest of sizes
 # and checksums. Each corner is written in a session of its own.
-.PHONY: views views-lane views-top check-views-lef check-views-lef-cases
+.PHONY: views views-lane views-top check-views-lef-cases check-views-gds-cases
 
 VIEWS_DIR ?= build/handoff
 VIEW_THREADS ?= 4
@@ -10,7 +10,8 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_FLOW := flow/views
 VIEW_SCRIPTS := $(VIEW_FLOW)/views.tcl $(VIEW_FLOW)/libraries.tcl $(VIEW_FLOW)/arrival.tcl \
-  $(VIEW_FLOW)/lefshape.py $(VIEW_FLOW)/outline_lef.py $(VIEW_FLOW)/handoff_sdc.py scripts/check_abstract.py
+  $(VIEW_FLOW)/lefshape.py $(VIEW_FLOW)/outline_lef.py $(VIEW_FLOW)/handoff_sdc.py scripts/check_abstract.py \
+  scripts/check_gds_keepout.py
 VIEW_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 VIEW_LANE_ENV := THREADS=$(VIEW_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) VIEW_SETTINGS=$(LANE_SETTINGS) \
@@ -29,7 +30,8 @@ views-top: $(VIEWS_DIR)/lowari_edc/MANIFEST
 # $(call level_views,LEVEL,ENVIRONMENT,FINAL FOLDER,TOP ROUTING LAYER)
 # The GDS is copied. One session a corner writes its Liberty, and the SS
 # session the abstracts, netlists and SPEF as well. The abstract is then
-# redrawn to the outline and checked. Each mode's constraints are written
+# redrawn to the outline, and the abstract and the GDS are checked against
+# the outline. Each mode's constraints are written
 # for each corner from the mean arrivals measured there, and the manifest
 # comes last, so that it stands only over a complete set.
 define level_views
@@ -54,6 +56,8 @@ cat $(VIEWS_DIR)/$(1)/work/arrivals_*.txt
 python3 scripts/check_abstract.py --lef $(VIEWS_DIR)/$(1)/$(1).lef --def $(3)/$(1).def \
   --tech $(VIEW_TECH_LEF) --top-layer $(4) > $(VIEWS_DIR)/$(1)/work/check_abstract.txt; \
   status=$$?; cat $(VIEWS_DIR)/$(1)/work/check_abstract.txt; exit $$status
+$(PYTHON_EXE) scripts/check_gds_keepout.py --gds $(VIEWS_DIR)/$(1)/$(1).gds --def $(3)/$(1).def \
+  > $(VIEWS_DIR)/$(1)/work/check_gds_keepout.txt; status=$$?; cat $(VIEWS_DIR)/$(1)/work/check_gds_keepout.txt; exit $$status
 cd $(VIEWS_DIR)/$(1) && for file in $(1).gds $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib \
   $(1).v $(1)_supply.v $(1).spef $(foreach mode,$(VIEW_MODES),$(foreach corner,ss tt ff,$(1).$(mode).$(corner).sdc)); do \
   test -s $$file || { echo "views: $$file is missing or empty" >&2; exit 1; }; \
@@ -96,6 +100,29 @@ check-views-lef-cases: $(VIEWS_DIR)/lowari_edc/MANIFEST
 	    { echo "check_abstract failed $$case without failing $$rule"; cat $$log; exit 1; }; \
 	  echo "check_abstract failed $$case on $$rule, as it must"; \
 	done < $(ABSTRACT_CASE_SOURCE)/cases.txt
+
+# GDS KEEP-OUT CHECK
+# The check must fail without its input, and on each case that
+# tests/cases/gds_keepout/make_cases.py writes from the top's GDS, on its
+# keep-out rule.
+GDS_CASE_SOURCE := tests/cases/gds_keepout
+GDS_CASE_DIR := $(VIEWS_DIR)/gds_cases
+gds_check = $(PYTHON_EXE) scripts/check_gds_keepout.py --gds $(1) --def $(TOP_BUILD)/final/lowari_edc.def > $(2) 2>&1
+
+check-views-gds-cases: $(VIEWS_DIR)/lowari_edc/MANIFEST
+	rm -rf $(GDS_CASE_DIR) && mkdir -p $(GDS_CASE_DIR)
+	$(PYTHON_EXE) $(GDS_CASE_SOURCE)/make_cases.py $(VIEWS_DIR)/lowari_edc/lowari_edc.gds $(GDS_CASE_DIR)
+	@if $(call gds_check,$(GDS_CASE_DIR)/missing.gds,$(GDS_CASE_DIR)/missing.log); then \
+	  echo "check_gds_keepout passed without its input"; exit 1; fi
+	@echo "check_gds_keepout failed without its input, as it must"
+	@while read case rule; do \
+	  log=$(GDS_CASE_DIR)/$$case.log; \
+	  if $(call gds_check,$(GDS_CASE_DIR)/$$case,$$log); then \
+	    echo "check_gds_keepout passed the broken case $$case"; exit 1; fi; \
+	  grep -q "^FAIL $$rule:" $$log || \
+	    { echo "check_gds_keepout failed $$case without failing $$rule"; cat $$log; exit 1; }; \
+	  echo "check_gds_keepout failed $$case on $$rule, as it must"; \
+	done < $(GDS_CASE_SOURCE)/cases.txt
 
 # HAND-OFF CONSTRAINTS CHECK
 # Each mode and corner of each level is timed twice with the hand-off
