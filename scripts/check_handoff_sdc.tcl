@@ -120,6 +120,20 @@ dict for {port pair} $slacks {
     }
   }
 }
+foreach index {0 1} side_name {setup hold} {
+  set lowest INF
+  set lowest_port ""
+  dict for {port pair} $slacks {
+    set value [lindex $pair $index]
+    if {$value ne "INF" && ($lowest eq "INF" || $value < $lowest)} {
+      set lowest $value
+      set lowest_port $port
+    }
+  }
+  if {$lowest ne "INF"} {
+    puts [format "INFO worst port %s slack: %.1f ps at %s" $side_name $lowest $lowest_port]
+  }
+}
 if {$failures > 0} {
   exit 1
 }
