@@ -1,55 +1,368 @@
 Integration notes
 =================
 
-Lowari-EDC is delivered as one hard block, ``lowari_edc``, with the lane ``edc_lane`` hardened inside it four times.
-These notes are for the chip team that places the block beside the transmit PLL and the four serializers.
+Lowari-EDC is delivered as one hard block, ``lowari_edc``, which holds the lane ``edc_lane`` hardened once and placed four times along its south edge.
+The block is an L wrapped around the transmit PLL, which the chip places in the block's northeast notch, and the four serializers sit under its south edge, one under each lane.
+These notes give what the chip team needs to place, feed, clock, reset, time and test the block, and what each hand-off view holds.
 
-Views
------
+Unless a figure names another source, it comes from run views-1, which built every view with ``make views`` from the final layouts of the lane (lane-signoff-7, commit 13c8aed, GDS SHA-256 6bcffe783beebb09) and of the top (top-route-9, commit 9d2083f, GDS SHA-256 7404600c70eef6d9).
+The top is not signed off: static IR drop and DRC stand open (see Power and Known limits).
 
-``make`` builds the hand-off views of each level under ``build/<level>/``: the netlist, LEF, Liberty for the SS and FF corners, SPEF, SDC and GDS.
-Each corner's Liberty is written in a session with that corner alone, from constraints without a driving cell, so that the fast view keeps the fast clock-to-output.
-The fakeram macros have a typical Liberty view only. Their timing at SS and FF is that view with a 10% derate, so every figure that rests on them is an estimate.
-
-Placement
----------
-
-* The outline is an L. The transmit PLL sits in the northeast notch, which the block leaves free of cells and of wires on every layer that it uses.
-* The serializers sit under the south edge, one under each lane. Lane N's ``ser_dataN``, ``lane_clkN`` and ``lane_rst_nN`` pins are on the south edge right under it, with position 0 of ``ser_dataN`` at the west.
-* ``core_clk`` enters on the notch edge near the inner corner. The configuration stream, ``core_rst_n`` and the scan pins are on the west edge.
-* Signals use M2 to M7. M8 and M9 carry the supply straps, and the block is fed from flip-chip bumps on a 50 um pitch for each rail.
-
-Clocks and resets
------------------
-
-* ``core_clk`` and the four lane clocks run at 1.0 GHz and are asynchronous to each other. Every crossing is inside a lane.
-* ``scan_clk`` (100 MHz) is used in scan shift only, selected by ``scan_mode``.
-* ``core_rst_n`` and ``lane_rst_nN`` are asynchronous, active low, and must be held for at least 8 ns (8 cycles of each clock that they reach).
-* After any lane reset the host finds lane_reset_seen set in ``STATUS`` and must reload that lane's tables and settings.
-
-Interface timing
-----------------
+Outline and the PLL keep-out
+----------------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget
-     - Reference
-   * - ``cfg_in_*``, ``cfg_out_ready``
-     - input delay 550 ps
-     - mean core_clk arrival
-   * - ``cfg_in_ready``, ``cfg_out_*``
-     - output delay 550 ps
-     - mean core_clk arrival
-   * - ``ser_dataN``
-     - valid 380 ps before and held 30 ps after the lane_clkN edge
-     - lane_clkN at the pin
+   * - Level
+     - Bounding box (um)
+     - Drawn area (um2)
+     - Kept out (um)
+   * - ``lowari_edc``
+     - 634.608 x 254.880
+     - 65,147.9
+     - the notch, x from 63.072 to 634.608 and y from 85.860 to 254.880 (96,601.0 um2)
+   * - ``edc_lane``
+     - 139.104 x 73.440
+     - 10,215.8
+     - nothing
 
-Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 3 fF in the sign-off constraints.
+The L has a west leg 63.072 um wide over the full height and a south leg 85.860 um tall over the full width.
+The notch is a keep-out for the block on every layer, M8 and M9 included, so the PLL and its wiring can use it freely.
+The lanes stand at x = 63.072, 206.496, 349.920 and 493.344 um, y = 2.160 um, unrotated, 4.32 um apart.
+
+A LEF macro has a rectangular ``SIZE`` only, so the abstract's size is the bounding box and the L is carried by its obstructions.
+A placer that keeps macros apart by their size will not put the PLL into the notch by itself, so the PLL must be placed there by hand and fixed.
+
+We checked the outline in two ways, and both checks run in ``make views``:
+
+* ``scripts/check_abstract.py`` reads the abstract and the final DEF's die area. It fails unless the size is the die's bounding box, no pin or obstruction reaches into the notch or past the die, every routing layer up to the level's top one (M7 at the top, M6 in the lane) is closed over the whole L, every signal pin lies on an edge of the L, and both supply pins are present.
+  ``make check-views-lef-cases`` shows it failing the layout tool's own abstract, which blocks every layer over the bounding box and so fills the notch, and seven edited copies of the hand-off abstract (a pin moved into the notch, an obstruction in the notch, a gap in M2, the clock pin's opening closed, a pin moved off its edge, a wrong size, a lost ground pin), each on its own rule.
+* ``scripts/check_gds_keepout.py`` reads the GDS through its whole hierarchy and fails on any shape in the notch or in a 10 um frame round the die, and unless the die-area polygon (layer 235/0) is the L itself. ``make check-views-gds-cases`` shows it failing a copy with one M3 wire in the notch and a copy whose die area is the bounding box.
+
+Both levels passed both checks in views-1.
+
+Pins
+----
+
+Every signal pin is a 24 nm wide pin on the edge named below, with its shape 84 nm deep.
+
+.. list-table:: Top (``lowari_edc``)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Where
+   * - west
+     - M4
+     - ``cfg_in_valid``, ``cfg_in_data[31:0]``, ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data[31:0]``, ``cfg_out_ready``, ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (88)
+     - y from 68.94 to 79.31 um, beside the corner region where the decoder stands
+   * - south
+     - M5
+     - ``lane_clkN``, ``lane_rst_nN``, ``ser_dataN[79:0]`` for N = 0 to 3 (328)
+     - under lane N, see below
+   * - notch floor (faces north)
+     - M5
+     - ``core_clk``
+     - x = 67.404 um, 0.1 um below the notch edge at y = 85.860 um
+
+.. list-table:: South edge of the top, pin centres in um
+   :header-rows: 1
+
+   * - Lane
+     - ``ser_dataN[0]``
+     - ``ser_dataN[79]``
+     - ``lane_clkN``
+     - ``lane_rst_nN``
+   * - 0
+     - 68.844
+     - 196.428
+     - 132.636
+     - 133.596
+   * - 1
+     - 212.268
+     - 339.852
+     - 276.156
+     - 276.924
+   * - 2
+     - 355.596
+     - 483.036
+     - 419.484
+     - 420.348
+   * - 3
+     - 499.116
+     - 626.700
+     - 562.908
+     - 563.772
+
+``ser_dataN`` runs from bit 0 at the west to bit 79 at the east, so symbol position 0 is the westmost.
+``lane_clkN`` and ``lane_rst_nN`` stand among the ``ser_dataN`` pins, over the middle of their serializer.
+
+.. list-table:: Lane (``edc_lane``)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - north
+     - M5
+     - ``core_clk`` (x = 69.564 um), ``wr_rst_n``, ``wr_valid``, ``wr_symbols[15:0]``, ``wr_cfg_valid``, ``wr_cfg_addr[7:0]``, ``wr_cfg_data[23:0]``, ``wr_ready``, ``stat_overflow``, ``stat_underflow``, ``stat_table_drop``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (75)
+   * - south
+     - M5
+     - ``ser_data[79:0]`` (x from 5.772 to 133.356 um), ``lane_clk`` (x = 69.564 um), ``lane_rst_n`` (x = 70.428 um) (82)
+
+The layout places ``core_clk`` 0.1 um inside the notch edge, because the router counts the notch as an obstruction and would mark a pin that touches it.
+The abstract therefore leaves an opening in its M5 obstruction over the pin and the strip to the edge, 0.072 um wide (the pin and the M5 spacing on each side) and 0.184 um deep, and the chip's clock wire must end on the pin through that opening.
+The abstract check accepts this pin only because its strip to the edge is open.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Enters
+     - Tree inside the block
+   * - ``core_clk``
+     - 1.0 ns
+     - notch floor, near the inner corner
+     - 392.5 ps insertion and 89.9 ps skew to every register of the top and the lanes at SS (top-route-9 clock report)
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 1.0 ns
+     - south edge, under lane N
+     - 273.2 ps insertion, 22.4 ps of it in the top, and 76.2 ps skew at SS (top-route-9 clock report)
+   * - ``scan_clk``
+     - 10 ns
+     - west edge
+     - shift mode only
+
+The five functional clocks are asynchronous to each other, and every crossing is inside a lane.
+``scan_mode`` = 1 makes the clock mux at every clock root select ``scan_clk``.
+The functional clocks must be held low while the chains shift.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Minimum length
+     - Behind it
+   * - ``core_rst_n``
+     - west, M4
+     - 8 ns (8 core_clk cycles)
+     - the top, and the write half of every lane through ``wr_rst_n``
+   * - ``lane_rst_nN``
+     - south, M5, under lane N
+     - 8 ns (8 cycles of core_clk and of lane_clkN)
+     - both halves of lane N
+
+Both resets are asynchronous and active low, and each enters its domains through synchronizers inside the block (interface note, Resets).
+The Liberty models have no check on either pin, so the chip bounds its own wire to them.
+Inside the block the sign-off constraints bound the wire from each reset pin at 600 ps.
+In scan mode every reset synchronizer passes its input straight through.
+
+After a reset of lane N ends, ``wr_ready`` of the lane rises within 8 core cycles, ``ser_dataN`` stays idle until the lane has primed its FIFO again, and the lane's ``stat_`` flags read 0.
+
+Host duties after a lane reset
+------------------------------
+
+A lane reset returns every lane setting to 0 (correction off, W = 0, coefficients 0), keeps the table contents, and may lose table writes and settings sent shortly before it.
+The host must therefore:
+
+* clear the lane_reset_seen bits (``STATUS[23:20]``) through ``CLEAR`` once the lanes are out of reset after power-up, since they read 1 then;
+* read ``STATUS`` and, wherever lane_reset_seen is found set later, reload that lane's tables with correction disabled, then its W and coefficients, and enable correction again with ``CTRL``;
+* expect a ``LANE_RESET`` answer, and ``lane_drop`` set, for a ``LANE_WRITE`` to a lane whose ``wr_ready`` is low, and send it again once the lane is out of reset.
+
+A FIFO error (``stat_overflow`` or ``stat_underflow``) restarts the lane's FIFO but keeps its settings. Those flags clear only with a reset of that lane.
+
+Configuration stream timing
+---------------------------
+
+The stream's 550 ps input and output delays count from the mean core_clk arrival at the block's registers, because the chip logic on the other side hangs on the same balanced tree.
+Counted from a rising edge of ``core_clk`` at the block's pin, that gives the windows below.
+Inputs may change as early as the mean arrival and must settle within 550 ps of it, and outputs change no earlier than 20 ps after the mean arrival and are valid 550 ps before the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean core_clk arrival
+     - Inputs held until
+     - Inputs settled by
+     - Outputs held until
+     - Outputs valid by
+   * - SS
+     - 356.1 ps
+     - 356.1 ps
+     - 906.1 ps
+     - 376.1 ps
+     - 806.1 ps
+   * - TT
+     - 255.1 ps
+     - 255.1 ps
+     - 805.1 ps
+     - 275.1 ps
+     - 705.1 ps
+   * - FF
+     - 199.1 ps
+     - 199.1 ps
+     - 749.1 ps
+     - 219.1 ps
+     - 649.1 ps
+
+The mean counts the 2,806 rising-edge registers of the top on core_clk, each at the midpoint of its early and late arrival, with extracted wires and propagated clocks.
+The sign-off timed every port of the stream against these budgets in top-signoff-4 and found them met.
+``ser_dataN`` is valid 380 ps before and held 30 ps after the rising edge of ``lane_clkN`` at its pin, and met that with 120.7 ps of setup slack at SS in top-signoff-4.
+The sign-off constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 3 fF.
+
+Power
+-----
+
+The block's supply pins are the M9 straps of ``VDD`` (63) and ``VSS`` (62), 2 um wide, over the whole L and never in the notch.
+It is fed from flip-chip bumps, a 16 um pad on a 50 um pitch for each rail, each over two M9 straps of its own net.
+The sign-off configuration of the top lists each bump's feed points, 1.6 um apart along every strap that its pad covers, as ``make power-sources`` writes them from the grid step.
+In top-route-9 that was 29 ``VDD`` and 27 ``VSS`` bumps, with 580 and 540 feed points.
+The grid step of the current scripts alternates the bump rows by rail, so the next routed top gives new counts.
+The lanes' supply pins are M6 straps (27 of each rail, 0.288 um wide), which the top's M7 grid feeds.
+
+Static IR drop is limited to 2% per rail in all, shared between the levels because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured at SS
+   * - lane
+     - 0.3%
+     - 0.21% (lane-signoff-7)
+   * - top, bumps to the lanes' pins
+     - 1.7%
+     - 2.02% on ``VDD``, 2.13% on ``VSS`` (top-signoff-4), missed
+
+The top misses its share, so the drop from the bumps to a lane's cells comes to about 2.3% on ``VSS``.
+Both measured figures rest on the fakeram macros' typical-only Liberty and are estimates.
+
+Scan
+----
+
+The block has 8 chains, shifted with ``scan_mode`` = 1 and ``scan_en`` = 1 on ``scan_clk`` (100 MHz).
+Chain k runs from ``scan_in[k]`` through chain k of lane 0, lane 1, lane 2 and lane 3, then through the top's own segment, to ``scan_out[k]``:
+
+``scan_in[k]`` -> lane 0 -> lane 1 -> lane 2 -> lane 3 -> top segment -> ``scan_out[k]``
+
+Each segment ends in a lockup latch that opens on the falling edge of its clock, so the next segment may be clocked later without losing a bit.
+A lane's chain holds 996 flops for k = 0 to 3 and 995 for k = 4 to 7, and the top's segment 350 for k = 0 to 5 and 349 for k = 6 and 7, so a whole chain holds 4,329 to 4,334 flops and 5 latches (the chain stitching in the placement of the lane and of the top behind top-route-9).
+The shift constraints give the tester 3 ns at each end of the 10 ns cycle, counted from the mean scan_clk arrival (227.2 ps at SS, 164.9 ps at TT, 131.6 ps at FF).
+``make check-scan`` shifts a pattern through every chain of the lane and of the whole top.
+
+Hand-off views
+--------------
+
+``make views`` writes both levels' views under ``build/handoff/edc_lane`` and ``build/handoff/lowari_edc`` (``make views-lane`` and ``make views-top`` write one level), each with a ``MANIFEST`` that names the database they came from and each file's size and SHA-256.
+Every view comes from the level's final database alone.
+The liberty, abstract, netlist and parasitics are written by the layout tool with its extraction, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Contents and how it is made
+     - Lane, top (MB)
+   * - GDS
+     - ``LEVEL.gds``
+     - the final GDS as the flow streamed it, with the lane's merged into the top's
+     - 34.3, 66.9
+   * - LEF
+     - ``LEVEL.lef``
+     - the outline as above, the pins on their edges and layers, obstructions closed over the outline on every layer up to the top routing layer, and the top's M8 and M9 straps as their own shapes. Drawn by ``flow/views/outline_lef.py`` from the layout tool's blocked abstract (pins) and detailed abstract (the layers above the routing layers)
+     - 0.03, 0.08
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - one cell with its port checks, arcs and clock tree delays, from the routed timing with extracted wires, each corner in a session of its own so that each keeps its own clock-to-output, from the functional constraints without their input driving cells
+     - 0.7 each, 1.4 to 1.5 each
+   * - Netlist
+     - ``LEVEL.v``, ``LEVEL_supply.v``
+     - the final netlist without cells that have no signal pin, the same file byte for byte as the flow's, and the netlist with ``VDD`` and ``VSS`` on every cell, taps, fillers and decaps included
+     - 3.5 and 6.5, 1.8 and 5.7
+   * - SPEF
+     - ``LEVEL.spef``
+     - the extracted wires of the final layout. ASAP7's extraction rules hold a single corner, so one file serves SS, TT and FF
+     - 25.8, 26.4
+   * - SDC
+     - ``LEVEL.MODE.CORNER.sdc``, MODE ``func`` or ``shift``, CORNER ``ss``, ``tt`` or ``ff``
+     - the mode's constraints standing alone, written by ``flow/views/handoff_sdc.py``, whose first line says so
+     - 0.002 to 0.007
+
+The Liberty models serve both modes: ``scan_mode`` is left free, so the clock muxes pass ``scan_clk`` beside the functional clocks, in a group exclusive of them.
+``scan_en`` stays at 0, because a clock gate held open passes no edge in the timer.
+The timer leaves out of a model every exception given with ``-through`` or ``-to``, so a model can be tighter than the layout, never looser.
+Every arc through a table or a pattern bank rests on the fakeram macros' typical-only view with a 10% derate, so those figures are estimates.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own constraints count each port budget from a reference register near the mean clock arrival, through a helper of the sign-off command.
+The hand-off constraints carry the same budgets in plain SDC: one file per mode and corner, in which the measured mean arrival is added to each input delay and taken from each output delay, and the clocks are propagated.
+We chose a file per corner so that each file reads without variables or corner switches in any timer.
+The mean is measured on the routed database at each corner in the way the helper measures it, and the measuring script stops when its figure differs from the helper's own by more than 0.05 ps.
+Each file also states the mean of the early and of the late arrivals beside it.
+
+.. list-table:: Mean arrivals that the budgets count from (ps)
+   :header-rows: 1
+
+   * - Level and clock
+     - Registers
+     - SS
+     - TT
+     - FF
+   * - top, ``core_clk`` (func)
+     - 2,806
+     - 356.1
+     - 255.1
+     - 199.1
+   * - top, ``scan_clk`` (shift)
+     - 2,806
+     - 227.2
+     - 164.9
+     - 131.6
+   * - lane, ``core_clk`` (func)
+     - 830
+     - 131.0
+     - 97.4
+     - 79.2
+   * - lane, ``scan_clk`` (shift)
+     - 7,972
+     - 257.6
+     - 188.2
+     - 150.5
+
+``make check-views-sdc`` times every mode and corner of both levels twice with the hand-off SPEF: the final database with the sign-off constraints, and the hand-off netlist with the stand-alone constraints alone.
+Every port was timed in both or neither, and no port slack moved by more than the spread between the early and late mean arrivals.
+The largest moves were 26.6 ps in the lane (shift, SS, setup at ``scan_in[0]``) and 27.3 ps in the top (func, SS, hold at ``scan_in[0]``).
+They come from the sign-off form, which takes the reference register's late arrival for input setup and its early arrival for output setup and credits the common part of the trees, where the hand-off form takes the mean of early and late.
+The hand-off form can therefore read more slack than the sign-off. The worst port setup slack of the top at SS is 70.1 ps with it and 57.1 ps with the sign-off constraints, and every port slack is positive with both.
+``make check-views-sdc-cases`` shows the check failing the sign-off constraints themselves, which still need the helper, the FF file read at SS, budgets without the arrival, and lost output delays.
 
 Channel alignment
 -----------------
 
 The latency from a lane's FIFO read to its ``ser_data`` pins is 10 lane cycles in every lane.
 The FIFO read side starts when it sees 6 entries, so the alignment of the four channels at the serializers depends on the phase of each lane clock at priming, which the serializers own.
+
+Known limits
+------------
+
+* The top is not signed off. Static IR drop misses the top's share (above), and the top's DRC finds 1,209 markers of M4.W.3 at the lanes' table pins in top-signoff-4, which the lane's own check passes.
+* ``core_clk`` lies 0.1 um inside its edge and is reached through an opening in the abstract's M5 obstruction.
+* The hand-off constraints differ from the sign-off's by up to 27.3 ps of port slack, as measured above, and can read up to 13 ps more setup slack at the worst port.
+* The abstracts carry no antenna figures.
+* No chip-level run has read these views. Placement of the PLL in the notch, routing to the notch pin and LVS against the abstract were not tried.
+* The views of views-1 come from top-route-9 and the lane of lane-signoff-7. The current scripts add an ECO stage and a new bump pattern, so the views must be built again from the next final databases.

@@ -258,6 +258,16 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - 0
      - 1,209 (M4.W.3)
      - 2,342
+   * - views-1
+     - both
+     - hand-off views of lane-signoff-7 and top-route-9
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records, in the order of the runs:
 
@@ -268,3 +278,4 @@ Records, in the order of the runs:
 * The lane's whole sign-off runs
 * The top's route and whole sign-off runs
 * Outline at RTL freeze
+* Hand-off views
