@@ -6,7 +6,7 @@ The block is an L wrapped around the transmit PLL, which the chip places in the 
 These notes give what the chip team needs to place, feed, clock, reset, time and test the block, and what each hand-off view holds.
 
 Unless a figure names another source, it comes from run views-1, which built every view with ``make views`` from the final layouts of the lane (lane-signoff-7, commit 13c8aed, GDS SHA-256 6bcffe783beebb09) and of the top (top-route-9, commit 9d2083f, GDS SHA-256 7404600c70eef6d9).
-The top is not signed off: static IR drop and DRC stand open (see Power and Known limits).
+The top is not signed off, since static IR drop and DRC stand open (see Power and Known limits).
 
 Outline and the PLL keep-out
 ----------------------------
@@ -17,7 +17,7 @@ Outline and the PLL keep-out
    * - Level
      - Bounding box (um)
      - Drawn area (um2)
-     - Kept out (um)
+     - Kept out
    * - ``lowari_edc``
      - 634.608 x 254.880
      - 65,147.9
@@ -32,7 +32,7 @@ The notch is a keep-out for the block on every layer, M8 and M9 included, so the
 The lanes stand at x = 63.072, 206.496, 349.920 and 493.344 um, y = 2.160 um, unrotated, 4.32 um apart.
 
 A LEF macro has a rectangular ``SIZE`` only, so the abstract's size is the bounding box and the L is carried by its obstructions.
-A placer that keeps macros apart by their size will not put the PLL into the notch by itself, so the PLL must be placed there by hand and fixed.
+A placer that keeps macros apart by their size cannot be relied on to put the PLL into the notch, so the PLL should be placed there by hand and fixed.
 
 We checked the outline in two ways, and both checks run in ``make views``:
 
