@@ -31,9 +31,10 @@ views-top: $(VIEWS_DIR)/lowari_edc/MANIFEST
 # The GDS is copied. One session a corner writes its Liberty, and the SS
 # session the abstracts, netlists and SPEF as well. The abstract is then
 # redrawn to the outline, and the abstract and the GDS are checked against
-# the outline. Each mode's constraints are written
-# for each corner from the mean arrivals measured there, and the manifest
-# comes last, so that it stands only over a complete set.
+# the outline. The functional netlist must equal the flow's own. Each mode's
+# constraints are written for each corner from the mean arrivals measured
+# there, and the manifest comes last, so that it stands only over a
+# complete set.
 define level_views
 rm -rf $(VIEWS_DIR)/$(1) && mkdir -p $(VIEWS_DIR)/$(1)/work
 cp $(3)/$(1).gds $(VIEWS_DIR)/$(1)/$(1).gds
@@ -44,6 +45,7 @@ done
 python3 $(VIEW_FLOW)/outline_lef.py --blocked $(VIEWS_DIR)/$(1)/work/$(1)_blocked.lef \
   --detailed $(VIEWS_DIR)/$(1)/work/$(1)_detailed.lef --def $(3)/$(1).def --tech $(VIEW_TECH_LEF) \
   --top-layer $(4) --out $(VIEWS_DIR)/$(1)/$(1).lef
+cmp $(3)/$(1).v $(VIEWS_DIR)/$(1)/$(1).v
 for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
   arrivals=$(VIEWS_DIR)/$(1)/work/arrivals_$${mode}_$$corner.txt; \
   log=$(VIEWS_DIR)/$(1)/work/arrivals_$${mode}_$$corner.log; \
