@@ -266,7 +266,7 @@ Hand-off views
 --------------
 
 ``make views`` writes both levels' views under ``build/handoff/edc_lane`` and ``build/handoff/lowari_edc`` (``make views-lane`` and ``make views-top`` write one level), each with a ``MANIFEST`` that names the database they came from and each file's size and SHA-256.
-Every view comes from the level's final database alone.
+Every view comes from the final databases alone. The top's timing reads each lane through the routed lane's own models, which come from the lane's final database.
 The liberty, abstract, netlist and parasitics are written by the layout tool with its extraction, one corner a session.
 
 .. list-table::
