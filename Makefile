@@ -282,6 +282,11 @@ schedule-report-cases: schedule-report
 # ASSERTIONS BOUND INTO THE LANES
 include flow/top/bench_probes.mk
 
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty, netlists, SPEF and stand-alone constraints of both
+# levels, from their final layouts (make views, views-lane, views-top).
+include flow/views/views.mk
+
 # SIGN-OFF
 # Both levels from the RTL to their GDS, the sign-off command on the lane
 # and then on the top, whose levels check reads the lane's run in its
