@@ -19,8 +19,8 @@ proc extract_for_timing {rules_file} {
 # REPAIR ON EXTRACTED WIRES
 # Repairs, routes again and extracts again in rounds, and takes back a
 # round that loses.
-proc repair_routed {rules_file hold_margin} {
-  repair_routed_timing -extract_args [list -ext_model_file $rules_file] -hold_margin $hold_margin
+proc repair_routed {rules_file hold_margin {setup_margin 0}} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules_file] -hold_margin $hold_margin -setup_margin $setup_margin
 }
 
 # ROUTER CHECK
