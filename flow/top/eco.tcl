@@ -42,8 +42,11 @@ set_dont_use $pnr_dont_use
 # an incremental route of the nets that they touch.
 set rules_file $platform_dir/rcx_patterns.rules
 # Hold keeps a few ps in hand for fill and for the gap to the sign-off
-# extraction.
-repair_routed $rules_file 5
+# extraction. Setup keeps 20 ps: the slew and wire-length repairs here cut
+# the long feed wires to lanes 2 and 3 with small buffers, which took 46 ps
+# from them and left -4 ps after fill with no margin, and sign-off read
+# the worst path of top-route-9 18.6 ps below the flow's own figure.
+repair_routed $rules_file 5 20
 write_db $out_dir/$design_top.odb
 
 # ROUTER CHECK

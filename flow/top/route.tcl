@@ -55,6 +55,11 @@ set_global_routing_layer_adjustment M6 0.15
 # the same channel, at lane 0's north-west corner, asked for 25 tracks
 # against 24. M2 is 13% used over the die.
 set_global_routing_layer_adjustment M2 0.20
+# With the lane's four-phase FIFO restart the repairs moved again, and an
+# edge at lane 0's corners asked for one track more. M4 carries the feed
+# wires along the channel and is 21% used over the die, so it keeps a
+# reserve of 0.20 as well.
+set_global_routing_layer_adjustment M4 0.20
 set overflow [route_globally $out_dir/congestion.rpt -verbose]
 if {$overflow > 0} {
   error "route: the global route leaves $overflow tracks of overflow, listed in $out_dir/congestion.rpt"
