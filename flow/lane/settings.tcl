@@ -56,12 +56,15 @@ set synth_dont_use {
 
 # FLOORPLAN
 # Standard cells after the scan swap, taps and tables fill 54% of the core,
-# in the shape of the first estimate (126 x 66 um). The outline is computed
-# from the netlist until it is frozen in die_size as {width height}.
+# in the shape of the first estimate (126 x 66 um). The outline was computed
+# from the netlist until the RTL freeze, and is now frozen in die_size as
+# {width height}. With the FIFO's four-phase restart the netlist came out
+# 368 cells larger, which the computed outline would have taken as 0.864 um
+# more width, past the frozen die area.
 set utilization_target 0.54
 set utilization_tolerance 0.02
 set aspect_ratio [expr {66.0 / 126.0}]
-set die_size {}
+set die_size {139.104 73.440}
 set core_margin 1.08
 set tap_distance 25
 set table_halo 1.0
