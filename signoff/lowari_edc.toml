@@ -200,11 +200,6 @@ sources.VSS = [
   ["M9", 572.500, 18.100], ["M9", 572.500, 19.700], ["M9", 582.500, 5.300], ["M9", 582.500, 6.900],
   ["M9", 582.500, 8.500], ["M9", 582.500, 10.100], ["M9", 582.500, 11.700], ["M9", 582.500, 13.300],
   ["M9", 582.500, 14.900], ["M9", 582.500, 16.500], ["M9", 582.500, 18.100], ["M9", 582.500, 19.700],
-  ["M9", 622.500, 5.300], ["M9", 622.500, 6.900], ["M9", 622.500, 8.500], ["M9", 622.500, 10.100],
-  ["M9", 622.500, 11.700], ["M9", 622.500, 13.300], ["M9", 622.500, 14.900], ["M9", 622.500, 16.500],
-  ["M9", 622.500, 18.100], ["M9", 622.500, 19.700], ["M9", 632.500, 5.300], ["M9", 632.500, 6.900],
-  ["M9", 632.500, 8.500], ["M9", 632.500, 10.100], ["M9", 632.500, 11.700], ["M9", 632.500, 13.300],
-  ["M9", 632.500, 14.900], ["M9", 632.500, 16.500], ["M9", 632.500, 18.100], ["M9", 632.500, 19.700],
   ["M9", 22.500, 55.300], ["M9", 22.500, 56.900], ["M9", 22.500, 58.500], ["M9", 22.500, 60.100],
   ["M9", 22.500, 61.700], ["M9", 22.500, 63.300], ["M9", 22.500, 64.900], ["M9", 22.500, 66.500],
   ["M9", 22.500, 68.100], ["M9", 22.500, 69.700], ["M9", 32.500, 55.300], ["M9", 32.500, 56.900],
@@ -265,11 +260,6 @@ sources.VSS = [
   ["M9", 572.500, 68.100], ["M9", 572.500, 69.700], ["M9", 582.500, 55.300], ["M9", 582.500, 56.900],
   ["M9", 582.500, 58.500], ["M9", 582.500, 60.100], ["M9", 582.500, 61.700], ["M9", 582.500, 63.300],
   ["M9", 582.500, 64.900], ["M9", 582.500, 66.500], ["M9", 582.500, 68.100], ["M9", 582.500, 69.700],
-  ["M9", 622.500, 55.300], ["M9", 622.500, 56.900], ["M9", 622.500, 58.500], ["M9", 622.500, 60.100],
-  ["M9", 622.500, 61.700], ["M9", 622.500, 63.300], ["M9", 622.500, 64.900], ["M9", 622.500, 66.500],
-  ["M9", 622.500, 68.100], ["M9", 622.500, 69.700], ["M9", 632.500, 55.300], ["M9", 632.500, 56.900],
-  ["M9", 632.500, 58.500], ["M9", 632.500, 60.100], ["M9", 632.500, 61.700], ["M9", 632.500, 63.300],
-  ["M9", 632.500, 64.900], ["M9", 632.500, 66.500], ["M9", 632.500, 68.100], ["M9", 632.500, 69.700],
   ["M9", 22.500, 105.300], ["M9", 22.500, 106.900], ["M9", 22.500, 108.500], ["M9", 22.500, 110.100],
   ["M9", 22.500, 111.700], ["M9", 22.500, 113.300], ["M9", 22.500, 114.900], ["M9", 22.500, 116.500],
   ["M9", 22.500, 118.100], ["M9", 22.500, 119.700], ["M9", 32.500, 105.300], ["M9", 32.500, 106.900],
