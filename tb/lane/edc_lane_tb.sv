@@ -55,7 +55,7 @@ module edc_lane_tb;
   localparam int READY_RISE_CYCLES = 8;
   localparam int FLAG_CLEAR_CYCLES = 10;
   localparam int IDLE_AFTER_RESET_EDGES = 5;
-  localparam int RESTART_CYCLES = 8;       // restart window after a FIFO error, in cycles of each clock
+  localparam int RESTART_CYCLES = 9;       // restart window after a FIFO error, in cycles of each clock
   localparam int SYNC_EDGES = 2;           // core edges at which a falling lane_rst_n cannot yet reach the write half
   localparam int SCAN_PERIOD_PS = 10_000;
 
