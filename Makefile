@@ -287,6 +287,48 @@ include flow/top/bench_probes.mk
 # levels, from their final layouts (make views, views-lane, views-top).
 include flow/views/views.mk
 
+# DRC MARKERS AT THE TABLES' PINS
+# The top's DRC draws the tables inside the lanes without their LEF pins, so
+# the lane's wires on those pins leave M4.W.3 markers there. This check reads
+# the top's sign-off run and fails on any judged marker of another rule or
+# outside every table pin, and on a run of another layout.
+.PHONY: check-drc-table-pins check-drc-table-pins-cases
+
+TOP_DRC_DIR ?= build/signoff/lowari_edc/drc
+TABLE_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x21.lef
+TABLE_PINS_DIR := build/drc_table_pins
+table_pins_check = python3 scripts/check_table_pin_markers.py --drc $(1) \
+  --top-def $(TOP_BUILD)/final/lowari_edc.def --lane-def $(LANE_BUILD)/final/edc_lane.def \
+  --table-lef $(TABLE_LEF) --run-input $(LANE_BUILD)/final/edc_lane.gds > $(2) 2>&1
+
+check-drc-table-pins:
+	mkdir -p $(TABLE_PINS_DIR)
+	@$(call table_pins_check,$(TOP_DRC_DIR),$(TABLE_PINS_DIR)/check.log); status=$$?; \
+	grep -E "^(PASS|FAIL|INFO) " $(TABLE_PINS_DIR)/check.log || tail -n 5 $(TABLE_PINS_DIR)/check.log; \
+	exit $$status
+
+# Each case that tests/cases/drc_pins/make_cases.py writes from the real run
+# breaks the rule that cases.txt names. The check must fail every case on
+# that rule, and the real run must pass it.
+TABLE_PINS_CASE_SOURCE := tests/cases/drc_pins
+TABLE_PINS_CASE_DIR := $(TABLE_PINS_DIR)/cases
+
+check-drc-table-pins-cases:
+	rm -rf $(TABLE_PINS_CASE_DIR) && mkdir -p $(TABLE_PINS_CASE_DIR)
+	python3 $(TABLE_PINS_CASE_SOURCE)/make_cases.py $(TOP_DRC_DIR) $(TABLE_PINS_CASE_DIR)
+	@$(call table_pins_check,$(TABLE_PINS_CASE_DIR)/base/drc,$(TABLE_PINS_CASE_DIR)/base.log) || \
+	  { echo "check_table_pin_markers fails the unbroken run"; tail -n 5 $(TABLE_PINS_CASE_DIR)/base.log; exit 1; }
+	@while read case rule; do \
+	  log=$(TABLE_PINS_CASE_DIR)/$$case.log; \
+	  if $(call table_pins_check,$(TABLE_PINS_CASE_DIR)/$$case/drc,$$log); then \
+	    echo "check_table_pin_markers passed the broken case $$case"; exit 1; fi; \
+	  grep -q "^FAIL $$rule:" $$log || \
+	    { echo "check_table_pin_markers failed $$case without failing $$rule"; tail -n 5 $$log; exit 1; }; \
+	  grep -q "^PASS $$rule:" $(TABLE_PINS_CASE_DIR)/base.log || \
+	    { echo "the unbroken run does not pass $$rule, so $$case shows nothing"; exit 1; }; \
+	  echo "check_table_pin_markers failed $$case on $$rule, as it must"; \
+	done < $(TABLE_PINS_CASE_SOURCE)/cases.txt
+
 # SIGN-OFF
 # Both levels from the RTL to their GDS, the sign-off command on the lane
 # and then on the top, whose levels check reads the lane's run in its
@@ -294,7 +336,7 @@ include flow/views/views.mk
 # the target fails at the end if any of them failed or if either level is
 # not SIGNOFF PASS.
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
-  flat-timing check-outline check-latency check-bench-assertions equiv-lane-final
+  flat-timing check-outline check-latency check-bench-assertions equiv-lane-final check-drc-table-pins
 SIGNOFF_LEVELS := edc_lane lowari_edc
 
 .PHONY: signoff
