@@ -336,7 +336,8 @@ check-drc-table-pins-cases:
 # the target fails at the end if any of them failed or if either level is
 # not SIGNOFF PASS.
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
-  flat-timing check-outline check-latency check-bench-assertions equiv-lane-final check-drc-table-pins
+  flat-timing check-outline check-latency check-bench-assertions equiv-lane-final check-drc-table-pins \
+  schedule-report
 SIGNOFF_LEVELS := edc_lane lowari_edc
 
 .PHONY: signoff
