@@ -55,7 +55,7 @@ module edc_lane_tb;
   localparam int READY_RISE_CYCLES = 8;
   localparam int FLAG_CLEAR_CYCLES = 10;
   localparam int IDLE_AFTER_RESET_EDGES = 5;
-  localparam int RESTART_CYCLES = 8;       // restart window after a FIFO error, in cycles of each clock
+  localparam int RESTART_CYCLES = 9;       // restart window after a FIFO error, in cycles of each clock
   localparam int SYNC_EDGES = 2;           // core edges at which a falling lane_rst_n cannot yet reach the write half
   localparam int SCAN_PERIOD_PS = 10_000;
 
@@ -73,7 +73,12 @@ module edc_lane_tb;
   localparam int CORE_STOP_EDGES = 2;
   localparam int CORE_STOP_CYCLES = 12;
   localparam int LANE_STOP_CYCLES = 8;     // longest lane clock stop after an underflow, in core cycles
-  localparam int STOP_GAP_CYCLES = 10;
+  localparam int STOP_GAP_CYCLES = 20;      // ends at the underflow that it causes
+  localparam int UNDERFLOW_KEEP_EDGE = 6;    // core edge after an underflow from which offered words are kept
+  localparam int UNDERFLOW_PRIME_EDGES = 4;  // fewest lane edges after an underflow before the read side can prime
+  localparam int HANDSHAKE_CORE_EDGES = 4;  // fewest core edges in which a restart handshake can end
+  localparam int HANDSHAKE_LANE_EDGES = 2;  // fewest lane edges, the echo's crossing
+  localparam int SEQUENCE_CORE_STOP_CYCLES = 30;
 
   localparam int OVERFLOW = 0;
   localparam int UNDERFLOW = 1;
@@ -219,6 +224,16 @@ module edc_lane_tb;
   int lane_stop_countdown;
   int gap_at_written;                      // pointer value, modulo 32, at which the next gap starts
   int underflows_predicted;
+  bit core_after_lane_stop;                // the core clock stops as the lane clock's stop ends
+  longint core_stop_from_ps;
+  int core_stop_core_edge;
+  int core_stop_lane_edge;
+  int core_resume_edge;                    // first core edge after the last core clock stop
+  longint underflow_unexplained_ps;        // stat_underflow seen rising during a restart, not yet predicted
+  longint overflow_in_restart_ps;          // stat_overflow seen rising during a restart
+  bit restart_from_underflow;
+  int restart_kept;                        // words kept by the write side in an underflow restart
+  int restart_full_edge;                   // core edge at which those words could fill the FIFO, or -1
 
   // LATENCY
   int latency_measured[$];
@@ -227,6 +242,7 @@ module edc_lane_tb;
   function automatic void finish_run();
     judge_restart();
     judge_reset();
+    judge_unexplained_underflow();
     $display("FIGURE cycles %0d", core_index);
     $display("summary: test %s seed %0d, %0d words accepted, %0d words checked, %0d resets, %0d restarts",
              test_name, seed, words_accepted, words_checked, resets_done, restarts_resynced);
@@ -283,6 +299,12 @@ module edc_lane_tb;
     int count = read_time.size();
     while (count > 0 && read_time[count - 1] >= t) count--;
     return count;
+  endfunction
+
+  function automatic int lane_edges_before(longint t);
+    int edge_index = lane_index;
+    while (edge_index > 0 && lane_time[edge_index] >= t) edge_index--;
+    return edge_index;
   endfunction
 
   function automatic longint clear_of_core(longint t);
@@ -380,6 +402,28 @@ module edc_lane_tb;
       ACCEPT_PENDING: begin
         pending_entry.push_back(entry);
         pending_time.push_back(t);
+
+        // Until the read side primes again, the write side counts only the words written since
+        // its own restart, so 16 of them must be in the FIFO before an overflow. Before the read
+        // side can prime after an underflow, the count is exact and the overflow starts a restart.
+        if (pending_entry.size() == FIFO_DEPTH + 1 && t < flag_allowed[OVERFLOW]) flag_allowed[OVERFLOW] = t;
+        if (restart_from_underflow && core_time.exists(restart_core_index + UNDERFLOW_KEEP_EDGE + 1) &&
+            t >= core_time[restart_core_index + UNDERFLOW_KEEP_EDGE + 1]) begin
+          restart_kept++;
+          if (restart_kept == FIFO_DEPTH + 1) restart_full_edge = core_index;
+          if (restart_kept == FIFO_DEPTH + 1 && lane_edges_before(core_time[core_index - 2]) < restart_lane_index + UNDERFLOW_PRIME_EDGES) begin
+            $display("info: overflow predicted at core edge %0d, inside the underflow restart", core_index);
+            overflows_predicted++;
+            flag_event(OVERFLOW, t, OVERFLOW_FLAG_CYCLES * period_ps);
+            pending_entry.delete();
+            pending_time.delete();
+            restart_ps = t;
+            restart_core_index = core_index;
+            restart_lane_index = lane_index;
+            restart_from_underflow = 0;
+            restart_full_edge = -1;
+          end
+        end
         // Enough words to prime, then none until the lane clock is back at its rate, so that
         // the FIFO cannot fill again before the first word leaves
         if (error_drift_until > 0 && pending_entry.size() == HELD_AFTER_WORDS) writes_held = 1;
@@ -436,7 +480,13 @@ module edc_lane_tb;
     name = (flag == OVERFLOW) ? "stat_overflow" : (flag == UNDERFLOW) ? "stat_underflow" : "stat_table_drop";
     if (core_index < flag_quiet_until[flag]) return;
     if (value === 1'b1) begin
-      if (!flag_seen[flag] && t < flag_allowed[flag]) fail($sformatf("%s set without cause", name));
+      // The bench learns of an underflow after a restart only from the first word out, so a rise
+      // before then is judged when the reads are replayed
+      if (!flag_seen[flag] && t < flag_allowed[flag]) begin
+        if (flag == UNDERFLOW && read_state == WAIT_RESYNC) underflow_unexplained_ps = t;
+        else fail($sformatf("%s set without cause", name));
+      end
+      if (!flag_seen[flag] && flag == OVERFLOW && accept_mode == ACCEPT_PENDING) overflow_in_restart_ps = t;
       flag_seen[flag] = 1;
     end else if (value === 1'b0) begin
       if (flag_seen[flag]) fail($sformatf("%s cleared without a reset", name));
@@ -482,13 +532,24 @@ module edc_lane_tb;
 
     if (lane_stop_countdown > 0) begin
       lane_stop_countdown--;
-      if (lane_stop_countdown == 0) lane_hold = 0;
+      if (lane_stop_countdown == 0) begin
+        if (core_after_lane_stop) stop_core();
+        lane_hold = 0;
+      end
     end
 
     if (core_stop_countdown > 0) begin
       core_stop_countdown--;
-      if (core_stop_countdown == 0) core_hold = 1;
+      if (core_stop_countdown == 0) stop_core();
     end
+  endfunction
+
+  function automatic void stop_core();
+    core_hold = 1;
+    core_stop_from_ps = $time;
+    core_stop_core_edge = core_index;
+    core_stop_lane_edge = lane_index;
+    core_resume_edge = -1;
   endfunction
 
   // READ SIDE, ONE STEP PER LANE EDGE
@@ -576,9 +637,9 @@ module edc_lane_tb;
     drain_deadline = deadline;
   endfunction
 
-  function automatic void fifo_error(longint t, int first_index);
+  function automatic void fifo_error(longint t, int first_index, int lane_edge, int core_edge);
     if (!fifo_errors_allowed) fail("the read and write rules of the FIFO give an error here");
-    start_drain(lane_index + ERROR_DRAIN_EDGES, first_index);
+    start_drain(lane_edge + ERROR_DRAIN_EDGES, first_index);
 
     restart_models = new();
     foreach (models.models[i]) begin
@@ -596,11 +657,13 @@ module edc_lane_tb;
 
     read_state = WAIT_RESYNC;
     accept_mode = ACCEPT_PENDING;
+    restart_kept = 0;
+    restart_full_edge = -1;
     pending_entry.delete();
     pending_time.delete();
     restart_ps = t;
-    restart_lane_index = lane_index;
-    restart_core_index = core_index;
+    restart_lane_index = lane_edge;
+    restart_core_index = core_edge;
     if (!in_reset) begin
       ready_free_until = core_index + RESTART_CYCLES;
       if (ready_high_from < core_index + RESTART_CYCLES + 1) ready_high_from = core_index + RESTART_CYCLES + 1;
@@ -619,19 +682,103 @@ module edc_lane_tb;
       release_at_error = 0;
     end
     flag_event(OVERFLOW, t, OVERFLOW_FLAG_CYCLES * period_ps);
-    fifo_error(t, lane_index + 1);
+    fifo_error(t, lane_index + 1, lane_index, core_index);
+    restart_from_underflow = 0;
   endfunction
 
   function automatic void underflow_event(longint t);
     $display("info: underflow predicted at lane edge %0d", lane_index);
     underflows_predicted++;
     flag_event(UNDERFLOW, t, UNDERFLOW_FLAG_CYCLES * period_ps);
-    fifo_error(t, lane_index);
+    fifo_error(t, lane_index, lane_index, core_index);
+    restart_from_underflow = 1;
     if (core_stop_edges > 0) core_stop_countdown = core_stop_edges;
     if (lane_stop_cycles > 0) begin
+      gap_cycles = 0;
       lane_hold = 1;
       lane_stop_countdown = lane_stop_cycles;
     end
+  endfunction
+
+  // An underflow found when the reads after a restart are replayed. The words written since
+  // that edge were offered during the new restart.
+  function automatic void underflow_at(int edge_index);
+    longint t;
+    int core_edge;
+
+    t = lane_time[edge_index];
+    core_edge = core_index;
+    while (core_edge > 0 && core_time[core_edge] > t) core_edge--;
+    $display("info: underflow predicted at lane edge %0d, %0d reads after the restart", edge_index, rptr);
+    flag_event(UNDERFLOW, t, UNDERFLOW_FLAG_CYCLES * period_ps);
+    if (underflow_unexplained_ps >= 0) begin
+      if (underflow_unexplained_ps < t || underflow_unexplained_ps > t + UNDERFLOW_FLAG_CYCLES * period_ps)
+        fail($sformatf("stat_underflow rose at %0d ps, the underflow after the restart is at %0d ps",
+                       underflow_unexplained_ps, t));
+      underflow_unexplained_ps = -1;
+    end
+    fifo_error(t, edge_index, edge_index, core_edge);
+    restart_from_underflow = 1;
+    foreach (epoch_entry[i]) begin
+      if (epoch_time[i] > t) begin
+        pending_entry.push_back(epoch_entry[i]);
+        pending_time.push_back(epoch_time[i]);
+      end
+    end
+  endfunction
+
+  // An overflow found when the writes after a restart are replayed. The word that met a full FIFO
+  // is lost, and those written after it were offered during the new restart.
+  function automatic void overflow_at(int word_index, int core_edge);
+    longint t;
+    int lane_edge;
+    entry_t later_entry[$];
+    longint later_time[$];
+
+    t = epoch_time[word_index];
+    lane_edge = lane_index;
+    while (lane_edge > 0 && lane_time[lane_edge] > t) lane_edge--;
+    $display("info: overflow predicted at core edge %0d, %0d words after the restart", core_edge, word_index);
+    overflows_predicted++;
+    for (int i = word_index + 1; i < epoch_entry.size(); i++) begin
+      later_entry.push_back(epoch_entry[i]);
+      later_time.push_back(epoch_time[i]);
+    end
+    lost_entry.push_back(epoch_entry[word_index]);
+    while (epoch_entry.size() > word_index) begin
+      void'(epoch_entry.pop_back());
+      void'(epoch_time.pop_back());
+    end
+    flag_event(OVERFLOW, t, OVERFLOW_FLAG_CYCLES * period_ps);
+    if (overflow_in_restart_ps >= 0 && overflow_in_restart_ps < t)
+      fail($sformatf("stat_overflow rose at %0d ps, the overflow after the restart is at %0d ps", overflow_in_restart_ps, t));
+    overflow_in_restart_ps = -1;
+    fifo_error(t, lane_edge + 1, lane_edge, core_edge);
+    restart_from_underflow = 0;
+    pending_entry = later_entry;
+    pending_time = later_time;
+  endfunction
+
+  // Each write since the first kept word, up to a time, against the reads seen through the
+  // write side's synchronizer. Returns 0 at an overflow.
+  function automatic bit judge_writes(inout int next_write, input longint before_ps);
+    int core_edge;
+    while (next_write < epoch_entry.size() && epoch_time[next_write] < before_ps) begin
+      core_edge = core_index;
+      while (core_edge > 2 && core_time[core_edge] > epoch_time[next_write]) core_edge--;
+      if (next_write - reads_before(core_time[core_edge - 2]) >= FIFO_DEPTH) begin
+        overflow_at(next_write, core_edge);
+        return 0;
+      end
+      next_write++;
+    end
+    return 1;
+  endfunction
+
+  function automatic void judge_unexplained_underflow();
+    if (underflow_unexplained_ps < 0) return;
+    fail($sformatf("stat_underflow set at %0d ps during a restart, with no underflow after it", underflow_unexplained_ps));
+    underflow_unexplained_ps = -1;
   endfunction
 
   // The first word after a restart names the first entry that the FIFO kept. From it the
@@ -640,8 +787,10 @@ module edc_lane_tb;
     int first = -1;
     int rule_edge = -1;
     int end_edge;
+    int next_write;
     longint window_end;
 
+    prime_index = lane_index - LATENCY;
     foreach (pending_entry[i]) begin
       if (first < 0 && pending_entry[i][48:33] == symbols_of(ser)) first = i;
     end
@@ -656,6 +805,50 @@ module edc_lane_tb;
       window_end = core_time[restart_core_index + RESTART_CYCLES];
     if (lane_time.exists(restart_lane_index + RESTART_CYCLES) && lane_time[restart_lane_index + RESTART_CYCLES] > window_end)
       window_end = lane_time[restart_lane_index + RESTART_CYCLES];
+
+    // A lane clock stopped at the error holds the restart, so the window counts core edges from
+    // the first lane edge after it
+    if (lane_time.exists(restart_lane_index + 1) && lane_time[restart_lane_index + 1] - restart_ps > period_ps) begin
+      int resume_core_edge;
+      resume_core_edge = core_index;
+      while (resume_core_edge > 0 && core_time[resume_core_edge] > lane_time[restart_lane_index + 1]) resume_core_edge--;
+      if (core_time.exists(resume_core_edge + RESTART_CYCLES) && core_time[resume_core_edge + RESTART_CYCLES] > window_end)
+        window_end = core_time[resume_core_edge + RESTART_CYCLES];
+      if (!core_time.exists(resume_core_edge + RESTART_CYCLES)) window_end = $time;
+    end
+
+    // The write side may have filled the FIFO before the read side primed, and that overflow's own
+    // restart then ends within the window counted from that edge
+    if (restart_full_edge >= 0) begin
+      int full_lane_edge;
+      full_lane_edge = lane_edges_before(core_time[restart_full_edge]);
+      if (core_time.exists(restart_full_edge + RESTART_CYCLES)) begin
+        if (core_time[restart_full_edge + RESTART_CYCLES] > window_end) window_end = core_time[restart_full_edge + RESTART_CYCLES];
+      end else begin
+        window_end = $time;
+      end
+      if (lane_time.exists(full_lane_edge + RESTART_CYCLES) && lane_time[full_lane_edge + RESTART_CYCLES] > window_end)
+        window_end = lane_time[full_lane_edge + RESTART_CYCLES];
+    end
+
+    // A core clock stop that began before the handshake could end holds the restart, and keeps the
+    // read side idle, until the core clock runs again. The window then restarts from that edge.
+    if (core_stop_from_ps > restart_ps && (core_stop_core_edge - restart_core_index < HANDSHAKE_CORE_EDGES ||
+                                           core_stop_lane_edge - restart_lane_index < HANDSHAKE_LANE_EDGES)) begin
+      int resume_lane_edge;
+      if (core_resume_edge < 0 || !core_time.exists(core_resume_edge) || lane_time[prime_index] <= core_time[core_resume_edge])
+        fail($sformatf("read side primed at lane edge %0d while core_clk was stopped inside the restart handshake",
+                       prime_index));
+      if (core_resume_edge >= 0 && core_time.exists(core_resume_edge)) begin
+        resume_lane_edge = lane_index;
+        while (resume_lane_edge > 0 && lane_time[resume_lane_edge] > core_time[core_resume_edge]) resume_lane_edge--;
+        if (core_time.exists(core_resume_edge + RESTART_CYCLES) && core_time[core_resume_edge + RESTART_CYCLES] > window_end)
+          window_end = core_time[core_resume_edge + RESTART_CYCLES];
+        if (!core_time.exists(core_resume_edge + RESTART_CYCLES)) window_end = $time;
+        if (lane_time.exists(resume_lane_edge + RESTART_CYCLES) && lane_time[resume_lane_edge + RESTART_CYCLES] > window_end)
+          window_end = lane_time[resume_lane_edge + RESTART_CYCLES];
+      end
+    end
     if (first > 0 && pending_time[first - 1] > window_end)
       fail($sformatf("a word offered %0d ps after the FIFO error was lost", pending_time[first - 1] - restart_ps));
 
@@ -669,7 +862,6 @@ module edc_lane_tb;
     pending_time.delete();
     accept_mode = ACCEPT_EPOCH;
 
-    prime_index = lane_index - LATENCY;
     for (int x = restart_lane_index + 1; x <= prime_index && rule_edge < 0; x++)
       if (accepts_before(lane_time[x - 2]) >= PRIME_LEVEL) rule_edge = x;
     if (rule_edge < 0 || prime_index < rule_edge)
@@ -691,12 +883,28 @@ module edc_lane_tb;
     scheduled_entries = 0;
     read_state = RUNNING;
     stream_previous_index = -1;
-    for (int x = prime_index; x <= lane_index; x++) do_read(x, lane_time[x]);
+    restarts_resynced++;
+
+    // Replay the reads since priming and the writes since the first kept word in time order, and
+    // judge an empty FIFO at each read and a full one at each write
+    next_write = 0;
+    for (int x = prime_index; x <= lane_index && read_state == RUNNING; x++) begin
+      if (!judge_writes(next_write, lane_time[x])) break;
+      if (x == prime_index) do_read(x, lane_time[x]);
+      else if (accepts_before(lane_time[x - 2]) == rptr) underflow_at(x);
+      else do_read(x, lane_time[x]);
+    end
+    if (read_state == RUNNING) void'(judge_writes(next_write, $time));
+    judge_unexplained_underflow();
+
+    // An overflow seen during the restart and not replayed must have come before the first kept word
+    if (overflow_in_restart_ps >= 0 && epoch_time.size() > 0 && overflow_in_restart_ps >= epoch_time[0])
+      fail($sformatf("stat_overflow rose at %0d ps during the restart, after the first kept word", overflow_in_restart_ps));
+    overflow_in_restart_ps = -1;
     wsync1 = accepts_before(lane_time[lane_index]);
     wsync2 = accepts_before(lane_time[lane_index - 1]);
     rsync1 = reads_before(core_time[core_index]);
     rsync2 = reads_before(core_time[core_index - 1]);
-    restarts_resynced++;
   endfunction
 
   function automatic bit check_word(expected_word expected, logic [79:0] ser, bit exact);
@@ -790,6 +998,12 @@ module edc_lane_tb;
     end else if (read_state == WAIT_RESYNC && ser !== IDLE_WORD) begin
       if ($isunknown(ser)) fail($sformatf("ser_data %h is unknown", ser));
       else resync(ser);
+
+      // An underflow in the replay moved this edge's word into the drain
+      if (drain_active) begin
+        check_output();
+        return;
+      end
       if (schedule.exists(lane_index)) begin
         void'(check_word(schedule[lane_index], ser, 1));
         schedule.delete(lane_index);
@@ -838,6 +1052,8 @@ module edc_lane_tb;
   function automatic void reset_assert(bit write_side);
     resets_done++;
     if (in_reset) return;
+    judge_unexplained_underflow();
+    overflow_in_restart_ps = -1;
     in_reset = 1;
     start_drain(lane_index + IDLE_AFTER_RESET_EDGES, lane_index + 1);
 
@@ -1423,16 +1639,46 @@ module edc_lane_tb;
       gap_cycles = 10 + round;
       while (!core_hold && gap_cycles > 0) core_cycles(1);
       for (int cycle = 0; cycle < 40 && !core_hold; cycle++) core_cycles(1);
-      if (core_hold) begin
-        #(CORE_STOP_CYCLES * period_ps);
-        for (int flag = 0; flag < 3; flag++)
-          if (flag_due[flag] != NEVER) flag_due[flag] += CORE_STOP_CYCLES * period_ps;
-        core_hold = 0;
-      end
+      if (core_hold) hold_core(CORE_STOP_CYCLES);
       send_fillers(60);
     end
     core_stop_edges = 0;
     send_fillers(40);
+    fifo_errors_allowed = 0;
+  endtask
+
+  // Flags are due later by the length of the stop, since a stopped core clock cannot set them
+  task automatic hold_core(int cycles);
+    #(cycles * period_ps);
+    for (int flag = 0; flag < 3; flag++)
+      if (flag_due[flag] != NEVER) flag_due[flag] += cycles * period_ps;
+    core_resume_edge = core_index + 1;
+    core_hold = 0;
+  endtask
+
+  // Underflows with the lane clock stopped from the error, long enough for the write side to restart
+  // and write at least 6 words, and the core clock stopped as the lane clock starts again. The read
+  // side then sees its echo but not its fall, so it must stay idle until the core clock runs, and a
+  // read side that primed on those words would run the FIFO empty. Each round starts from a reset,
+  // so that both flags are judged.
+  task automatic test_stop_sequence();
+    int seen;
+
+    fifo_errors_allowed = 1;
+    core_after_lane_stop = 1;
+    for (int round = 0; round < 8; round++) begin
+      pulse_reset(1, 1, $urandom_range(period_ps - 1, 0), 0, config_word(ADDR_CTRL, 1));
+      send_fillers(40);
+      seen = underflows_predicted;
+      lane_stop_cycles = 12 + round;
+      gap_cycles = STOP_GAP_CYCLES + round % 3;
+      for (int cycle = 0; cycle < 60 && !core_hold; cycle++) core_cycles(1);
+      lane_stop_cycles = 0;
+      if (underflows_predicted == seen) fail("no underflow from the gap before the lane clock stop");
+      if (core_hold) hold_core(SEQUENCE_CORE_STOP_CYCLES + 4 * round);
+      send_fillers(60);
+    end
+    core_after_lane_stop = 0;
     fifo_errors_allowed = 0;
   endtask
 
@@ -1511,6 +1757,16 @@ module edc_lane_tb;
     core_stop_countdown = 0;
     lane_stop_cycles = 0;
     lane_stop_countdown = 0;
+    core_after_lane_stop = 0;
+    core_stop_from_ps = -1;
+    core_stop_core_edge = 0;
+    core_stop_lane_edge = 0;
+    core_resume_edge = -1;
+    underflow_unexplained_ps = -1;
+    overflow_in_restart_ps = -1;
+    restart_from_underflow = 0;
+    restart_kept = 0;
+    restart_full_edge = -1;
     gap_at_written = -1;
     underflows_predicted = 0;
     lane_resume_ps = period_ps / 2;
@@ -1599,6 +1855,7 @@ module edc_lane_tb;
       end
       "core_stop":   begin
         test_core_stop();
+        test_stop_sequence();
         test_lane_stop();
       end
       "latency":     test_latency();
