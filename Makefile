@@ -5,6 +5,7 @@ export THREADS FLOW_HOME
 include tools/tools.mk
 include tools/fourstate.mk
 include tools/latency.mk
+include tb/lane/clamp_range.mk
 
 .PHONY: all synth-lane floorplan-lane place-lane picture-lane \
   check-lane-place check-lane-place-cases check-floorplan check-floorplan-cases \
@@ -204,7 +205,7 @@ include flow/top/outline.mk
 # the target fails at the end if any of them failed or if either level is
 # not SIGNOFF PASS.
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
-  flat-timing check-outline check-latency equiv-lane-final
+  flat-timing check-outline check-latency equiv-lane-final check-clamp-range
 SIGNOFF_LEVELS := edc_lane lowari_edc
 
 .PHONY: signoff
@@ -257,3 +258,5 @@ ci:
 	$(MAKE) early-top EARLY_TOP_OUT=$(CI_DIR)/lowari_edc.early
 	$(MAKE) check-fourstate
 	$(MAKE) check-fourstate-bad
+	$(MAKE) check-clamp-range
+	$(MAKE) check-clamp-range-bad
