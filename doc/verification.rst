@@ -22,6 +22,7 @@ Lane testbench
 
 The lane bench drives the ``wr_`` port on core_clk and runs lane_clk at a phase and drift of its own choosing.
 It predicts ``ser_data`` at every lane_clk edge, and ``wr_ready`` and the three status flags at every core_clk edge.
+After a FIFO restart the bench learns the priming edge from the first word out. It then replays the reads since priming and the writes since the first kept word in time order, so an empty FIFO there is judged as an underflow and a full one as an overflow, each starting a restart of its own.
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +45,16 @@ It predicts ``ser_data`` at every lane_clk edge, and ``wr_ready`` and the three 
      - overflow and underflow provoked, with the flags and the restart, including a slowed lane clock and a lane clock restarted inside the core cycle of the error
    * - ``test=latency``
      - the FIFO read edge predicted from the priming rule, and the latency to ``ser_data``
-   * - ``test=core_stop``
-     - core_clk stopped inside an underflow's restart handshake, with the read side priming again only on the cleared write pointer; then lane_clk stopped for 1 to 8 core cycles just after an underflow, with the gap that causes it started at each of the 32 pointer values, so that the write side restarts on a stale read pointer and must not flag an overflow
+   * - ``test=core_stop`` (``lane_stop=28``)
+     - three parts, each with its clock stops inside an underflow's restart:
+
+       * core_clk stopped 2 core edges after the underflow, so the read side must stay idle until core_clk runs again and then prime only on the cleared write pointer
+       * eight rounds, each from a reset so that both flags are judged, in which lane_clk stops at the underflow for 12 to 19 core cycles and core_clk then stops for 30 to 58 cycles while lane_clk runs; the read side sees its echo but not its fall, so it must stay idle, send no word from before the error and not run the FIFO empty
+       * lane_clk stopped for 1 to 28 core cycles at an underflow, with the gap that causes it started at each of the 32 pointer values; ``stat_overflow`` may be set only once 16 words written since the write side's restart are in the FIFO, and the longer stops reach that overflow and its own restart inside the underflow restart
 
 The latency measured is 10 lane cycles (``FIGURE latency_lane_cycles 10``).
+
+The run list passes in the simulator and in Verilator (functional checks run so_fn for Verilator). On the FIFO before its restart became a four-phase handshake, the same list fails only in ``test=core_stop``: the read side primes while core_clk is stopped inside the handshake, then runs the FIFO empty with no underflow, and the longer lane_clk stops set ``stat_overflow`` with a few words in the FIFO.
 
 Top testbench
 -------------
@@ -81,7 +88,7 @@ No run judges ``scan_out``. It is 0 in the RTL, and once the chains are stitched
 Sign-off figures
 ----------------
 
-From the sign-off command's functional checks: the lane's on the commit that joins the lane clock stops to ``test=core_stop`` (run so_lane_fn2), the top's in its whole sign-off run top-signoff-4.
+From the sign-off command's functional checks: the lane's on the commit that replays the FIFO after a restart (runs so_fn and so_mut), the top's in its whole sign-off run top-signoff-4. The lane's coverage did not complete, because one run fails in the coverage build (see the weaknesses below).
 
 .. list-table::
    :header-rows: 1
@@ -92,8 +99,8 @@ From the sign-off command's functional checks: the lane's on the commit that joi
      - Mutants (all, control)
    * - lane
      - 16 of 16
-     - 100%, 100%
-     - 29 of 30, 19 of 20 (one proved equivalent)
+     - not measured (a run fails in the coverage build)
+     - 29 of 30, 20 of 20 (one proved equivalent); survivor 20 is the clamp bit of ``make check-clamp-range``
    * - top
      - 17 of 17
      - 100%, 100%
@@ -102,18 +109,18 @@ From the sign-off command's functional checks: the lane's on the commit that joi
 Other checks of the project's own:
 
 * A four-state reset simulation of each level, ``make check-fourstate``, in which every control output must be known in every cycle after each reset. It fails on the case under ``tests/cases`` that removes the reset of ``stat_overflow``.
+* A k-induction proof, ``make check-clamp-range``, that bit 13 of the clamp's level-2 prefix is 0 at positions 4 to 7 from the third lane edge on, taken on the sum and clamp stages as the lane connects them (about 3 s). It fails on the case under ``tests/cases`` that widens the level-2 shift (``make check-clamp-range-bad``). This is the bit that lane mutant 20 clears. The sign-off command's own proof of that mutant does not finish, so it still counts as a survivor there.
 * The equivalence proof of the placed and final lane netlists against the RTL, with scan_en held at 0.
 
 Open weaknesses
 ---------------
 
-* The lane bench's ``test=core_stop`` failed on the RTL before the FIFO's restart echo was moved. If core_clk stopped for 6 ns or more after an underflow's restart request had reached the write side, but before its pointer reset had crossed back, the read side primed on the stale write pointer and sent words from before the error. Each side now echoes the other's request from the register that is set on the edge that clears its own pointer, so the echo never crosses ahead of the cleared pointer. The test is in the run list and passes (functional checks on the commit that moved the echo, run so_lane_fn3).
-* Lane mutant survivor 95 removes the echo mask on underflow. It shows only when an underflow restart is followed by a lane_clk stop and then a core_clk stop: the RTL then keeps its read side running on an empty FIFO for about 20 lane edges with no underflow, and the mutant primes again on the stale write pointer and repeats words. Both break the interface note's rule that a running read side that finds the FIFO empty restarts, so no check that follows the note can tell them apart, and the RTL's behaviour there is itself a miss against the note. The case was seen in a probe bench outside the run list.
-* Lane mutant survivor 20 clears bit 13 of the clamp's base operand at positions 4 to 7. By reasoning, every value there lies between 896 and 1919, so the bit is always 0 and the mutant changes nothing; the sign-off command's own proof did not finish, and no formal proof was run.
-* ``+test=lane_stop +lane_stop=9`` or longer, outside the run list, fails on the RTL: with lane_clk stopped for 9 or more core cycles after an underflow, the write side still holds a read pointer from before the error and sets ``stat_overflow`` with about 4 words in the FIFO. The interface note counts entries "as the write side sees them" and lets a stopped clock hold the restart, which may allow this, but it does not say so.
-* After a restart the lane bench replays reads from the priming edge without checking for an empty FIFO, so the underflow case above fails in the bench itself ("a read of a word that was never written"). No run in the list reaches it.
+* ``test=core_stop`` fails in the sign-off command's coverage build (Verilator with line coverage) and passes in its plain build and in the simulator (functional checks run so_fn). The two builds part at the sixth round of lane_clk and core_clk stops, where the underflow falls one lane edge apart, and the coverage build then sends words that the bench does not expect after a restart. The cause was not found, so it is not known whether the bench or the lane is at fault. The run stays in the list and in ``tb/pending``, and the coverage figure is missing from that run.
+* Inside an underflow restart the bench predicts the write side's own overflow exactly only while the read side cannot yet have primed (fewer than 4 lane edges after the error before the pointer's crossing). Later in the restart it allows ``stat_overflow`` once 17 words have been written since the error, judges it at the replay, and widens the restart window by 9 cycles of each clock from that point, so an overflow a few words early or late there is not caught exactly.
+* The rule that the read side stays idle while core_clk is stopped is checked only for stops that begin before the handshake could have ended (fewer than 4 core edges or 2 lane edges after the error). A lane_clk stop at the error widens the restart window to 9 core edges after the first lane edge that follows it, since the interface note gives no figure for a held restart.
+* Lane mutant 95 of the earlier draw removed the echo term of the underflow check. That term is gone from the FIFO, whose read side now cannot prime while its request or echo is high, so the mutant no longer exists (number 95 of the current draw is in the lane settings and is caught, run so_mut). The stop rounds of ``test=core_stop`` fail on the earlier FIFO at the read side's priming during the core_clk stop, which is the behaviour that the mutant and the earlier RTL shared.
 * With another mutant draw (seed 2) the top bench leaves five survivors: two change only the count at which an underflow restart happens, one needs a hurried underflow that no run reaches, one is probably equivalent (a clamp bit that is always 1 at positions 5 to 7), and one changes an internal mask length.
 * ``test=prbs`` with seed 36, outside the run list, fails with the bench as written. The probable cause is a PRBS7 seed equal to the generator's state at that moment, so the change never shows and the bench's expiry check misjudges it. This is not confirmed.
 * The lane bench does not judge ``scan_out`` either, and neither bench shifts the chains; the scan shift simulation of the netlists (``make check-scan``) covers them.
 * The per-lane latency check reads the FIFO read edge from the top bench's 27 cycles and subtracts a 17-cycle lead-in (configuration word, sequencer start, feed and FIFO priming) that is derived from the interface note, not measured in the netlist.
-* The lane bench's ``fifo_errors`` run once failed in the simulator but not in Verilator. The bench drove a zero-width lane_clk pulse when it restarted the clock inside a core cycle, which the two simulators order differently. The clock's low phase is now at least a quarter cycle, and all 13 lane runs pass in both simulators.
+* The lane bench's ``fifo_errors`` run once failed in the simulator but not in Verilator. The bench drove a zero-width lane_clk pulse when it restarted the clock inside a core cycle, which the two simulators order differently. The clock's low phase is now at least a quarter cycle, and the 12 lane runs pass in both simulators.
