@@ -5,6 +5,7 @@ export THREADS FLOW_HOME
 include tools/tools.mk
 include tools/fourstate.mk
 include tools/latency.mk
+include tb/lane/clamp_range.mk
 
 .PHONY: all synth-lane floorplan-lane place-lane picture-lane \
   check-lane-place check-lane-place-cases check-floorplan check-floorplan-cases \
@@ -337,7 +338,7 @@ check-drc-table-pins-cases:
 # not SIGNOFF PASS.
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
   flat-timing check-outline check-latency check-bench-assertions equiv-lane-final check-drc-table-pins \
-  schedule-report
+  check-clamp-range schedule-report
 SIGNOFF_LEVELS := edc_lane lowari_edc
 
 .PHONY: signoff
@@ -404,3 +405,5 @@ ci:
 	$(MAKE) check-fourstate
 	$(MAKE) check-fourstate-bad
 	$(MAKE) check-bench-assertions
+	$(MAKE) check-clamp-range
+	$(MAKE) check-clamp-range-bad
