@@ -268,6 +268,16 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      -
      -
      -
+   * - lane-drc-seed1 to lane-drc-seed35
+     - lane
+     - layout of lane-signoff-7 (GDS 6bcffe78...), DRC alone with seeds 1, 2, 12, 13, 20, 26 and 35
+     - DRC, 110 of 112 windows with lane-signoff-7
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records, in the order of the runs:
 
@@ -279,3 +289,4 @@ Records, in the order of the runs:
 * The top's route and whole sign-off runs
 * Outline at RTL freeze
 * Hand-off views
+* DRC markers at the lanes' table pins
