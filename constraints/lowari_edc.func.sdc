@@ -78,12 +78,15 @@ set lane_scan_launch [get_clocks {lane_clk0 lane_clk1 lane_clk2}]
 set lane_scan_capture [get_pins {u_lane1/scan_in* u_lane2/scan_in* u_lane3/scan_in*}]
 set_max_delay 600 -ignore_clock_latency -from $lane_scan_launch -to $lane_scan_capture
 set_false_path -hold -from $lane_scan_launch -to $lane_scan_capture
-# After lane 3 each chain runs back along the lanes into the SI pin of the
-# first flop of the top's own segment. lane_clk3 and core_clk are
-# asynchronous in this mode too, and scan_en holds that flop on D, so the
-# wire's setup is not timed here. Its hold stays timed, and shift mode
-# times it against scan_clk.
-set_false_path -setup -from [get_clocks lane_clk3] -through [get_pins u_lane3/scan_out*]
+# After lane 3 each chain runs back along the lanes, up to 550 um, into
+# the SI pin of the first flop of the top's own segment. lane_clk3 and
+# core_clk are asynchronous in this mode too, and scan_en holds that flop
+# on D, so these wires are bounded as a crossing, at a period because they
+# are long, with no hold check. No other path runs from lane_clk3 into
+# core_clk at the top, since the lane's status outputs leave it from
+# core_clk. Shift mode times the wires against scan_clk.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_clk3] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks lane_clk3] -to [get_clocks core_clk]
 
 # SERIALIZER
 # Each word must be valid 380 ps before and held 30 ps after lane_clkN at the

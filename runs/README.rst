@@ -278,6 +278,66 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      -
      - 0
      -
+   * - top-route-10
+     - top
+     - 42f35cb, new lane and top grid
+     - global route after repair
+     -
+     -
+     -
+     - 16
+     -
+     -
+   * - top-route-11
+     - top
+     - as top-route-10 with M4 reserve 0.20
+     - GDS (flow reports)
+     - -4.0
+     - -6.9
+     - +9.9 (FF)
+     - 0
+     - 0
+     -
+   * - top-route-12
+     - top
+     - as top-route-11 with early feed registers (not kept)
+     - GDS (flow reports)
+     - +4.1
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     -
+   * - top-route-13
+     - top
+     - ff69206 (ECO setup margin 20 ps)
+     - GDS (flow reports, sign-off slack and clocks)
+     - +18.3
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     -
+   * - top-route-14
+     - top
+     - 5acef02 (lane outline frozen)
+     - GDS (flow reports, sign-off slack)
+     - +22.0
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     -
+   * - ir-diag-1 to ir-diag-3
+     - top
+     - top-signoff-4 and the routed tops above, solver re-runs
+     - IR drop only
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records, in the order of the runs:
 
@@ -290,3 +350,5 @@ Records, in the order of the runs:
 * Outline at RTL freeze
 * Hand-off views
 * DRC markers at the lanes' table pins
+* Static IR drop at the top
+* Closure after the four-phase FIFO restart
