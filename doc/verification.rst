@@ -45,12 +45,12 @@ After a FIFO restart the bench learns the priming edge from the first word out. 
      - overflow and underflow provoked, with the flags and the restart, including a slowed lane clock and a lane clock restarted inside the core cycle of the error
    * - ``test=latency``
      - the FIFO read edge predicted from the priming rule, and the latency to ``ser_data``
-   * - ``test=core_stop`` (``lane_stop=28``)
+   * - ``test=core_stop``
      - three parts, each with its clock stops inside an underflow's restart:
 
        * core_clk stopped 2 core edges after the underflow, so the read side must stay idle until core_clk runs again and then prime only on the cleared write pointer
        * eight rounds, each from a reset so that both flags are judged, in which lane_clk stops at the underflow for 12 to 19 core cycles and core_clk then stops for 30 to 58 cycles while lane_clk runs; the read side sees its echo but not its fall, so it must stay idle, send no word from before the error and not run the FIFO empty
-       * lane_clk stopped for 1 to 28 core cycles at an underflow, with the gap that causes it started at each of the 32 pointer values; ``stat_overflow`` may be set only once 16 words written since the write side's restart are in the FIFO, and the longer stops reach that overflow and its own restart inside the underflow restart
+       * lane_clk stopped for 1 to 8 core cycles at an underflow (``+lane_stop=N`` gives up to N), with the gap that causes it started at each of the 32 pointer values; ``stat_overflow`` may be set only once 16 words written since the write side's restart are in the FIFO, which stops of 13 cycles or more reach, with their own restart inside the underflow restart (see the weaknesses for the run with 28)
 
 The latency measured is 10 lane cycles (``FIGURE latency_lane_cycles 10``).
 
