@@ -79,14 +79,12 @@ set lane_scan_capture [get_pins {u_lane1/scan_in* u_lane2/scan_in* u_lane3/scan_
 set_max_delay 600 -ignore_clock_latency -from $lane_scan_launch -to $lane_scan_capture
 set_false_path -hold -from $lane_scan_launch -to $lane_scan_capture
 # After lane 3 each chain runs back along the lanes, up to 550 um, into
-# the SI pin of the first flop of the top's own segment. lane_clk3 and
-# core_clk are asynchronous in this mode too, and scan_en holds that flop
-# on D, so these wires are bounded as a crossing, at a period because they
-# are long, with no hold check. No other path runs from lane_clk3 into
-# core_clk at the top, since the lane's status outputs leave it from
-# core_clk. Shift mode times the wires against scan_clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_clk3] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks lane_clk3] -to [get_clocks core_clk]
+# the SI pin of the first flop of the top's own segment. The timer times
+# these wires as core_clk paths from lane_clk3's falling edge, half a
+# period, whatever scan_en selects. That is more than functional mode
+# needs, where the flop loads D, but the wires meet it, and a bound as a
+# crossing would need more than the 600 ps that the limits allow for
+# set_max_delay, since the lane alone takes about 440 ps to its pin.
 
 # SERIALIZER
 # Each word must be valid 380 ps before and held 30 ps after lane_clkN at the
