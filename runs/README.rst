@@ -338,6 +338,36 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      -
      -
      -
+   * - lane-signoff-8
+     - lane
+     - release 1.0 (4394d8c; layout built at 2ff4905)
+     - whole sign-off, SIGNOFF PASS
+     - +39.3
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 5,096
+   * - top-signoff-5
+     - top
+     - release 1.0 (4394d8c)
+     - whole sign-off, SIGNOFF OPEN (drc)
+     - +8.0
+     - 0
+     - +9.2
+     - 0
+     - 1,209 (M4.W.3, tool row)
+     - 2,303
+   * - lane-drc-r1 to lane-drc-r35
+     - lane
+     - release lane GDS c9a16eb9..., DRC alone with seeds 1, 2, 12, 13, 20, 26 and 35
+     - DRC
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records, in the order of the runs:
 
@@ -352,3 +382,4 @@ Records, in the order of the runs:
 * DRC markers at the lanes' table pins
 * Static IR drop at the top
 * Closure after the four-phase FIFO restart
+* Release 1.0
