@@ -133,6 +133,5 @@ Open weaknesses
 * The clamp bit checker judges only known values. The prefix is unknown for the first 5 to 7 lane cycles after reset in the four-state simulator, and the sign-off command's proof starts from zeros, where the bit is 0 until the pipeline fills; no word is on ``ser_data`` then.
 * The FIFO count checker leaves out the edge that brings a write restart and the lane cycles in which a reset of the write half alone crosses to the read half. The count wraps there (to 20 to 27 in ``test=resets``), and the read side reads entries that were never written until its own reset clears them from the pipeline. By reasoning, not by a run, a core reset that meets a read pointer of 16 gives the count of 16 that survivor 25 needs, with no effect at the ports, since the read half's reset clears the words read before they reach ``ser_data``.
 * The latency probe and the lockstep comparison only work where every lane plays a gapless stream, so the probe runs in ``test=latency`` alone; in the runs with restarts it reports misses by design.
-* The routed netlists of the latency report predate the four-phase FIFO restart, so its netlist figure is that of the earlier FIFO. The RTL figure is from the current RTL.
 * The lane bench does not judge ``scan_out`` either, and neither bench shifts the chains; the scan shift simulation of the netlists (``make check-scan``) covers them.
 * The lane bench's ``fifo_errors`` run once failed in the simulator but not in Verilator. The bench drove a zero-width lane_clk pulse when it restarted the clock inside a core cycle, which the two simulators order differently. The clock's low phase is now at least a quarter cycle, and all 13 lane runs pass in both simulators.
