@@ -78,6 +78,7 @@ Own checks
    * - ``schedule-report``
      - failed on the same two lane tables; the report is ``runs/schedule-report.rst``
 
+After the run, ``make views`` on the same clone built the hand-off views of both levels (run views-2), and the abstract and GDS keep-out checks passed at both.
 Beside the run, the lane's DRC ran alone on the release lane's GDS (sha256 c9a16eb9...) with seeds 1, 2, 12, 13, 20, 26 and 35 (runs lane-drc-r1 to lane-drc-r35), and passed each time.
 
 Time
