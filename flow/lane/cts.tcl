@@ -68,6 +68,91 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SCHEDULE TRIM
+# The tree builder gives each table its own leaf buffer, but sizes it from
+# its own estimate, and the tables it left on BUFx8 came out 10 to 15 ps
+# later than their schedule (-44.5 ps for -60 at SS in the routed release
+# lane, where the two tables on BUFx12f leaves under the same parent buffer
+# measured -54.9 and -57.0). Each scheduled sink that is the only load of
+# its leaf buffer gets the clock buffer size whose offset comes closest to
+# its schedule. An offset is measured as the clock reports take it, at SS,
+# midway between the early and late arrival, against the mean arrival at
+# the registers of the same clock that are off the schedule.
+proc arrival_ss {pin clock} {
+  with_output_to_variable report { report_arrival -scene SS $pin }
+  if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $report -> early late]} {
+    error "cts: no rising $clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+proc offset_ss {sink clock scheduled} {
+  global table_macro
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_full_name $pin] in $scheduled || [get_property [get_cells -of_objects $pin] ref_name] eq $table_macro} {
+      continue
+    }
+    set total [expr {$total + [arrival_ss $pin $clock]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cts: $clock reaches no register off the schedule"
+  }
+  expr {[arrival_ss $sink $clock] - $total / $count}
+}
+set schedule {}
+set source [open $schedule_file]
+gets $source
+while {[gets $source line] >= 0} {
+  if {[string trim $line] ne ""} {
+    lassign [split $line ,] sink offset
+    lappend schedule [get_full_name [get_pins $sink]] $offset
+  }
+}
+close $source
+set scheduled_pins [dict keys $schedule]
+set trim_report [open $out_dir/schedule_trim.txt w]
+puts $trim_report "sink clock scheduled_ps leaf before_ps cell_after after_ps"
+set trimmed 0
+dict for {sink offset} $schedule {
+  set pin [get_pins $sink]
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $loads] != 1 || [llength $driver] != 1} {
+    continue
+  }
+  set leaf [get_cells -of_objects $driver]
+  if {[get_property $leaf ref_name] ni $clock_buffers} {
+    continue
+  }
+  set clock [get_full_name [lindex [get_property $pin clocks] 0]]
+  set before [offset_ss $pin $clock $scheduled_pins]
+  set before_cell [get_property $leaf ref_name]
+  set best_cell $before_cell
+  set best_error [expr {abs($before - $offset)}]
+  foreach cell $clock_buffers {
+    replace_cell $leaf $cell
+    estimate_parasitics -placement
+    set measured [offset_ss $pin $clock $scheduled_pins]
+    if {abs($measured - $offset) < $best_error - 0.5} {
+      set best_cell $cell
+      set best_error [expr {abs($measured - $offset)}]
+    }
+  }
+  replace_cell $leaf $best_cell
+  estimate_parasitics -placement
+  set after [offset_ss $pin $clock $scheduled_pins]
+  if {$best_cell ne $before_cell} {
+    incr trimmed
+  }
+  puts $trim_report [format "%s %s %s %s/%s %.1f %s %.1f" $sink $clock $offset \
+    [get_full_name $leaf] $before_cell $before $best_cell $after]
+}
+close $trim_report
+puts "cts: $trimmed leaf buffers resized to the schedule"
+
 # TIMING REPAIR
 # The setup margin leaves room for routed wires. The hold margin covers
 # the gap between placement estimates and extraction.
