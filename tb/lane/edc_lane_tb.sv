@@ -440,7 +440,12 @@ module edc_lane_tb;
     if (gap_cycles > 0 || writes_held) begin
       if (gap_cycles > 0) gap_cycles--;
       wr_valid = 1'b0;
-      {wr_symbols, wr_cfg_valid, wr_cfg_addr, wr_cfg_data} = filler();
+
+      // The sign-off command's plain Verilator build copies a function call into each part of a
+      // concatenated target and its coverage build does not, so the two would draw different
+      // random numbers from here on. The word is taken into a variable first.
+      next = filler();
+      {wr_symbols, wr_cfg_valid, wr_cfg_addr, wr_cfg_data} = next;
       wr_cfg_valid = 1'($urandom);
       return;
     end
@@ -1734,6 +1739,7 @@ module edc_lane_tb;
   // MAIN
   initial begin : main
     string period_text;
+    entry_t first_entry;
     edc_lane_model power_model;
     bit power_write;
     bit power_lane;
@@ -1818,7 +1824,8 @@ module edc_lane_tb;
     scan_en = 1'b0;
     scan_in = '0;
     wr_valid = 1'b1;
-    {wr_symbols, wr_cfg_valid, wr_cfg_addr, wr_cfg_data} = filler();
+    first_entry = filler();
+    {wr_symbols, wr_cfg_valid, wr_cfg_addr, wr_cfg_data} = first_entry;
 
     // Power-up reset, of one domain alone in the reset tests
     power_write = (test_name != "reset_lane");
