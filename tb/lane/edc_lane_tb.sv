@@ -79,6 +79,7 @@ module edc_lane_tb;
   localparam int HANDSHAKE_CORE_EDGES = 4;  // fewest core edges in which a restart handshake can end
   localparam int HANDSHAKE_LANE_EDGES = 2;  // fewest lane edges, the echo's crossing
   localparam int SEQUENCE_CORE_STOP_CYCLES = 30;
+  localparam int UNIQUE_SYMBOL_DRAWS = 1024; // past the longest queue of offered words and a restart's
 
   localparam int OVERFLOW = 0;
   localparam int UNDERFLOW = 1;
@@ -154,6 +155,8 @@ module edc_lane_tb;
   int rsync2;
   bit input_valid;
   entry_t input_entry;
+  int symbols_drawn;
+  int symbol_draw[bit [15:0]];             // draw that last gave each symbol pattern
 
   // READ SIDE
   // The pointer synchronizers have two stages, wsync1 and wsync2 here
@@ -274,10 +277,16 @@ module edc_lane_tb;
     return entry[32] && entry[31:24] >= ADDR_TABLE && entry[31:24] < ADDR_TABLE + 64;
   endfunction
 
+  // A word after a restart is found among the offered ones by its symbols, so no symbols repeat
+  // within UNIQUE_SYMBOL_DRAWS words drawn
   function automatic bit [15:0] random_symbols();
     bit [15:0] symbols;
-    symbols = 16'($urandom);
-    if (symbols == 16'h0000) symbols = 16'h0001;
+    do begin
+      symbols = 16'($urandom);
+      if (symbols == 16'h0000) symbols = 16'h0001;
+    end while (symbol_draw.exists(symbols) && symbols_drawn - symbol_draw[symbols] < UNIQUE_SYMBOL_DRAWS);
+    symbol_draw[symbols] = symbols_drawn;
+    symbols_drawn++;
     return symbols;
   endfunction
 
@@ -790,6 +799,7 @@ module edc_lane_tb;
   // priming edge is checked against the rule and the exact schedule is rebuilt.
   function automatic void resync(logic [79:0] ser);
     int first = -1;
+    int match_count = 0;
     int rule_edge = -1;
     int end_edge;
     int next_write;
@@ -797,8 +807,17 @@ module edc_lane_tb;
 
     prime_index = lane_index - LATENCY;
     foreach (pending_entry[i]) begin
-      if (first < 0 && pending_entry[i][48:33] == symbols_of(ser)) first = i;
+      if (pending_entry[i][48:33] == symbols_of(ser)) begin
+        match_count++;
+        if (first < 0) first = i;
+      end
     end
+
+    // The word is named by its symbols alone, so a second offered word with the same symbols
+    // leaves the first kept entry unknown
+    if (match_count > 1)
+      fail($sformatf("bench error: %0d words offered after the FIFO error have the symbols %h",
+                     match_count, symbols_of(ser)));
     if (first < 0) begin
       fail($sformatf("word %h after the FIFO restart was not offered after the error", ser));
       read_state = STOPPED;
@@ -1782,6 +1801,8 @@ module edc_lane_tb;
     gap_cycles = 0;
     ready_before = 0;
     input_valid = 0;
+    symbols_drawn = 0;
+    symbol_draw.delete();
     tx_queue.delete();
     models = new();
     power_model = new();
