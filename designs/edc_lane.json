@@ -65,7 +65,7 @@
       "+test=table_drop +seed=9",
       "+test=fifo_errors +seed=10",
       "+test=latency +seed=11",
-      "+test=core_stop +seed=12"
+      "+test=core_stop +seed=12 +lane_stop=28"
     ]
   },
   "spec": "doc/interface.rst",
