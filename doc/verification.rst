@@ -50,11 +50,11 @@ After a FIFO restart the bench learns the priming edge from the first word out. 
 
        * core_clk stopped 2 core edges after the underflow, so the read side must stay idle until core_clk runs again and then prime only on the cleared write pointer
        * eight rounds, each from a reset so that both flags are judged, in which lane_clk stops at the underflow for 12 to 19 core cycles and core_clk then stops for 30 to 58 cycles while lane_clk runs; the read side sees its echo but not its fall, so it must stay idle, send no word from before the error and not run the FIFO empty
-       * lane_clk stopped for 1 to 8 core cycles at an underflow (``+lane_stop=N`` gives up to N), with the gap that causes it started at each of the 32 pointer values; ``stat_overflow`` may be set only once 16 words written since the write side's restart are in the FIFO, which stops of 13 cycles or more reach, with their own restart inside the underflow restart (see the weaknesses for the run with 28)
+       * lane_clk stopped for 1 to 28 core cycles at an underflow (``+lane_stop=28``, 8 without it), with the gap that causes it started at each of the 32 pointer values; ``stat_overflow`` may be set only once 16 words written since the write side's restart are in the FIFO, which stops of 13 cycles or more reach, with their own restart inside the underflow restart
 
 The latency measured is 10 lane cycles (``FIGURE latency_lane_cycles 10``).
 
-The run list passes in the simulator and in Verilator (functional checks run so_fn for Verilator). On the FIFO before its restart became a four-phase handshake, the same list fails only in ``test=core_stop``: the read side primes while core_clk is stopped inside the handshake, then runs the FIFO empty with no underflow, and the longer lane_clk stops set ``stat_overflow`` with a few words in the FIFO.
+The run list passes in the simulator and in Verilator (functional checks run so2 for Verilator). On the FIFO before its restart became a four-phase handshake, the same list fails only in ``test=core_stop``: the read side primes while core_clk is stopped inside the handshake, then runs the FIFO empty with no underflow, and the longer lane_clk stops set ``stat_overflow`` with a few words in the FIFO.
 
 Top testbench
 -------------
@@ -98,7 +98,7 @@ Two checks bind modules of their own into the lanes, because the sign-off bench 
 Sign-off figures
 ----------------
 
-From the sign-off command's functional checks: the lane's on the commit that replays the FIFO after a restart (runs so_fn and so_mut, where the lane's coverage did not complete because one run fails in the coverage build, see the weaknesses below), the top's bench and coverage on the commit that adds ``test=lockstep`` (run so_fn) and its mutants on the next, which adds the FIFO count assertion outside the sign-off bench (run mut_s1_final).
+From the sign-off command's functional checks: the lane's on the commit that runs the lane clock stops of up to 28 core cycles (run so2, without gatesim), the top's bench and coverage on the commit that adds ``test=lockstep`` (run so_fn) and its mutants on the next, which adds the FIFO count assertion outside the sign-off bench (run mut_s1_final).
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ From the sign-off command's functional checks: the lane's on the commit that rep
      - Mutants (all, control)
    * - lane
      - 16 of 16
-     - not measured (a run fails in the coverage build)
+     - 100%, 100%
      - 29 of 30, 20 of 20 (one proved equivalent); survivor 20 is the clamp bit of ``make check-clamp-range``
    * - top
      - 19 of 19
@@ -125,7 +125,9 @@ Other checks of the project's own:
 Open weaknesses
 ---------------
 
-* ``+test=core_stop +seed=12 +lane_stop=28`` (lane clock stops of 1 to 28 core cycles at each pointer value) passes in the sign-off command's plain build and in the simulator, and fails in its coverage build (Verilator with line coverage), where the builds part at the sixth round of lane_clk and core_clk stops: the underflow falls one lane edge apart and the coverage build then sends words that the bench does not expect after a restart (runs so_fn, so4 to so6). Keeping the lane edges 50 ps from the core edges and giving the bench's clock variables explicit start values did not change it, and the cause is not found, so it is not known whether the bench or the lane is at fault. The sign-off command stops its coverage check on a run that fails there, and that stops every sign-off of the lane, so the run list holds ``+test=core_stop +seed=12`` (stops up to the default length, which passes in all three builds, run so7) and the long stop is a listed miss outside it.
+* ``+test=core_stop +seed=12 +lane_stop=28`` passed in the sign-off command's plain build and in the simulator and failed in its coverage build (runs so_fn, so4 to so6 and so1), so it stood outside the run list. The fault was in the bench, and no race was involved. The bench drove the port with ``{wr_symbols, wr_cfg_valid, wr_cfg_addr, wr_cfg_data} = filler()``, and the plain build copies the call into each of the four parts of the target, so it drew 12 random numbers for each filler word where the coverage build drew 3. The two builds therefore ran different stimulus from the first word on (the first lane edge fell at 1229 ps in the plain build and at 1196 ps in the coverage build), which is also why moving the clock edges changed nothing. Only the coverage build's stimulus reached the fault. After the restart at 21155001 ps two consecutive offered words carried the symbols ``e709``. The bench names the first kept entry by the symbols of the first word out, and took the earlier word while the lane had kept from the later one (4 words lost, as in every round before). It then judged each later word one entry off, with 20 errors from 21182002 ps. The lane's restart was the same as in the rounds before.
+
+  The bench now takes the filler word into a variable before it drives the port, so both Verilator builds give the same log. It redraws symbols drawn within the last 1024 words, and it fails with a bench error when more than one offered word matches the first word after a restart, which it does on the earlier stimulus. The long stop passes in the simulator and in both Verilator builds and replaces ``+test=core_stop +seed=12`` in the run list, since it contains the shorter stops. The sign-off command's functional checks pass with it (run so2).
 * Inside an underflow restart the bench predicts the write side's own overflow exactly only while the read side cannot yet have primed (fewer than 4 lane edges after the error before the pointer's crossing). Later in the restart it allows ``stat_overflow`` once 17 words have been written since the error, judges it at the replay, and widens the restart window by 9 cycles of each clock from that point, so an overflow a few words early or late there is not caught exactly.
 * The rule that the read side stays idle while core_clk is stopped is checked only for stops that begin before the handshake could have ended (fewer than 4 core edges or 2 lane edges after the error). A lane_clk stop at the error widens the restart window to 9 core edges after the first lane edge that follows it, since the interface note gives no figure for a held restart.
 * Lane mutant 95 of the earlier draw removed the echo term of the underflow check. That term is gone from the FIFO, whose read side now cannot prime while its request or echo is high, so the mutant no longer exists (number 95 of the current draw is in the lane settings and is caught, run so_mut). The stop rounds of ``test=core_stop`` fail on the earlier FIFO at the read side's priming during the core_clk stop, which is the behaviour that the mutant and the earlier RTL shared.
