@@ -126,3 +126,31 @@ proc delay_step {scene} {
   set input [get_pins [[$driver getInst] getName]/A]
   expr {[mean_arrival [get_pins u_clock_mux.u_mux/B1] $scene] - [mean_arrival $input $scene]}
 }
+
+# Mean arrival at every core_clk register off the schedule, in ps: the
+# top's own and each lane's, placed at its lane pin's arrival plus the
+# lane's own mean from its table of arrivals.
+proc core_reference {scene top_pins lanes} {
+  global lane_lef lane_macro
+  set source [open [file dirname $lane_lef]/${lane_macro}_clocks_ss.txt]
+  set lane_count ""
+  while {[gets $source line] >= 0} {
+    if {[lindex $line 0] eq "core_clk"} {
+      set lane_count [lindex $line 1]
+    }
+  }
+  close $source
+  if {$lane_count eq ""} {
+    error "clock_balance: the lane's table of arrivals has no core_clk line"
+  }
+  set lane_mean [lane_core_mean]
+  set total 0.0
+  foreach pin $top_pins {
+    set total [expr {$total + [mean_arrival $pin $scene]}]
+  }
+  foreach lane $lanes {
+    set arrival [mean_arrival [get_pins [$lane getName]/core_clk] $scene]
+    set total [expr {$total + $lane_count * ($arrival + $lane_mean)}]
+  }
+  expr {$total / ([llength $top_pins] + $lane_count * [llength $lanes])}
+}

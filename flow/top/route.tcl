@@ -125,6 +125,69 @@ while {true} {
   puts [format "route: %d buffers ahead of the root clock mux, gap %.1f ps" [delay_buffers] $gap]
 }
 
+# BANK OFFSETS ON EXTRACTED WIRES
+# Feeding each bank's buffer from one tree level higher lands the banks
+# wherever that level's net happens to arrive: -54.8 to -62.8 ps in the
+# release top, and -58.3 to -68.8 ps once the lane's tree changed, against
+# -50 scheduled with a 15 ps tolerance. Each bank buffer is therefore tried
+# at every clock buffer size on the extracted wires, which a size change
+# leaves alone, and keeps the size whose SS offset comes closest to the
+# schedule. The chosen sizes then go in with one incremental route.
+set clock_buffers {
+  BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
+}
+set bank_schedule {}
+set source [open $project_dir/flow/top/skew_schedule.csv]
+gets $source
+while {[gets $source line] >= 0} {
+  lassign [split $line ,] sink offset
+  set pin [get_pins -quiet $sink]
+  if {[llength $pin] == 1 && [get_property [get_cells -of_objects $pin] ref_name] eq $bank_macro} {
+    lappend bank_schedule $pin $offset
+  }
+}
+close $source
+set bank_sizes {}
+set trim_report [open $out_dir/bank_trim.txt w]
+puts $trim_report "bank scheduled_ps buffer before before_ps chosen predicted_ps"
+foreach {pin offset} $bank_schedule {
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set before_cell [get_property $buffer ref_name]
+  unset_dont_touch $buffer
+  set before [expr {[mean_arrival $pin func_SS] - [core_reference func_SS $top_pins $lanes]}]
+  set best_cell $before_cell
+  set best $before
+  foreach cell $clock_buffers {
+    replace_cell $buffer $cell
+    set measured [expr {[mean_arrival $pin func_SS] - [core_reference func_SS $top_pins $lanes]}]
+    if {abs($measured - $offset) < abs($best - $offset) - 0.5} {
+      set best_cell $cell
+      set best $measured
+    }
+  }
+  replace_cell $buffer $before_cell
+  set_dont_touch $buffer
+  lappend bank_sizes $buffer $best_cell
+  puts $trim_report [format "%s %s %s %s %.1f %s %.1f" [get_full_name $pin] $offset [get_full_name $buffer] \
+    $before_cell $before $best_cell $best]
+}
+global_route -start_incremental
+foreach {buffer cell} $bank_sizes {
+  unset_dont_touch $buffer
+  replace_cell $buffer $cell
+  set_dont_touch $buffer
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $out_dir/drc_banks.rpt -verbose 0
+extract_for_timing $rules_file
+set reference [core_reference func_SS $top_pins $lanes]
+foreach {pin offset} $bank_schedule {
+  puts $trim_report [format "routed %s %.1f" [get_full_name $pin] [expr {[mean_arrival $pin func_SS] - $reference}]]
+}
+close $trim_report
+
 write_db $out_dir/$design_top.odb
 
 # SLACK BEFORE THE ECO STAGE
