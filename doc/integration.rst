@@ -6,7 +6,7 @@ The block is an L wrapped around the transmit PLL, which the chip places in the 
 These notes give what the chip team needs to place, feed, clock, reset, time and test the block, and what each hand-off view holds.
 
 Unless a figure names another source, it comes from run views-1, which built every view with ``make views`` from the final layouts of the lane (lane-signoff-7, commit 13c8aed, GDS SHA-256 6bcffe783beebb09) and of the top (top-route-9, commit 9d2083f, GDS SHA-256 7404600c70eef6d9).
-The top is not signed off: in release 1.0 its whole sign-off run top-signoff-5 gave SIGNOFF OPEN, with DRC open on the tables' pin markers (see Known limits).
+The top is not signed off: in release 1.1 its whole sign-off run top-signoff-7 gave SIGNOFF OPEN, with DRC open on the tables' pin markers (see Known limits).
 
 Outline and the PLL keep-out
 ----------------------------
@@ -227,7 +227,7 @@ Power
 The block's supply pins are the M9 straps of ``VDD`` (63) and ``VSS`` (62), 2 um wide, over the whole L and never in the notch.
 It is fed from flip-chip bumps, a 16 um pad on a 50 um pitch for each rail, each over two M9 straps of its own net. The rails alternate by row, 25 um apart, with VSS rows at 12.5 and 62.5 um across the south leg, and the columns stand at 22.5 um (VDD) and 27.5 um (VSS) past each multiple of 50 um.
 The sign-off configuration of the top lists each bump's feed points, 1.6 um apart along every strap that its pad covers, as ``make power-sources`` writes them from the grid step.
-In release 1.0 that is 17 ``VDD`` and 27 ``VSS`` bumps, with 340 and 540 feed points.
+In release 1.1 that is 17 ``VDD`` and 27 ``VSS`` bumps, with 340 and 540 feed points.
 The lanes' supply pins are M6 straps (27 of each rail, 0.288 um wide), which the top's M7 grid feeds.
 
 Static IR drop is limited to 2% per rail in all, shared between the levels because their drops add:
@@ -240,10 +240,10 @@ Static IR drop is limited to 2% per rail in all, shared between the levels becau
      - Measured at SS
    * - lane
      - 0.3%
-     - 0.20% (lane-signoff-8, release 1.0)
+     - 0.20% on ``VDD``, 0.18% on ``VSS`` (lane-signoff-10, release 1.1)
    * - top, bumps to the lanes' pins
      - 1.7%
-     - 1.26% on ``VDD``, 1.46% on ``VSS`` (top-signoff-5, release 1.0)
+     - 1.27% on ``VDD``, 1.46% on ``VSS`` (top-signoff-7, release 1.1)
 
 The drop from the bumps to a lane's cells therefore comes to about 1.7% on ``VSS``, within the 2%.
 Both measured figures rest on the fakeram macros' typical-only Liberty and are estimates.
@@ -359,9 +359,9 @@ The FIFO read side starts when it sees 6 entries, so the alignment of the four c
 Known limits
 ------------
 
-* The top is not signed off. Its DRC finds 1,209 markers of M4.W.3 at the lanes' table pins (top-signoff-4 and top-signoff-5), which the sign-off command checks without the tables' LEF pins and the lane's own check passes.
+* The top is not signed off. Its DRC finds 1,209 markers of M4.W.3 at the lanes' table pins (top-signoff-4, top-signoff-5 and top-signoff-7), which the sign-off command checks without the tables' LEF pins and the lane's own check passes.
 * ``core_clk`` lies 0.1 um inside its edge and is reached through an opening in the abstract's M5 obstruction.
 * The hand-off constraints differ from the sign-off's by up to 27.3 ps of port slack, as measured above, and can read up to 13 ps more setup slack at the worst port.
 * The abstracts carry no antenna figures.
 * No chip-level run has read these views. Placement of the PLL in the notch, routing to the notch pin and LVS against the abstract were not tried.
-* The views of views-1 come from top-route-9 and the lane of lane-signoff-7. Run views-2 built them again with ``make views`` from the final layouts of release 1.0 (lane GDS SHA-256 c9a16eb9f3afc886, top GDS SHA-256 ac9218258f75d853), and both levels passed the abstract and GDS keep-out checks there. The figures of this note that name views-1 (sizes, mean arrivals, port budgets) were not read again from views-2.
+* The views of views-1 come from top-route-9 and the lane of lane-signoff-7. Runs views-2 and views-3 built them again with ``make views`` from the final layouts of release 1.0 (lane GDS SHA-256 c9a16eb9f3afc886, top GDS SHA-256 ac9218258f75d853) and of release 1.1 (lane GDS SHA-256 d527ee4a760c576b, top GDS SHA-256 52d3e1bb59a9c7b8), and both levels passed the abstract and GDS keep-out checks in each. The figures of this note that name views-1 (sizes, mean arrivals, port budgets) were not read again from views-2 or views-3.

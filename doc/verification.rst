@@ -98,7 +98,8 @@ Two checks bind modules of their own into the lanes, because the sign-off bench 
 Sign-off figures
 ----------------
 
-From the sign-off command's functional checks: the lane's on the commit that runs the lane clock stops of up to 28 core cycles (run so2, without gatesim), the top's bench and coverage on the commit that adds ``test=lockstep`` (run so_fn) and its mutants on the next, which adds the FIFO count assertion outside the sign-off bench (run mut_s1_final).
+From the sign-off command's functional checks in the whole runs of release 1.1, lane-signoff-10 and top-signoff-7 (commit 3c68431).
+Before it, the lane's checks ran on the commit that runs the lane clock stops of up to 28 core cycles (run so2, without gatesim), and the top's bench and coverage on the commit that adds ``test=lockstep`` (run so_fn) and its mutants on the next (run mut_s1_final), with the same results but for lane mutant 20 (below).
 
 .. list-table::
    :header-rows: 1
@@ -109,17 +110,19 @@ From the sign-off command's functional checks: the lane's on the commit that run
      - Mutants (all, control)
    * - lane
      - 16 of 16
-     - 100%, 100%
-     - 29 of 30, 20 of 20 (one proved equivalent); survivor 20 is the clamp bit of ``make check-clamp-range``
+     - 100% (286 of 286), 100% (78 of 78)
+     - 30 of 30 (mutant 20 proved equivalent), 20 of 20 (mutant 97 proved equivalent)
    * - top
      - 19 of 19
-     - 100%, 100%
-     - 30 of 30, 20 of 20 (one proved equivalent, one set aside by rule)
+     - 100% (669 of 669), 100% (249 of 249)
+     - 30 of 30 (one set aside by rule), 20 of 20 (one proved equivalent, one set aside by rule)
+
+Lane mutant 20 is the clamp bit of ``make check-clamp-range``. In the earlier runs (so2, and lane-signoff-9 of the same build as the release) the sign-off command's own proof of it did not finish, and it counted as a survivor (29 of 30). In lane-signoff-10, on another machine, the proof ended in 3.5 s with 'Networks are equivalent'. Why it finished there and not before was not looked into.
 
 Other checks of the project's own:
 
 * A four-state reset simulation of each level, ``make check-fourstate``, in which every control output must be known in every cycle after each reset. It fails on the case under ``tests/cases`` that removes the reset of ``stat_overflow``.
-* A k-induction proof, ``make check-clamp-range``, that bit 13 of the clamp's level-2 prefix is 0 at positions 4 to 7 from the third lane edge on, taken on the sum and clamp stages as the lane connects them (about 3 s). It fails on the case under ``tests/cases`` that widens the level-2 shift (``make check-clamp-range-bad``). This is the bit that lane mutant 20 clears. The sign-off command's own proof of that mutant does not finish, so it still counts as a survivor there.
+* A k-induction proof, ``make check-clamp-range``, that bit 13 of the clamp's level-2 prefix is 0 at positions 4 to 7 from the third lane edge on, taken on the sum and clamp stages as the lane connects them (about 3 s). It fails on the case under ``tests/cases`` that widens the level-2 shift (``make check-clamp-range-bad``). This is the bit that lane mutant 20 clears, which the sign-off command's own proof settled only in lane-signoff-10.
 * The equivalence proof of the placed and final lane netlists against the RTL, with scan_en held at 0.
 
 Open weaknesses

@@ -368,6 +368,96 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      -
      - 0
      -
+   * - cand_s1
+     - both
+     - 09855d7, from the release 1.0 lane placement and top synthesis
+     - GDS; lane whole sign-off run (failed record), top slack, clocks and electrical
+     - +47.8 lane, +2.3 top (sign-off)
+     - 0
+     - +6.0 lane, +10.4 top (sign-off)
+     - 0
+     -
+     - 5,100 lane, 2,329 top
+   * - lane-signoff-9
+     - lane
+     - 09855d7 built from empty (release2); failed record, SIGNOFF PASS again at 7b61ea6
+     - whole sign-off
+     - +47.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 5,100
+   * - top-signoff-6
+     - top
+     - 09855d7 built from empty (release2), run at 7b61ea6
+     - whole sign-off, SIGNOFF OPEN (drc)
+     - +2.3
+     - 0
+     - +10.4
+     - 0
+     - 1,209 (M4.W.3, tool row)
+     - 2,329
+   * - drc-retry-1.6d
+     - top
+     - release 1.0 GDS, DRC alone, command version 1.6d
+     - DRC
+     -
+     -
+     -
+     -
+     - 1,209 (M4.W.3, tool row)
+     -
+   * - lane-signoff-10
+     - lane
+     - release 1.1 (3c68431, built from empty)
+     - whole sign-off, SIGNOFF PASS
+     - +47.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 5,100
+   * - top-signoff-7
+     - top
+     - release 1.1 (3c68431, built from empty)
+     - whole sign-off, SIGNOFF OPEN (drc)
+     - +2.3
+     - 0
+     - +10.4
+     - 0
+     - 1,209 (M4.W.3, tool row)
+     - 2,329
+   * - views-3
+     - both
+     - hand-off views of release 1.1
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+   * - lane-drc-u1 to lane-drc-u172
+     - lane
+     - release 1.1 lane GDS d527ee4a..., DRC alone with seeds 1, 2, 7, 11, 12, 13, 20, 26, 35, 36, 67 and 172
+     - DRC, all 112 windows with lane-signoff-10
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - record-1.1
+     - both
+     - release 1.1 layouts, sign-off checks that give the recorded figures, with --record
+     - runs/signoff.csv
+     - +47.8 lane, +2.3 top
+     - 0
+     - +6.0 lane, +10.4 top
+     -
+     -
+     - 5,100 lane, 2,329 top
 
 Records, in the order of the runs:
 
@@ -383,3 +473,5 @@ Records, in the order of the runs:
 * Static IR drop at the top
 * Closure after the four-phase FIFO restart
 * Release 1.0
+* Clock offsets of the tables and banks
+* Release 1.1
