@@ -1,9 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is tagged v1.1.
-Its layouts and sign-off figures come from one ``make signoff`` of commit 3c68431 on a fresh clone, with ``build/`` a link to an empty folder (run release-1.1).
-The commits after 3c68431 up to the tag change only documents, the generated reports and the pictures under ``runs``, none of which is an input of a build stage.
+The layouts of release 1.1 and sign-off figures come from one ``make signoff`` of commit 3c68431 on a fresh clone, with ``build/`` a link to an empty folder (run release-1.1).
+The commits after 3c68431 change only documents, the generated reports and the pictures under ``runs``, none of which is an input of a build stage.
 
 Since release 1.0 the lane's clock tree stage trims the leaf buffer of each table to its schedule, and the top's route stage sizes each pattern bank's clock buffer to its schedule on the extracted wires (``runs/012-schedule-trim.rst``).
 The RTL, the constraints and the outline are those of release 1.0.
@@ -17,7 +16,7 @@ Runs before the release run
   The own checks of that build all passed, each run alone with the same make target that ``make signoff`` calls.
 * drc-retry-1.6d ran the top's DRC alone on the top GDS of release 1.0, with the command at version 1.6d, and found the same 1,209 markers of M4.W.3.
 
-The layouts of release2 and of the release run are the same files (lane GDS SHA-256 d527ee4a760c576b, top GDS SHA-256 52d3e1bb59a9c7b8), since every stage runs at the pinned thread count of 8.
+Every stage runs at the pinned thread count of 8, and release2 and the release run gave the same sign-off figures; release2's files were on another machine and were not compared with the release run's (lane GDS SHA-256 d527ee4a760c576b, top GDS SHA-256 52d3e1bb59a9c7b8).
 
 Verdicts
 --------
