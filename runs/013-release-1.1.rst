@@ -1,8 +1,8 @@
 Release 1.1
 ===========
 
-The layouts of release 1.1 and sign-off figures come from one ``make signoff`` of commit 3c68431 on a fresh clone, with ``build/`` a link to an empty folder (run release-1.1).
-The commits after 3c68431 change only documents, the generated reports and the pictures under ``runs``, none of which is an input of a build stage.
+The layouts and sign-off figures of release 1.1 come from one ``make signoff`` of commit 3c68431 on a fresh clone, with ``build/`` a link to an empty folder (run release-1.1).
+The commits after 3c68431 change only documents, the generated reports, pictures and recorded figures under ``runs``, and the wording of the pending rows; no build stage reads any of them.
 
 Since release 1.0 the lane's clock tree stage trims the leaf buffer of each table to its schedule, and the top's route stage sizes each pattern bank's clock buffer to its schedule on the extracted wires (``runs/012-schedule-trim.rst``).
 The RTL, the constraints and the outline are those of release 1.0.
