@@ -8,12 +8,20 @@ FOURSTATE_LANE_STARTS = all write lane
 FOURSTATE_TOP_STARTS = all core
 FOURSTATE_BAD_PATCH = tests/cases/fourstate_lost_reset.patch
 
+# Design files, reset benches and RTL. An ECO gives the folders of its
+# patched copy here.
+FOURSTATE_DESIGNS := designs
+FOURSTATE_BENCHES := tb/fourstate
+FOURSTATE_RTL := rtl
+
 # Source list of a level from its design file, with the RTL taken from the
 # folder given as the second argument. A listed file that is missing fails.
+# A design file that names its sources by a longer path, as an ECO's copy
+# does, is read as it stands.
 define FOURSTATE_LIST_PY
 import json, os, sys
 design = json.load(open(sys.argv[1]))
-models = [name for name in design["bench"]["files"] if name.startswith("tb/models/")]
+models = [name for name in design["bench"]["files"] if "/tb/models/" in "/" + name]
 missing = 0
 for name in design["files"] + models:
     if name.startswith("rtl/"):
@@ -31,12 +39,12 @@ export FOURSTATE_LIST_PY
 # without its PASS line.
 define fourstate_run
 mkdir -p $(3) && \
-python3 -c "$$FOURSTATE_LIST_PY" designs/$(1).json $(2) > $(3)/$(1).f || exit 1; \
+python3 -c "$$FOURSTATE_LIST_PY" $(FOURSTATE_DESIGNS)/$(1).json $(2) > $(3)/$(1).f || exit 1; \
 failed=0; \
 for start in $(4); do \
   log=$(3)/$(1).start=$$start.log; \
   $(FOURSTATE_SIM) $(addprefix -v ,$(FOURSTATE_CELLS)) -f $(3)/$(1).f \
-    tb/fourstate/$(1)_reset_tb.sv --top $(1)_reset_tb +start=$$start > $$log 2>&1; \
+    $(FOURSTATE_BENCHES)/$(1)_reset_tb.sv --top $(1)_reset_tb +start=$$start > $$log 2>&1; \
   status=$$?; \
   grep -E '^FOURSTATE (PASS|FAIL|MISS)' $$log || tail -n 20 $$log; \
   if [ $$status -ne 0 ] || ! grep -q '^FOURSTATE PASS' $$log; then \
@@ -51,11 +59,11 @@ endef
 
 check-fourstate: check-fourstate-lane check-fourstate-top
 
-check-fourstate-lane: designs/edc_lane.json tb/fourstate/edc_lane_reset_tb.sv $(FOURSTATE_CELLS)
-	@$(call fourstate_run,edc_lane,rtl,$(FOURSTATE_DIR),$(FOURSTATE_LANE_STARTS))
+check-fourstate-lane: $(FOURSTATE_DESIGNS)/edc_lane.json $(FOURSTATE_BENCHES)/edc_lane_reset_tb.sv $(FOURSTATE_CELLS)
+	@$(call fourstate_run,edc_lane,$(FOURSTATE_RTL),$(FOURSTATE_DIR),$(FOURSTATE_LANE_STARTS))
 
-check-fourstate-top: designs/lowari_edc.json tb/fourstate/lowari_edc_reset_tb.sv $(FOURSTATE_CELLS)
-	@$(call fourstate_run,lowari_edc,rtl,$(FOURSTATE_DIR),$(FOURSTATE_TOP_STARTS))
+check-fourstate-top: $(FOURSTATE_DESIGNS)/lowari_edc.json $(FOURSTATE_BENCHES)/lowari_edc_reset_tb.sv $(FOURSTATE_CELLS)
+	@$(call fourstate_run,lowari_edc,$(FOURSTATE_RTL),$(FOURSTATE_DIR),$(FOURSTATE_TOP_STARTS))
 
 # BROKEN COPY
 # The patch takes the reset off the lane's sticky overflow flag in a copy of

@@ -61,11 +61,13 @@ check-scan-lane: $(LANE_BUILD)/final/edc_lane.gds $(SCAN_CELLS_COPIED)
 # TOP
 # Top chain k runs through the top's own flops and then chain k of every
 # lane that the record lists, so its length adds theirs. The placed top is
-# simulated with the final lane netlist in each lane.
+# simulated with the final lane netlist in each lane. An ECO of the top
+# gives its own netlist and layout here and keeps the chains of the record.
 SCAN_TOP_NETLIST := $(TOP_BUILD)/3_place.v
+SCAN_TOP_LAYOUT := $(TOP_BUILD)/3_place.odb
 SCAN_TOP_RECORD := $(TOP_BUILD)/place/scan_chains.txt
 
-check-scan-top: $(TOP_BUILD)/3_place.odb $(LANE_BUILD)/final/edc_lane.gds $(SCAN_CELLS_COPIED)
+check-scan-top: $(SCAN_TOP_LAYOUT) $(LANE_BUILD)/final/edc_lane.gds $(SCAN_CELLS_COPIED)
 	@mkdir -p $(SCAN_DIR) && test -s $(SCAN_TOP_NETLIST) && test -s $(SCAN_TOP_RECORD) && test -s $(SCAN_LANE_RECORD)
 	@awk 'FNR == NR {lane[$$2] = $$4; next} \
 	  $$1 == "chain" {total = $$4; for (field = 6; field <= NF; field++) total += lane[$$2]; print "+length" $$2 "=" total}' \

@@ -68,3 +68,16 @@ tools_empty :=
 tools_space := $(tools_empty) $(tools_empty)
 tools_comma := ,
 EQUIV_BUDGET ?= 3600
+
+# CHANGED REGISTERS
+# $(call changed_registers,OLD NETLIST,NEW NETLIST,TOP,LIBRARIES,CLOCKS,WORK FOLDER,OUT)
+# Proves two synthesized netlists register by register, with scan_en held
+# at 0, and lists the registers whose next state differs. Only the verdict
+# "not equivalent" with a complete list of differences is taken.
+define changed_registers
+rm -rf $(6) && mkdir -p $(6)/in && cp $(1) $(6)/in/old.v && cp $(2) $(6)/in/new.v
+cd $(6) && { eqcheck in/old.v in/new.v --top $(3) $(addprefix --lib ,$(4)) --paired \
+  $(addprefix --clock ,$(5)) --const scan_en=0 --threads $(THREADS) --wall $(EQUIV_BUDGET) \
+  --report report.json --log equivalence.log > run.log 2>&1; echo $$? > status; }
+python3 tools/changed_registers.py --report $(6)/report.json --status $$(cat $(6)/status) --out $(7)
+endef
