@@ -201,10 +201,16 @@ include flow/top/outline.mk
 # SKEW SCHEDULE REPORT
 # Every scheduled sink of both levels against its written offset, measured
 # on the final layouts at SS and at FF, one corner a session, together with
-# the clock reports' figures at both corners. SS is judged. The report is
-# written to runs/ and committed with the databases that it read.
+# the clock reports' figures at both corners. SS is judged. The report names
+# each input by its SHA-256 and is written under build/, so that a release
+# run leaves the checkout as it is. make schedule-report-copy makes it again
+# and copies it to runs/, where it is committed.
 SCHEDULE_DIR := build/schedule
-SCHEDULE_REPORT := runs/schedule-report.rst
+SCHEDULE_REPORT := $(SCHEDULE_DIR)/schedule-report.rst
+SCHEDULE_RECORD := runs/schedule-report.rst
+SCHEDULE_SOURCES := $(LANE_SCHEDULE) $(TOP_SCHEDULE) scripts/schedule_report.tcl scripts/schedule_document.py \
+  scripts/clock_report.tcl scripts/clock_report_top.tcl tools/layout_hooks.tcl $(LANE_SETTINGS) $(TOP_SETTINGS) \
+  $(LANE_FUNC_SDC) constraints/lowari_edc.func.sdc
 
 # $(call schedule_session,LEVEL,CORNER,DEF,SCHEDULE,TABLE,LOG)
 schedule_session = SCHEDULE_LEVEL=$(1) SCHEDULE_CORNER=$(2) SCHEDULE_DEF=$(3) SCHEDULE_CSV=$(4) SCHEDULE_OUT=$(5) \
@@ -224,13 +230,13 @@ SCHEDULE_DOCUMENT = python3 scripts/schedule_document.py \
   --lane-arrivals $(LANE_BUILD)/views/edc_lane_clocks_ss.txt $(LANE_BUILD)/views/edc_lane_clocks_ff.txt \
   --source $(SCHEDULE_DIR)/source.txt --out $(2)
 
-.PHONY: schedule-report schedule-report-cases
+.PHONY: schedule-report schedule-report-copy schedule-report-cases
 schedule-report: $(LANE_BUILD)/final/edc_lane.gds $(TOP_BUILD)/final/lowari_edc.gds $(LANE_VIEWS_SOURCE)
 	rm -rf $(SCHEDULE_DIR) && mkdir -p $(SCHEDULE_DIR)
 	{ echo "the routed lane \`\`$(SCHEDULE_LANE_DEF)\`\`, SHA-256 $$(sha256sum $(SCHEDULE_LANE_DEF) | cut -c1-16), whose GDS has SHA-256 $$(sha256sum $(LANE_BUILD)/final/edc_lane.gds | cut -c1-16)"; \
 	  echo "the routed top \`\`$(SCHEDULE_TOP_DEF)\`\`, SHA-256 $$(sha256sum $(SCHEDULE_TOP_DEF) | cut -c1-16), whose GDS has SHA-256 $$(sha256sum $(TOP_BUILD)/final/lowari_edc.gds | cut -c1-16)"; \
 	  echo "the lane's tables of arrivals in \`\`$(LANE_BUILD)/views\`\`, SHA-256 $$(cat $(LANE_BUILD)/views/edc_lane_clocks_ss.txt $(LANE_BUILD)/views/edc_lane_clocks_ff.txt | sha256sum | cut -c1-16)"; \
-	  echo "the scripts and schedules of commit $$(git rev-parse --short=12 HEAD)$$(git diff --quiet HEAD -- scripts flow constraints || echo ', with changes not committed')"; } > $(SCHEDULE_DIR)/source.txt
+	  for file in $(SCHEDULE_SOURCES); do echo "\`\`$$file\`\`, SHA-256 $$(sha256sum $$file | cut -c1-16)"; done; } > $(SCHEDULE_DIR)/source.txt
 	@status=0; \
 	for corner in SS FF; do \
 	  suffix=$$(echo $$corner | tr A-Z a-z); \
@@ -242,6 +248,10 @@ schedule-report: $(LANE_BUILD)/final/edc_lane.gds $(TOP_BUILD)/final/lowari_edc.
 	grep -hE "^(FAIL|schedule report)" $(SCHEDULE_DIR)/*.log; \
 	$(call SCHEDULE_DOCUMENT,$(SCHEDULE_DIR)/clock_top_ff.txt,$(SCHEDULE_REPORT)) || status=1; \
 	exit $$status
+
+# Only a report that has just passed is copied.
+schedule-report-copy: schedule-report
+	cp $(SCHEDULE_REPORT) $(SCHEDULE_RECORD)
 
 # The lane's SS session must fail without its layout and on each schedule
 # in tests/cases/schedule, naming the rule that cases.txt gives, while the
@@ -295,12 +305,16 @@ include flow/views/views.mk
 # outside every table pin, and on a run of another layout.
 .PHONY: check-drc-table-pins check-drc-table-pins-cases
 
+# An ECO of the top gives its own run, its final folder and the files that
+# its run must have read.
 TOP_DRC_DIR ?= build/signoff/lowari_edc/drc
 TABLE_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x21.lef
 TABLE_PINS_DIR := build/drc_table_pins
+TABLE_PINS_TOP_FINAL := $(TOP_BUILD)/final
+TABLE_PINS_RUN_INPUTS := $(LANE_BUILD)/final/edc_lane.gds
 table_pins_check = python3 scripts/check_table_pin_markers.py --drc $(1) \
-  --top-def $(TOP_BUILD)/final/lowari_edc.def --lane-def $(LANE_BUILD)/final/edc_lane.def \
-  --table-lef $(TABLE_LEF) --run-input $(LANE_BUILD)/final/edc_lane.gds > $(2) 2>&1
+  --top-def $(TABLE_PINS_TOP_FINAL)/lowari_edc.def --lane-def $(LANE_BUILD)/final/edc_lane.def \
+  --table-lef $(TABLE_LEF) $(addprefix --run-input ,$(TABLE_PINS_RUN_INPUTS)) > $(2) 2>&1
 
 check-drc-table-pins:
 	mkdir -p $(TABLE_PINS_DIR)

@@ -12,8 +12,15 @@ FIGURE = re.compile(r"^FIGURE (fifo_read|fifo_to_ser)_lane(\d+)_(\w+) (\S+)$")
 VIEWS = {"rtl": "RTL", "netlist": "routed netlist"}
 
 
-def bench_files(design):
-    return design["bench"]["files"] + [PROBE]
+# The probe comes from the source tree that holds the design file
+# (designs/NAME.json), so that an ECO's patched copy takes its own.
+def bench_files(design, path):
+    root = os.path.dirname(os.path.dirname(path))
+    return design["bench"]["files"] + [os.path.join(root, PROBE)]
+
+
+def is_model(name):
+    return "/tb/models/" in "/" + name
 
 
 def check_files(names):
@@ -28,15 +35,15 @@ def check_files(names):
 
 def sources(arguments):
     design = json.load(open(arguments.design))
-    return check_files(design["files"] + bench_files(design))
+    return check_files(design["files"] + bench_files(design, arguments.design))
 
 
 # The routed top instantiates the lane by name, so the lane's netlist stands
 # in for its RTL, and the macros take their simulation models.
 def netlist_sources(arguments):
     design = json.load(open(arguments.design))
-    models = [name for name in design["bench"]["files"] if name.startswith("tb/models/")]
-    others = [name for name in bench_files(design) if name not in models]
+    models = [name for name in design["bench"]["files"] if is_model(name)]
+    others = [name for name in bench_files(design, arguments.design) if name not in models]
     return check_files(models + [arguments.lane, arguments.top] + others)
 
 

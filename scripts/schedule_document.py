@@ -374,6 +374,31 @@ def first_figure(detail):
     return match.group(1)
 
 
+# FF SUMMARY
+def least(values):
+    values = [value for value in values if value is not None]
+    return min(values) if values else None
+
+
+def ff_summary(level, schedule, sessions):
+    lines = []
+    for members in groups_of(schedule):
+        offset = schedule[members[0]][0]
+        if offset == 0:
+            continue
+        spans = {}
+        for corner in ("SS", "FF"):
+            measured = [number(sessions[corner]["sinks"][sink], "measured") for sink in members]
+            spans[corner] = "%s to %s ps" % (ps(min(measured)), ps(max(measured)))
+        records = [sessions["FF"]["sinks"][sink] for sink in members]
+        holds = [least(number(record, name) for record in records) for name in ("hold_in", "hold_out")]
+        holds = ["no timed path" if hold is None else "%s ps" % ps(hold) for hold in holds]
+        lines.append("- %s (%s, scheduled %s ps): %s at FF and %s at SS, leaving at least %s of hold slack at FF "
+                     "into these sinks and %s out of them" % (
+                         group_title(members), level, ps(offset), spans["FF"], spans["SS"], holds[0], holds[1]))
+    return lines
+
+
 # REPORT
 def main():
     parser = argparse.ArgumentParser()
@@ -420,9 +445,17 @@ def main():
         "Top (lowari_edc)", "top", top_schedule, top["SS"], top["FF"], top_reports)
     out += lane_lines + top_lines
 
-    # WHY FF DEPARTS
+    # FIGURES AT FF
     title = "Offsets at FF"
     out += [title, "-" * len(title), ""]
+    out.append("The tolerance is stated at SS, and FF is reported only. At FF the sinks with an offset measure as "
+               "below, and the least hold slack into and out of each group is what the offset leaves at FF.")
+    out.append("")
+    out += ff_summary("lane", lane_schedule, lane)
+    out += ff_summary("top", top_schedule, top)
+    out.append("")
+
+    # WHY FF DEPARTS
     lane_low = lane_references[("SS", "lane_clk", "all")]
     lane_high = lane_references[("FF", "lane_clk", "all")]
     out.append("The trees are built to the schedule at SS. The extracted wires are the same at both corners here, "

@@ -2,10 +2,12 @@
 # Included after the top's routing rules, whose folders and lane views it
 # uses. Each level is extracted from its final database, and the top is
 # timed with the lane netlist and the lane's parasitics under every lane
-# instance, one mode and corner a session.
+# instance, one mode and corner a session. An ECO of the top gives its own
+# final folder in FLAT_TOP_FINAL.
 .PHONY: spef-lane spef-top flat-timing flat-timing-cases
 
 FLAT_DIR ?= build/flat
+FLAT_TOP_FINAL := $(TOP_BUILD)/final
 FLAT_LANE_SPEF := $(FLAT_DIR)/spef/edc_lane.spef
 FLAT_TOP_SPEF := $(FLAT_DIR)/spef/lowari_edc.spef
 FLAT_TOP_ENV := TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(TOP_LANE_LEF) \
@@ -20,16 +22,16 @@ $(FLAT_LANE_SPEF): flow/flat/spef.tcl $(LANE_SETTINGS) $(LAYOUT_HOOKS) $(LANE_BU
 	$(call layout,flow/flat/spef.tcl,$(FLAT_DIR)/spef/edc_lane.log,SPEF_SETTINGS=$(LANE_SETTINGS) SPEF_DB=$(LANE_BUILD)/final/edc_lane.odb SPEF_OUT=$@)
 	test -s $@
 
-$(FLAT_TOP_SPEF): flow/flat/spef.tcl $(TOP_SETTINGS) $(LAYOUT_HOOKS) $(TOP_BUILD)/final/lowari_edc.gds
+$(FLAT_TOP_SPEF): flow/flat/spef.tcl $(TOP_SETTINGS) $(LAYOUT_HOOKS) $(FLAT_TOP_FINAL)/lowari_edc.gds
 	rm -f $@
-	$(call layout,flow/flat/spef.tcl,$(FLAT_DIR)/spef/lowari_edc.log,$(FLAT_TOP_ENV) SPEF_SETTINGS=$(TOP_SETTINGS) SPEF_DB=$(TOP_BUILD)/final/lowari_edc.odb SPEF_OUT=$@)
+	$(call layout,flow/flat/spef.tcl,$(FLAT_DIR)/spef/lowari_edc.log,$(FLAT_TOP_ENV) SPEF_SETTINGS=$(TOP_SETTINGS) SPEF_DB=$(FLAT_TOP_FINAL)/lowari_edc.odb SPEF_OUT=$@)
 	test -s $@
 
 # FLAT TIMING
 # $(call flat_check,MODE,CORNER,OUT FOLDER,LOG[,TOP SDC[,LANE SPEF]])
 flat_check = $(FLAT_TOP_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
   FLAT_SETTINGS=$(TOP_SETTINGS) FLAT_LANE_SETTINGS=$(LANE_SETTINGS) \
-  FLAT_TOP_NETLIST=$(TOP_BUILD)/final/lowari_edc.v FLAT_LANE_NETLIST=$(LANE_BUILD)/final/edc_lane.v \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_FINAL)/lowari_edc.v FLAT_LANE_NETLIST=$(LANE_BUILD)/final/edc_lane.v \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(if $(6),$(6),$(FLAT_LANE_SPEF)) \
   FLAT_SDC=$(if $(5),$(5),constraints/lowari_edc.$(1).sdc) FLAT_LANE_SDC=constraints/edc_lane.$(1).sdc \
   FLAT_LANE_SUMMARY=$(LANE_BUILD)/final/summary.txt \
@@ -37,7 +39,7 @@ flat_check = $(FLAT_TOP_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
 
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 
-FLAT_INPUTS := $(FLAT_LANE_SPEF) $(FLAT_TOP_SPEF) $(TOP_BUILD)/final/lowari_edc.v $(LANE_BUILD)/final/edc_lane.v
+FLAT_INPUTS := $(FLAT_LANE_SPEF) $(FLAT_TOP_SPEF) $(FLAT_TOP_FINAL)/lowari_edc.v $(LANE_BUILD)/final/edc_lane.v
 
 flat-timing: $(FLAT_INPUTS)
 	@status=0; for session in $(FLAT_SESSIONS); do \

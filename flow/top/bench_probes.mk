@@ -12,9 +12,12 @@
 .PHONY: check-bench-assertions
 
 ASSERT_DIR ?= build/bench_assertions
+
+# An ECO gives the design file and bench folder of its patched copy
 ASSERT_DESIGN := designs/lowari_edc.json
-ASSERT_CHECKERS := tb/top/clamp_bit_check.sv tb/top/fifo_count_check.sv
-ASSERT_BINDS := tb/top/clamp_bit_bind.sv tb/top/fifo_count_bind.sv
+ASSERT_BENCH_DIR := tb/top
+ASSERT_CHECKERS := $(ASSERT_BENCH_DIR)/clamp_bit_check.sv $(ASSERT_BENCH_DIR)/fifo_count_check.sv
+ASSERT_BINDS := $(ASSERT_BENCH_DIR)/clamp_bit_bind.sv $(ASSERT_BENCH_DIR)/fifo_count_bind.sv
 ASSERT_CASE_SOURCE := tests/cases/assertions
 ASSERT_CASE_RUN := +test=workload +seed=1
 ASSERT_BENCH = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(ASSERT_DESIGN))
@@ -48,6 +51,6 @@ check-bench-assertions:
 	    echo "FAIL $$run: exit code $$simulator_status, $$figures of 20 figures, see $$log"; grep -m 5 "ERROR" $$log; status=1; \
 	  fi; \
 	done < $(ASSERT_DIR)/runs.txt; \
-	$(call assert_case,$(ASSERT_CASE_SOURCE)/position4_bind.sv,tb/top/fifo_count_bind.sv,bit 10 of the clamp prefix at position 4 is 0); \
-	$(call assert_case,$(ASSERT_CASE_SOURCE)/count6_bind.sv,tb/top/clamp_bit_bind.sv,the running read side counts 6 words); \
+	$(call assert_case,$(ASSERT_CASE_SOURCE)/position4_bind.sv,$(ASSERT_BENCH_DIR)/fifo_count_bind.sv,bit 10 of the clamp prefix at position 4 is 0); \
+	$(call assert_case,$(ASSERT_CASE_SOURCE)/count6_bind.sv,$(ASSERT_BENCH_DIR)/clamp_bit_bind.sv,the running read side counts 6 words); \
 	exit $$status

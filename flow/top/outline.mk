@@ -1,7 +1,9 @@
 # OUTLINE AND LATENCY CHECKS
 # Included after the lane's and the top's rules, whose folders it uses. The
 # checks read the finished databases and never build them, so a missing one
-# fails the check.
+# fails the check. An ECO of the top gives its own final database, netlist
+# and design file in OUTLINE_TOP_FINAL, LATENCY_TOP_NETLIST and
+# LATENCY_DESIGN.
 .PHONY: check-outline check-outline-cases check-latency check-latency-cases
 
 OUTLINE_DIR ?= build/outline

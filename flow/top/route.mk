@@ -78,12 +78,18 @@ top_clock_report = CLOCK_DEF=$(1) CLOCK_SETTINGS=$(TOP_SETTINGS) CLOCK_SCHEDULE=
   THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_FF=$(TOP_LANE_LIB_FF) \
   $(PNR_SCRIPT_RUN) scripts/clock_report_top.tcl > $(4) 2>&1
 
-clock-report-top: $(TOP_BUILD)/final/lowari_edc.gds
-	@$(call top_clock_report,$(TOP_BUILD)/final/lowari_edc.def,$(TOP_SCHEDULE),FF,$(TOP_BUILD)/final/clock_report_ff.txt) || \
-	  { tail -n 20 $(TOP_BUILD)/final/clock_report_ff.txt; exit 1; }
-	@grep -E "^(INFO|clock report)" $(TOP_BUILD)/final/clock_report_ff.txt
-	@$(call top_clock_report,$(TOP_BUILD)/final/lowari_edc.def,$(TOP_SCHEDULE),SS,$(TOP_BUILD)/final/clock_report_ss.txt); \
-	  status=$$?; grep -E "^(PASS|FAIL|INFO|clock report)" $(TOP_BUILD)/final/clock_report_ss.txt; exit $$status
+# An ECO of the top gives its own final folder, and a folder for the
+# reports that is not the release's.
+CLOCK_TOP_FINAL := $(TOP_BUILD)/final
+CLOCK_TOP_OUT := $(TOP_BUILD)/final
+
+clock-report-top: $(CLOCK_TOP_FINAL)/lowari_edc.gds
+	@mkdir -p $(CLOCK_TOP_OUT)
+	@$(call top_clock_report,$(CLOCK_TOP_FINAL)/lowari_edc.def,$(TOP_SCHEDULE),FF,$(CLOCK_TOP_OUT)/clock_report_ff.txt) || \
+	  { tail -n 20 $(CLOCK_TOP_OUT)/clock_report_ff.txt; exit 1; }
+	@grep -E "^(INFO|clock report)" $(CLOCK_TOP_OUT)/clock_report_ff.txt
+	@$(call top_clock_report,$(CLOCK_TOP_FINAL)/lowari_edc.def,$(TOP_SCHEDULE),SS,$(CLOCK_TOP_OUT)/clock_report_ss.txt); \
+	  status=$$?; grep -E "^(PASS|FAIL|INFO|clock report)" $(CLOCK_TOP_OUT)/clock_report_ss.txt; exit $$status
 
 # The report must fail without its layout, without the lanes' table, and
 # on a schedule that the layout misses by 40 ps at every sink.
