@@ -8,6 +8,15 @@ These notes give what the chip team needs to place, feed, clock, reset, time and
 Unless a figure names another source, it comes from run views-1, which built every view with ``make views`` from the final layouts of the lane (lane-signoff-7, commit 13c8aed, GDS SHA-256 6bcffe783beebb09) and of the top (top-route-9, commit 9d2083f, GDS SHA-256 7404600c70eef6d9).
 The top is not signed off: in release 1.1 its whole sign-off run top-signoff-7 gave SIGNOFF OPEN, with DRC open on the tables' pin markers (see Known limits).
 
+Release 1.2
+-----------
+
+Release 1.2 changes the top's segment sequencer by an ECO on the routed top of release 1.1, with no new flop.
+Nothing changes for the chip at the pins: the outline, the pins and their places, the clocks, resets, supplies and scan chains are those of release 1.1.
+The lane is the lane of release 1.1, and so are its views.
+The top's views come from the ECO's final database (``build/lowari_edc_eco1/final``), and ``make views`` builds them.
+The views of release 1.1 itself stay buildable with ``make views-release-1.1``, which writes them under ``build/handoff-1.1``.
+
 Outline and the PLL keep-out
 ----------------------------
 
@@ -265,6 +274,7 @@ Hand-off views
 --------------
 
 ``make views`` writes both levels' views under ``build/handoff/edc_lane`` and ``build/handoff/lowari_edc`` (``make views-lane`` and ``make views-top`` write one level), each with a ``MANIFEST`` that names the database they came from and each file's size and SHA-256.
+From release 1.2 on, the top's views are written from the ECO's database, as above.
 Every view comes from the final databases alone. The top's timing reads each lane through the routed lane's own models, which come from the lane's final database.
 The liberty, abstract, netlist and parasitics are written by the layout tool with its extraction, one corner a session.
 

@@ -1,10 +1,17 @@
 # HAND-OFF VIEWS
-# Included after flow/top/route.mk. Each level's views come from its final
-# database alone, and land in $(VIEWS_DIR)/LEVEL with a manifest of sizes
-# and checksums. Each corner is written in a session of its own.
-.PHONY: views views-lane views-top check-views-lef-cases check-views-gds-cases
+# Included after flow/top/route.mk and flow/eco/eco.mk. Each level's views
+# come from its final database alone, and land in $(VIEWS_DIR)/LEVEL with a
+# manifest of sizes and checksums. Each corner is written in a session of
+# its own.
+.PHONY: views views-lane views-top views-release-1.1 check-views-lef-cases check-views-gds-cases
 
+# Release 1.2 hands off the lane of release 1.1 and the top of ECO 1, so
+# the top's views come from the ECO's final database. The views of release
+# 1.1 itself, the lane's and the release top's, are built under
+# build/handoff-1.1 by make views-release-1.1.
 VIEWS_DIR ?= build/handoff
+VIEWS_RELEASE_1_1_DIR ?= build/handoff-1.1
+VIEW_TOP_FINAL := $(ECO_BUILD)/final
 VIEW_THREADS ?= 4
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
@@ -17,7 +24,7 @@ VIEW_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 VIEW_LANE_ENV := THREADS=$(VIEW_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) VIEW_SETTINGS=$(LANE_SETTINGS) \
   VIEW_FINAL=$(LANE_BUILD)/final VIEW_OUT=$(VIEWS_DIR)/edc_lane
 VIEW_TOP_ENV := THREADS=$(VIEW_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) VIEW_SETTINGS=$(TOP_SETTINGS) \
-  VIEW_FINAL=$(TOP_BUILD)/final VIEW_OUT=$(VIEWS_DIR)/lowari_edc TOP_BUILD=$(TOP_BUILD) \
+  VIEW_FINAL=$(VIEW_TOP_FINAL) VIEW_OUT=$(VIEWS_DIR)/lowari_edc TOP_BUILD=$(TOP_BUILD) \
   LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_TT=$(LANE_BUILD)/views/edc_lane_tt.lib \
   LANE_LIB_FF=$(TOP_LANE_LIB_FF)
 VIEW_LANE_TOP_LAYER = $(shell printf 'source %s\nputs $$max_layer\n' $(LANE_SETTINGS) | THREADS=1 tclsh)
@@ -26,6 +33,9 @@ VIEW_TOP_TOP_LAYER = $(call top_settings_value,set max_layer)
 views: views-lane views-top
 views-lane: $(VIEWS_DIR)/edc_lane/MANIFEST
 views-top: $(VIEWS_DIR)/lowari_edc/MANIFEST
+
+views-release-1.1:
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_RELEASE_1_1_DIR) VIEW_TOP_FINAL=$(TOP_BUILD)/final
 
 # $(call level_views,LEVEL,ENVIRONMENT,FINAL FOLDER,TOP ROUTING LAYER)
 # The GDS is copied. One session a corner writes its Liberty, and the SS
@@ -73,8 +83,8 @@ endef
 $(VIEWS_DIR)/edc_lane/MANIFEST: $(VIEW_SCRIPTS) $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) $(LANE_BUILD)/final/edc_lane.gds
 	$(call level_views,edc_lane,$(VIEW_LANE_ENV),$(LANE_BUILD)/final,$(VIEW_LANE_TOP_LAYER))
 
-$(VIEWS_DIR)/lowari_edc/MANIFEST: $(VIEW_SCRIPTS) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_BUILD)/final/lowari_edc.gds $(TOP_LANE_VIEWS)
-	$(call level_views,lowari_edc,$(VIEW_TOP_ENV),$(TOP_BUILD)/final,$(VIEW_TOP_TOP_LAYER))
+$(VIEWS_DIR)/lowari_edc/MANIFEST: $(VIEW_SCRIPTS) $(TOP_SETTINGS) $(TOP_SDC) $(VIEW_TOP_FINAL)/lowari_edc.gds $(TOP_LANE_VIEWS)
+	$(call level_views,lowari_edc,$(VIEW_TOP_ENV),$(VIEW_TOP_FINAL),$(VIEW_TOP_TOP_LAYER))
 
 # ABSTRACT CHECK
 # The check must fail without its input, and on every case that
@@ -82,7 +92,7 @@ $(VIEWS_DIR)/lowari_edc/MANIFEST: $(VIEW_SCRIPTS) $(TOP_SETTINGS) $(TOP_SDC) $(T
 # the rule that the case breaks, a rule that the unbroken abstract passes.
 ABSTRACT_CASE_SOURCE := tests/cases/abstract
 ABSTRACT_CASE_DIR := $(VIEWS_DIR)/abstract_cases
-abstract_check = python3 scripts/check_abstract.py --lef $(1) --def $(TOP_BUILD)/final/lowari_edc.def \
+abstract_check = python3 scripts/check_abstract.py --lef $(1) --def $(VIEW_TOP_FINAL)/lowari_edc.def \
   --tech $(VIEW_TECH_LEF) --top-layer $(VIEW_TOP_TOP_LAYER) > $(2) 2>&1
 
 check-views-lef-cases: $(VIEWS_DIR)/lowari_edc/MANIFEST
@@ -109,7 +119,7 @@ check-views-lef-cases: $(VIEWS_DIR)/lowari_edc/MANIFEST
 # keep-out rule.
 GDS_CASE_SOURCE := tests/cases/gds_keepout
 GDS_CASE_DIR := $(VIEWS_DIR)/gds_cases
-gds_check = $(PYTHON_EXE) scripts/check_gds_keepout.py --gds $(1) --def $(TOP_BUILD)/final/lowari_edc.def > $(2) 2>&1
+gds_check = $(PYTHON_EXE) scripts/check_gds_keepout.py --gds $(1) --def $(VIEW_TOP_FINAL)/lowari_edc.def > $(2) 2>&1
 
 check-views-gds-cases: $(VIEWS_DIR)/lowari_edc/MANIFEST
 	rm -rf $(GDS_CASE_DIR) && mkdir -p $(GDS_CASE_DIR)
@@ -141,7 +151,7 @@ handoff_sdc_check = \
     $(PNR_SCRIPT_RUN) scripts/check_handoff_sdc.tcl > $(6) 2>&1
 
 VIEW_FINAL_edc_lane := $(LANE_BUILD)/final
-VIEW_FINAL_lowari_edc := $(TOP_BUILD)/final
+VIEW_FINAL_lowari_edc := $(VIEW_TOP_FINAL)
 VIEW_CHECK_ENV_edc_lane = THREADS=$(VIEW_THREADS) CHECK_SETTINGS=$(LANE_SETTINGS)
 VIEW_CHECK_ENV_lowari_edc = THREADS=$(VIEW_THREADS) CHECK_SETTINGS=$(TOP_SETTINGS) TOP_BUILD=$(TOP_BUILD) \
   LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_TT=$(LANE_BUILD)/views/edc_lane_tt.lib \
