@@ -295,7 +295,7 @@ Every register resets to 0 apart from the PRBS state.
    * - 0x80 + i
      - ``SEG_LOOPS`` i
      - RW
-     - ``[15:0]`` plays of segment i, minus 1
+     - ``[15:0]`` plays of segment i, minus 1. From release 1.2, 0xFFFF makes segment i endless
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -349,6 +349,12 @@ No cycle is left idle between plays or segments.
 Writing run = 1 while running changes only wrap.
 Writing run = 0 stops playback at once.
 
+From release 1.2, a ``SEG_LOOPS`` value of 0xFFFF makes its segment endless.
+The segment repeats with no idle cycle until run is written 0, whether it is segment 0 at a start or is entered by an advance or a wrap, at every length from 1 to 2,048 words.
+``SEQ_LAST`` and wrap are never reached while it plays, and writing them changes nothing until the next playback.
+Every other value keeps its meaning, so 0xFFFE plays a segment 65,535 times, and ``SEG_LOOPS`` reads back as written.
+Release 1.1 plays a count of 0xFFFF 65,536 times, like any other count.
+
 While playback is stopped, a lane whose source is the pattern receives the idle symbol in every position.
 The interval from the edge that takes the ``SEQ_CTRL`` data word to the first pattern word at the lanes is fixed, and the same for every lane, as is the interval from each pattern word to the next.
 
@@ -387,6 +393,7 @@ Requests that meet on a resource:
 * Pattern access during playback: dropped with ``BUSY`` (above).
 * A write to ``SEG_*`` of the segment being played, or of the one that follows it, during playback: the order is free, so that play uses either the old or the new value. Writes to other segments take effect when their segment is next loaded.
 * ``SOURCE`` or ``IDLE`` written during playback: takes effect for the lane words of one cycle, the same cycle in every lane.
+* A write to ``SEG_LOOPS`` of the endless segment being played: the order is free, as above, so the segment either stays endless or ends by the new count and playback goes on from it. The host must therefore write run = 0 to leave the segment, and the next start plays the count written.
 * wrap written during playback: takes effect at once.
 * ``SEQ_LAST`` written during playback: takes effect within 2 cycles. If it is set below the segment being played, playback goes on to segment 31, wraps to segment 0 and ends after ``SEQ_LAST``, or goes on if wrap is set.
 

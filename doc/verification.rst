@@ -73,7 +73,7 @@ The top bench sends request packets with random gaps, applies random back-pressu
    * - ``test=busy``
      - pattern access during wrap playback, a pattern read in the cycle after a ``SEQ_CTRL`` write that stops playback and after one that starts it, a lane word to a lane in reset, then stop
    * - ``test=sequencer``
-     - segments, loops, wrap and stop, word by word in every lane
+     - segments, loops, wrap and stop, word by word in every lane, and from release 1.2 the endless segments (below)
    * - ``test=prbs`` (seeds 5 and 36)
      - every PRBS order, invert and seed; seed 36 loads a PRBS7 seed equal to the state that the generator reaches at the load, which must leave the stream unchanged
    * - ``test=resets`` (seeds 6 and 16)
@@ -84,6 +84,19 @@ The top bench sends request packets with random gaps, applies random back-pressu
      - all four lanes on one clock phase with the same PRBS7 stream, hurried five times and paused four times together, so that each FIFO underflows or overflows and restarts at the same edge; every lane's ``ser_data`` must equal lane 0's at every edge
    * - ``test=scan``
      - scan mode with the functional clock pins toggling freely
+
+From release 1.2 the sequencer run goes on with endless segments (``SEG_LOOPS`` = 0xFFFF) once its own cases have stopped and are quiet.
+It continues from the state that they leave, with no second power-up, and writes ``IDLE`` back to 0 first:
+
+* segment 0 endless from a start, one word long, with ``SEQ_LAST`` and wrap written while it plays
+* 0xFFFE played exactly 65,535 times, then an advance into an endless one-word segment, played past 65,537 plays and stopped, with the first word of the next start at the same distance from its ``SEQ_CTRL`` word as at the first start
+* an endless segment of 2,048 words entered by an advance, and a write of ``SEG_LOOPS`` to it while it plays, after which run = 0 stops it and the next start plays the count written, as the interface note allows for either order
+* segment 0 made endless while segment 1 plays, and entered by a wrap
+
+Besides the scoreboard, a count of lane 0's words checks the plays of each segment, and that no idle word, stray word or cut play falls inside them.
+These cases are not a run of their own because the sign-off command's bench takes at most twelve runs, and the list already holds twelve.
+They hold more than 131,000 one-word plays, so the sequencer run's watchdog is 250,000 core cycles, where every other run keeps 30,000.
+On the RTL of release 1.1 the run fails where the count of 0xFFFF runs out after 65,536 plays.
 
 No run judges ``scan_out``. It is 0 in the RTL, and once the chains are stitched it carries the last register of each chain, which the interface leaves open in functional mode.
 
