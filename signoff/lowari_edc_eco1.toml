@@ -305,6 +305,10 @@ modes = ["func"]
 reason = "scan chain wires between the lanes; in functional mode scan_en holds every capturing flop on its D input, so nothing reads them, and shift mode clocks both ends from scan_clk"
 
 # FROZEN RELEASE 1.1 LAYOUT
+# The ECO takes the fill out and puts it back, so the gaps beside the new
+# cells hold other fill cells. The placement item does not count fill,
+# which the DEF marks as SOURCE DIST, so no fill cell is listed here; the
+# ECO's record counts them.
 [frozen]
 start = "build/lowari_edc/final/lowari_edc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
