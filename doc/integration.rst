@@ -12,6 +12,7 @@ Release 1.2
 -----------
 
 Release 1.2 changes the top's segment sequencer by an ECO on the routed top of release 1.1, with no new flop.
+In release 1.2 the ECO'd top's whole sign-off run eco1-signoff-1 gave SIGNOFF OPEN, with DRC open on the same markers of the tables' pins as release 1.1, and its frozen check found no change to the ports, pins, outline, clock tree or the place of any release cell.
 Nothing changes for the chip at the pins: the outline, the pins and their places, the clocks, resets, supplies and scan chains are those of release 1.1.
 The lane is the lane of release 1.1, and so are its views.
 The top's views come from the ECO's final database (``build/lowari_edc_eco1/final``), and ``make views`` builds them.

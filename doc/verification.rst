@@ -96,7 +96,7 @@ It continues from the state that they leave, with no second power-up, and writes
 Besides the scoreboard, a count of lane 0's words checks the plays of each segment, and that no idle word, stray word or cut play falls inside them.
 These cases are not a run of their own because the sign-off command's bench takes at most twelve runs, and the list already holds twelve.
 They hold more than 131,000 one-word plays, so the sequencer run's watchdog is 250,000 core cycles, where every other run keeps 30,000.
-On the RTL of release 1.1 the run fails where the count of 0xFFFF runs out after 65,536 plays.
+On the RTL of release 1.1 the run fails where the count of 0xFFFF runs out after 65,536 plays (run bench-rel11-endless, in the run record of ECO 1).
 
 No run judges ``scan_out``. It is 0 in the RTL, and once the chains are stitched it carries the last register of each chain, which the interface leaves open in functional mode.
 

@@ -458,6 +458,116 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      -
      -
      - 5,100 lane, 2,329 top
+   * - release-1.1-rebuild (lane-signoff-11, top-signoff-8)
+     - both
+     - 7a6535e, make signoff from an empty folder on this machine
+     - whole sign-off, lane SIGNOFF PASS, top SIGNOFF OPEN (drc)
+     - +47.8 lane, +2.3 top
+     - 0
+     - +6.0 lane, +10.4 top
+     - 0
+     - 1,209 (M4.W.3, tool row)
+     - 5,100 lane, 2,329 top
+   * - eco1-layout
+     - top
+     - ECO 1 on the release 1.1 top, make eco-layout (GDS 35790729...)
+     - ECO routed, filled, GDS
+     - +2.4 (sign-off parasitics), +15.4 (flow)
+     - 0
+     - +10.4
+     - 0
+     - 0 (router)
+     - 2,331
+   * - eco1-logic
+     - top
+     - ECO'd top, frozen, equiv, rtl, structure
+     - partial sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco1-timing
+     - top
+     - ECO'd top, frozen, goals, slack, electrical, clocks, placement, routing, antenna
+     - partial sign-off
+     - +2.4
+     - 0
+     - +10.4
+     -
+     - 0 (routing rules)
+     - 2,331
+   * - eco1-layout-checks
+     - top
+     - ECO'd top, the layout, decks and timing set-up checks but slack
+     - partial sign-off, drc open on the tool row
+     -
+     -
+     -
+     -
+     - 1,209 (M4.W.3, tool row)
+     -
+   * - bench-13-runs
+     - top
+     - patched bench with the endless cases as a 13th run
+     - design check FAIL (at most 12 runs)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bench-rel11-endless
+     - top
+     - patched bench on release 1.1's RTL
+     - bench FAIL, sequencer run (as it must)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - record-eco1
+     - top
+     - ECO'd top, sign-off checks that give the recorded figures, with --record
+     - runs/signoff.csv
+     - +2.4
+     - 0
+     - +10.4
+     -
+     -
+     - 2,331
+   * - lane-signoff-12
+     - lane
+     - release 1.2 (06b0d79, built from empty)
+     - whole sign-off, SIGNOFF PASS
+     - +47.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 5,100
+   * - top-signoff-9
+     - top
+     - release 1.2 run, the release 1.1 top (06b0d79, built from empty)
+     - whole sign-off, SIGNOFF OPEN (drc)
+     - +2.3
+     - 0
+     - +10.4
+     - 0
+     - 1,209 (M4.W.3, tool row)
+     - 2,329
+   * - eco1-signoff-1
+     - top
+     - release 1.2 top, ECO 1 (06b0d79, built from empty)
+     - whole sign-off, SIGNOFF OPEN (drc), frozen passed
+     - +2.4
+     - 0
+     - +10.4
+     - 0
+     - 1,209 (M4.W.3, tool row)
+     - 2,331
 
 Records, in the order of the runs:
 
@@ -475,3 +585,5 @@ Records, in the order of the runs:
 * Release 1.0
 * Clock offsets of the tables and banks
 * Release 1.1
+* ECO 1: endless segment loop
+* Release 1.2
