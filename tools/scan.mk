@@ -39,13 +39,18 @@ if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS [0-9]* chains' $(4); then \
 fi
 endef
 
+# $(call scan_flops,NETLIST)
+# Scan flops of a netlist, less the spare flops (spare_*), whose clock and
+# scan pins are tied low and which belong to no chain.
+scan_flops = grep -E '^\s*SDFH' $(1) | grep -cvE '^\s*\S+\s+spare_'
+
 # $(call scan_lane_arguments,NETLIST,RECORD,OUT)
 # The lengths come from the stitcher's record, and the count of scan flops
 # from the netlist.
 define scan_lane_arguments
 mkdir -p $(dir $(3)) && test -s $(1) && test -s $(2) && \
 awk '$$1 == "chain" {print "+length" $$2 "=" $$4}' $(2) > $(3) && \
-echo "+flops=$$(grep -cE '^\s*SDFH' $(1))" >> $(3)
+echo "+flops=$$($(call scan_flops,$(1)))" >> $(3)
 endef
 
 check-scan: check-scan-lane check-scan-top
@@ -73,7 +78,7 @@ check-scan-top: $(SCAN_TOP_LAYOUT) $(LANE_BUILD)/final/edc_lane.gds $(SCAN_CELLS
 	  $$1 == "chain" {total = $$4; for (field = 6; field <= NF; field++) total += lane[$$2]; print "+length" $$2 "=" total}' \
 	  $(SCAN_LANE_RECORD) $(SCAN_TOP_RECORD) > $(SCAN_DIR)/lowari_edc.args
 	@lanes=$$(grep -cE '^\s*edc_lane\s' $(SCAN_TOP_NETLIST)); \
-	  echo "+flops=$$(( $$(grep -cE '^\s*SDFH' $(SCAN_TOP_NETLIST)) + lanes * $$(grep -cE '^\s*SDFH' $(SCAN_LANE_NETLIST)) ))" >> $(SCAN_DIR)/lowari_edc.args
+	  echo "+flops=$$(( $$($(call scan_flops,$(SCAN_TOP_NETLIST))) + lanes * $$($(call scan_flops,$(SCAN_LANE_NETLIST))) ))" >> $(SCAN_DIR)/lowari_edc.args
 	@$(call scan_shift,$(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST),lowari_edc_scan_tb,$(SCAN_DIR)/lowari_edc.args,$(SCAN_DIR)/lowari_edc.log)
 
 # BROKEN CHAINS
