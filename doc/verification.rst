@@ -73,7 +73,7 @@ The top bench sends request packets with random gaps, applies random back-pressu
    * - ``test=busy``
      - pattern access during wrap playback, a pattern read in the cycle after a ``SEQ_CTRL`` write that stops playback and after one that starts it, a lane word to a lane in reset, then stop
    * - ``test=sequencer``
-     - segments, loops, wrap and stop, word by word in every lane, and from release 1.2 the endless segments (below)
+     - segments, loops, wrap and stop, word by word in every lane, and the endless segment (below)
    * - ``test=prbs`` (seeds 5 and 36)
      - every PRBS order, invert and seed; seed 36 loads a PRBS7 seed equal to the state that the generator reaches at the load, which must leave the stream unchanged
    * - ``test=resets`` (seeds 6 and 16)
@@ -85,18 +85,68 @@ The top bench sends request packets with random gaps, applies random back-pressu
    * - ``test=scan``
      - scan mode with the functional clock pins toggling freely
 
-From release 1.2 the sequencer run goes on with endless segments (``SEG_LOOPS`` = 0xFFFF) once its own cases have stopped and are quiet.
-It continues from the state that they leave, with no second power-up, and writes ``IDLE`` back to 0 first:
+The endless segment (``SEG_LOOPS`` = 0xFFFF) is part of the specification from release 1.2, and the sequencer run plays it once its own cases have stopped and are quiet.
+It continues from the state that they leave, with no second power-up, and writes ``IDLE`` back to 0 first.
+Release 1.1 ends a count of 0xFFFF after 65,536 plays, so every entry into an endless segment is played until lane 0 has shown 65,538 plays of it, and only then is run = 0 written.
+These long cases use one-word segments, so that each play costs one core cycle:
 
-* segment 0 endless from a start, one word long, with ``SEQ_LAST`` and wrap written while it plays
-* 0xFFFE played exactly 65,535 times, then an advance into an endless one-word segment, played past 65,537 plays and stopped, with the first word of the next start at the same distance from its ``SEQ_CTRL`` word as at the first start
+* segment 0 endless from a start, with ``SEQ_LAST`` and wrap written while it plays
+* 0xFFFE played exactly 65,535 times, then an advance into an endless segment, with the first word of the next start at the same distance from its ``SEQ_CTRL`` word as at the first start
 * an endless segment of 2,048 words entered by an advance, and a write of ``SEG_LOOPS`` to it while it plays, after which run = 0 stops it and the next start plays the count written, as the interface note allows for either order
 * segment 0 made endless while segment 1 plays, and entered by a wrap
 
 Besides the scoreboard, a count of lane 0's words checks the plays of each segment, and that no idle word, stray word or cut play falls inside them.
+The plays of each endless segment once the stop had taken effect, in run fn (``signoff run signoff/lowari_edc.toml --only lock,design,bench,coverage``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry into the endless segment
+     - Words
+     - Plays
+   * - start
+     - 1
+     - 65,567
+   * - advance, after 65,535 plays of 0xFFFE
+     - 1
+     - 65,675
+   * - wrap (plays after the wrap)
+     - 1
+     - 65,772
+   * - advance, with ``SEG_LOOPS`` written during the play
+     - 2,048
+     - 3
+
 These cases are not a run of their own because the sign-off command's bench takes at most twelve runs, and the list already holds twelve.
-They hold more than 131,000 one-word plays, so the sequencer run's watchdog is 250,000 core cycles, where every other run keeps 30,000.
-On the RTL of release 1.1 the run fails where the count of 0xFFFF runs out after 65,536 plays (run bench-rel11-endless, in the run record of ECO 1).
+They hold about 262,000 one-word plays, so the sequencer run's watchdog is 400,000 core cycles, where every other run keeps 30,000.
+In run fn the sequencer run took 21.0 s and all twelve runs 24.0 s (``rtl_simulation_s``) of the 40 s that the bench is given.
+All twelve runs passed there, and coverage was 100% of 669 lines and of 251 branches.
+The sequencer run also passes in the project's simulator with the two bound checkers described below (run sim-sequencer, 18 s).
+
+On the RTL of release 1.1 (a copy of the tree with only the sequencer's RTL reverted, run rel11-bench with ``--only bench``) the sequencer run fails in the first case, once segment 0 has played 65,536 times:
+
+.. code-block:: text
+
+   fail run/test=sequencer,seed=4: BENCH FAIL (5 errors), after: ERROR: lane 1, lane cycle 78032: word e008020180e018020280, expected 9dd3 (kind 0, source 0, running 1, segment 0, address 1500, pending 0), found nowhere near
+   ERROR: core cycle 83619: 65536 plays counted, 65538 awaited
+
+Each of the other two long cases fails on that RTL by itself, in copies of the bench in which only the earlier long cases wait for 5,000 plays instead.
+The advance fails as the start does (run rel11-adv-bench, 65,536 plays of segment 1 counted, 65,538 awaited).
+The wrap fails in the scoreboard and in the count, which finds segment 1 played twice and 6 words of other segments (run rel11-wrap-bench).
+
+No mutant of the sign-off command's default draw falls on the endless segment's logic (run fn-mutants, ``--only mutants``, 30 of 30 and 20 of 20 caught).
+Two copies of the sequencer, changed by hand and run with the whole bench, each fail the sequencer run:
+
+* 0xFFFE treated as endless too (``&loops_q[15:1]``): segment 0 of the advance case never ends, and segment 1 is never counted (run mut-fffe-bench)
+* an idle cycle after every play of an endless segment: the scoreboard finds the idle word in the first case, with 986 of 1,000 plays counted (run mut-idle-bench)
+
+The endless cases leave these open:
+
+* The long cases play only one-word segments, and the 2,048-word segment plays 3 times. A count that ran out only in longer segments is ruled out by reading the RTL, whose replay does not depend on the segment's length, and not by a run.
+* No segment plays beyond about 65,800 plays, so a fault that ended an endless segment later (at 131,072 plays, say) would pass.
+* Which value a play takes after a write to the playing endless segment's ``SEG_LOOPS`` is free and is not judged. The run checks the next start's count.
+* The cases start from the state that the sequencer cases leave, and fail only as the sequencer run.
+* The wrap case waits for 65,540 counted plays of segment 0, two of them before the wrap. On release 1.1 plays after a second wrap meet that wait, so the case fails through the scoreboard and the bounds of the count, not through the wait.
 
 No run judges ``scan_out``. It is 0 in the RTL, and once the chains are stitched it carries the last register of each chain, which the interface leaves open in functional mode.
 

@@ -1,17 +1,12 @@
 # HAND-OFF VIEWS
-# Included after flow/top/route.mk and flow/eco/eco.mk. Each level's views
+# Included after flow/top/route.mk. Each level's views
 # come from its final database alone, and land in $(VIEWS_DIR)/LEVEL with a
 # manifest of sizes and checksums. Each corner is written in a session of
 # its own.
-.PHONY: views views-lane views-top views-release-1.1 check-views-lef-cases check-views-gds-cases
+.PHONY: views views-lane views-top check-views-lef-cases check-views-gds-cases
 
-# Release 1.2 hands off the lane of release 1.1 and the top of ECO 1, so
-# the top's views come from the ECO's final database. The views of release
-# 1.1 itself, the lane's and the release top's, are built under
-# build/handoff-1.1 by make views-release-1.1.
 VIEWS_DIR ?= build/handoff
-VIEWS_RELEASE_1_1_DIR ?= build/handoff-1.1
-VIEW_TOP_FINAL := $(ECO_BUILD)/final
+VIEW_TOP_FINAL := $(TOP_BUILD)/final
 VIEW_THREADS ?= 4
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
@@ -33,9 +28,6 @@ VIEW_TOP_TOP_LAYER = $(call top_settings_value,set max_layer)
 views: views-lane views-top
 views-lane: $(VIEWS_DIR)/edc_lane/MANIFEST
 views-top: $(VIEWS_DIR)/lowari_edc/MANIFEST
-
-views-release-1.1:
-	$(MAKE) --no-print-directory views VIEWS_DIR=$(VIEWS_RELEASE_1_1_DIR) VIEW_TOP_FINAL=$(TOP_BUILD)/final
 
 # $(call level_views,LEVEL,ENVIRONMENT,FINAL FOLDER,TOP ROUTING LAYER)
 # The GDS is copied. One session a corner writes its Liberty, and the SS
