@@ -40,7 +40,7 @@ endef
 
 LANE_SYNTH_STAMP := $(call lane_stamp,synth,$(LANE_RTL) $(LANE_FUNC_SDC) $(LANE_SETTINGS) tools/synth.tcl,$(LANE_RTL) $(LANE_PARAMS))
 LANE_FLOORPLAN_STAMP := $(call lane_stamp,floorplan,$(LANE_FLOW)/floorplan.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/scan_swap.tcl $(LANE_SETTINGS),$(THREADS))
-LANE_PLACE_STAMP := $(call lane_stamp,place,$(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_SETTINGS) $(LANE_FUNC_SDC),$(THREADS))
+LANE_PLACE_STAMP := $(call lane_stamp,place,$(LANE_FLOW)/place.tcl $(LANE_FLOW)/scan_stitch.tcl flow/spares.tcl $(LANE_FLOW)/spare_plan.txt $(LANE_SETTINGS) $(LANE_FUNC_SDC),$(THREADS))
 LANE_PICTURE_STAMP := $(call lane_stamp,picture,$(LANE_FLOW)/picture.tcl $(LANE_SETTINGS),)
 
 synth-lane: $(LANE_BUILD)/synth/edc_lane.v
@@ -293,14 +293,12 @@ schedule-report-cases: schedule-report
 # ASSERTIONS BOUND INTO THE LANES
 include flow/top/bench_probes.mk
 
-# ECO
-include flow/eco/eco.mk
-include flow/eco/checks.mk
+# SPARE CELLS
+include flow/spares.mk
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlists, SPEF and stand-alone constraints of both
-# levels, from their final layouts (make views, views-lane, views-top). The
-# top's come from the ECO's database, so the ECO's rules come first.
+# levels, from their final layouts (make views, views-lane, views-top).
 include flow/views/views.mk
 
 # DRC MARKERS AT THE TABLES' PINS
@@ -310,8 +308,6 @@ include flow/views/views.mk
 # outside every table pin, and on a run of another layout.
 .PHONY: check-drc-table-pins check-drc-table-pins-cases
 
-# An ECO of the top gives its own run, its final folder and the files that
-# its run must have read.
 TOP_DRC_DIR ?= build/signoff/lowari_edc/drc
 TABLE_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x21.lef
 TABLE_PINS_DIR := build/drc_table_pins
@@ -350,27 +346,26 @@ check-drc-table-pins-cases:
 	done < $(TABLE_PINS_CASE_SOURCE)/cases.txt
 
 # SIGN-OFF
-# Both levels of release 1.1 from the RTL to their GDS, the ECO of release
-# 1.2 on that top, the sign-off command on the lane, the release top and
-# the ECO'd top, whose levels check reads the lane's run in its default
-# folder, and then the project's own checks on both tops. Every step runs,
+# Both levels from the RTL to their GDS, the sign-off command on the lane
+# and then on the top, whose levels check reads the lane's run in its
+# default folder, and then the project's own checks. Every step runs,
 # and the target fails at the end if any of them failed or if any level is
 # not SIGNOFF PASS.
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
   flat-timing check-outline check-latency check-bench-assertions equiv-lane-final check-drc-table-pins \
-  check-clamp-range schedule-report
-SIGNOFF_LEVELS := edc_lane lowari_edc lowari_edc_eco1
+  check-clamp-range schedule-report check-spares-lane check-spares-top check-spares-cases
+SIGNOFF_LEVELS := edc_lane lowari_edc
 
 .PHONY: signoff
 signoff:
-	$(MAKE) lane-views-final final-top eco-src eco-layout
+	$(MAKE) lane-views-final final-top
 	@mkdir -p build/signoff; failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml > build/signoff/$$level.log 2>&1; \
 	  verdict=$$(tail -n 1 build/signoff/$$level.log); echo "$$level: $$verdict"; \
 	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
-	for check in $(SIGNOFF_OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 && echo "$$check: passed" || \
 	    { echo "$$check: FAILED, see build/signoff/$$check.log"; failed="$$failed $$check"; }; \
 	done; \
@@ -404,8 +399,7 @@ ir-maps:
 	  --width 634.608 --height 254.88 --out runs/img/lowari_edc_ir_vss.png
 
 # CONTINUOUS INTEGRATION
-# Function first, of release 1.1's levels and of the ECO's patched top,
-# then the lane through placement with its checks and its equivalence
+# Function first, of both levels, then the lane through placement with its checks and its equivalence
 # proof, then both levels' early sign-off, the four-state reset check and
 # the assertions bound into the lanes. The first failure ends the run.
 CI_DIR := build/ci
@@ -414,8 +408,6 @@ CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 ci:
 	$(call signoff_run,signoff/edc_lane.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/edc_lane.function)
 	$(call signoff_run,signoff/lowari_edc.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/lowari_edc.function)
-	$(MAKE) eco-src
-	$(call signoff_run,signoff/lowari_edc_eco1.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/lowari_edc_eco1.function)
 	$(MAKE) place-lane
 	$(MAKE) check-lane-place
 	$(MAKE) check-lane-place-cases

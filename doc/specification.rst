@@ -270,10 +270,94 @@ We moved it to the end because the RTL can then wire the lanes' chains in a row,
 Only the scan outputs are rewired after synthesis.
 No chain ends on the first stage of a synchronizer.
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells, so that a later change of function can be made in the metal layers alone.
+They are ECO capacity, not logic: the cell counts and the utilization figures of each level leave them out, and utilization is judged at the floorplan, before they are placed.
+
+We derived the mix from the changes that the logic can need.
+The sequencer's counters and the FIFO's Gray pointers change by increments and compares, which take XOR and XNOR gates and AOI and OAI terms.
+The decoder's fields and the status flags change by decodes, which take NAND2 and NOR2 gates.
+The clamp and the loaders select between values, which takes a mux.
+The kit has no two-input mux cell, so an AO22 with the group's inverter on its select serves.
+Inverters and buffers fix a polarity or drive a longer wire, and a scan flop holds a new state bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Lane group
+     - Top group
+   * - Inverter
+     - INVx1
+     - 2
+     - 1
+   * - Buffer
+     - BUFx2
+     - 2
+     - 1
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - 1 each
+   * - AOI21, OAI21
+     - AOI21x1, OAI21x1
+     - 1 each
+     - 1 each
+   * - AOI22, OAI22
+     - AOI22x1, OAI22x1
+     - 1 each
+     -
+   * - XOR2
+     - XOR2x1
+     - 1
+     -
+   * - XNOR2
+     - XNOR2x1
+     - 1
+     - 1
+   * - Mux
+     - AO22x1
+     - 1
+     - 1
+   * - Scan flop
+     - SDFHx1
+     - 2
+     - 1
+   * - In all
+     -
+     - 17
+     - 9
+
+Every spare is RVT, the threshold of the flops and of the default cells, because it leaks least and a metal-only change cannot change it later.
+The groups stand on a regular grid over every standard-cell region of a level.
+A region of width W and height H at pitch P takes ceil(W / P) by ceil(H / P) groups, each centred in its equal share.
+
+* Lane: the whole core at a pitch of 30 um across and 24 um up, which gives 5 by 3 groups (27.4 by 23.8 um), those of the middle row between the tables, and 255 cells, about 1.1% of its 23,650 logic cells.
+* Top: at a pitch of 40 um, the west leg below the banks (2 by 2 groups), the spine between the bank columns (1 by 5) and the channel above the lanes (15 by 1), which gives 24 groups and 216 cells.
+  The channel is 570 um long and takes a group every 38 um, so the top's spares come to about 1.5% of its logic cells.
+
+A grid point is at most 25 um from any point of its share, so with the legalizer's spread every gate has a spare of each kind within about 30 um.
+
+The spares are placed after global placement and after the placement repairs, and legalized with the rest.
+One tie-low cell in each group drives every input of the group's spares, the flops' clock, data, scan enable and scan input included, and every output is left open.
+The gates, the tie cells and their nets are kept out of every repair.
+The flops are not, since the tree builder stops at a kept flop, but their clock pins hang on the kept tie net, so no clock tree reaches them.
+
+A spare flop joins the design in a metal-only change as follows.
+
+* Clock: its clock pin leaves the tie net and joins the nearest leaf net of its domain, core_clk or lane_clk in the lane and core_clk in the top. That adds one sink to a leaf buffer, whose arrival the change must check against the schedule.
+* Scan: the chain of that domain is cut between two neighbouring flops of the group's area. The spare's scan input takes the earlier flop's output, the later flop's scan input takes the spare's output and the scan enable joins the nearest scan_en buffer. SDFH has an inverting output only, so the chain inverts once more at that point, and the chain record must say so for the shift test.
+* Function: its data input leaves the tie net and takes the new logic.
+
+A spare check reads the final database of each level and fails when a spare is missing from its grid point, has an input that is not on its group's tie net, or drives anything. It reports the count by kind and the largest distance from a logic cell to the nearest spare of each kind.
+
 Targets that the project measures itself
 ----------------------------------------
 
-Utilization and lane channels, insertion delay and skew, scheduled sinks, the hold-buffer share, the SLVT share (at most 35% of cells), per-lane latency, flat timing across the hierarchy, scan shift through every chain, and a four-state simulation in which no control output is unknown after reset.
+Utilization and lane channels, insertion delay and skew, the spare cells, scheduled sinks, the hold-buffer share, the SLVT share (at most 35% of cells), per-lane latency, flat timing across the hierarchy, scan shift through every chain, and a four-state simulation in which no control output is unknown after reset.
 
 RTL freeze
 ----------

@@ -180,8 +180,9 @@ if {[dict size $scheduled_pins]} {
 }
 
 # CELL SHARES
-# Standard-cell area and counts leave out taps, fillers and decaps. Hold
-# buffers are the cells that hold repair names hold<N>.
+# Standard-cell area and counts leave out taps, fillers, decaps and the
+# spare cells (spare_*), which serve no function and would pad both shares.
+# Hold buffers are the cells that hold repair names hold<N>.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -192,7 +193,8 @@ set holds 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
-  if {$master_name eq $table_macro || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
+  if {$master_name eq $table_macro || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name] ||
+      [string match spare_* [$inst getName]]} {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]

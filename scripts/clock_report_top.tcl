@@ -230,8 +230,9 @@ foreach lane $lanes {
 }
 
 # CELL SHARES
-# Standard-cell area and counts leave out taps, fillers, decaps and
-# macros. Hold buffers are the cells that hold repair names hold<N>.
+# Standard-cell area and counts leave out taps, fillers, decaps, macros and
+# the spare cells (spare_*), which serve no function and would pad both
+# shares. Hold buffers are the cells that hold repair names hold<N>.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -242,7 +243,8 @@ set holds 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
-  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name] ||
+      [string match spare_* [$inst getName]]} {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]

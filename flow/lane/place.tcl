@@ -45,6 +45,11 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_R/H
 repair_design
 
+# SPARE CELLS
+# Inserted after the repairs, which leave them alone from here on.
+source $project_dir/flow/spares.tcl
+set spare_count [insert_spares $project_dir/flow/lane/spare_plan.txt]
+
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement
@@ -72,7 +77,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[string match TAPCELL* [$master getName]]} {
+  if {[string match TAPCELL* [$master getName]] || [is_spare $inst]} {
     continue
   }
   incr cells
@@ -86,6 +91,7 @@ puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
 puts $summary [format "cells %d" $cells]
+puts $summary [format "spare_cells %d" $spare_count]
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $summary [format "standard_cell_area_um2 %.1f" $cell_area]
 puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $table_area) / $core_area}]]

@@ -110,6 +110,12 @@ repair_timing -setup
 unset_path_exceptions -to $lane_inputs
 report_design_area
 
+# SPARE CELLS
+# Inserted after the repairs, which leave them alone from here on. Those in
+# the west leg join its regions below like every other cell there.
+source $project_dir/flow/spares.tcl
+set spare_count [insert_spares $project_dir/flow/top/spare_plan.txt]
+
 # DETAILED PLACEMENT
 # The legalizer keeps cells of no region out of the regions, so the cells
 # that the repairs added join the region that they stand in. Those in the
@@ -181,7 +187,7 @@ set cell_area 0.0
 set leg_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] eq $tap_cell} continue
+  if {[$master isBlock] || [$master getName] eq $tap_cell || [is_spare $inst]} continue
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt_cells
@@ -195,6 +201,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set summary [open $report_dir/timing.txt w]
 puts $summary "cells $cells"
+puts $summary "spare_cells $spare_count"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
 puts $summary "west_leg_cell_area_um2 [format %.1f $leg_area]"
 puts $summary "slvt_share_pct [format %.1f [expr {100.0 * $slvt_cells / $cells}]]"

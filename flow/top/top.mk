@@ -37,7 +37,7 @@ endef
 TOP_SYNTH_STAMP := $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_SETTINGS) tools/synth.tcl,$(TOP_RTL))
 TOP_FLOORPLAN_STAMP := $(call top_stamp,floorplan,$(TOP_FLOW)/floorplan.tcl flow/lane/scan_swap.tcl $(TOP_SETTINGS) $(TOP_SDC),$(THREADS))
 TOP_PDN_STAMP := $(call top_stamp,pdn,$(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS),$(THREADS))
-TOP_PLACE_STAMP := $(call top_stamp,place,$(TOP_FLOW)/place.tcl flow/lane/scan_stitch.tcl $(TOP_SETTINGS) $(TOP_SDC),$(THREADS))
+TOP_PLACE_STAMP := $(call top_stamp,place,$(TOP_FLOW)/place.tcl flow/lane/scan_stitch.tcl flow/spares.tcl $(TOP_FLOW)/spare_plan.txt $(TOP_SETTINGS) $(TOP_SDC),$(THREADS))
 TOP_PICTURE_STAMP := $(call top_stamp,picture,$(TOP_FLOW)/picture.tcl $(TOP_SETTINGS),$(TOP_PICTURE_RESOLUTION))
 
 .PHONY: synth-top floorplan-top pdn-top place-top picture-top early-top
