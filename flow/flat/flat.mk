@@ -17,12 +17,12 @@ spef-lane: $(FLAT_LANE_SPEF)
 spef-top: $(FLAT_TOP_SPEF)
 
 # EXTRACTION
-$(FLAT_LANE_SPEF): flow/flat/spef.tcl $(LANE_SETTINGS) $(LAYOUT_HOOKS) $(LANE_BUILD)/final/edc_lane.gds
+$(FLAT_LANE_SPEF): flow/flat/spef.tcl flow/openrcx.tcl flow/rcx.tcl $(LANE_SETTINGS) $(LAYOUT_HOOKS) $(LANE_BUILD)/final/edc_lane.gds
 	rm -f $@
 	$(call layout,flow/flat/spef.tcl,$(FLAT_DIR)/spef/edc_lane.log,SPEF_SETTINGS=$(LANE_SETTINGS) SPEF_DB=$(LANE_BUILD)/final/edc_lane.odb SPEF_OUT=$@)
 	test -s $@
 
-$(FLAT_TOP_SPEF): flow/flat/spef.tcl $(TOP_SETTINGS) $(LAYOUT_HOOKS) $(FLAT_TOP_FINAL)/lowari_edc.gds
+$(FLAT_TOP_SPEF): flow/flat/spef.tcl flow/openrcx.tcl flow/rcx.tcl $(TOP_SETTINGS) $(LAYOUT_HOOKS) $(FLAT_TOP_FINAL)/lowari_edc.gds
 	rm -f $@
 	$(call layout,flow/flat/spef.tcl,$(FLAT_DIR)/spef/lowari_edc.log,$(FLAT_TOP_ENV) SPEF_SETTINGS=$(TOP_SETTINGS) SPEF_DB=$(FLAT_TOP_FINAL)/lowari_edc.odb SPEF_OUT=$@)
 	test -s $@

@@ -10,7 +10,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_db $::env(SPEF_DB)
 
 # EXTRACTION
-# The same rules as the flow's own reports after routing and fill.
-extract_for_timing $platform_dir/rcx_patterns.rules
+# The same extraction as the flow's own reports after routing and fill.
+source $project_dir/flow/openrcx.tcl
 file mkdir [file dirname $::env(SPEF_OUT)]
-write_spef $::env(SPEF_OUT)
+openrcx_spef [file rootname $::env(SPEF_DB)].def $::env(SPEF_OUT)

@@ -76,7 +76,8 @@ write_def $out_dir/$design_top.def
 write_verilog -remove_cells $physical_cells $out_dir/$design_top.v
 
 # REPORTS
-extract_for_timing $platform_dir/rcx_patterns.rules
+source $project_dir/flow/openrcx.tcl
+read_spef [openrcx_spef $out_dir/$design_top.def $out_dir/$design_top.spef]
 foreach mode {func shift} {
   report_checks -path_delay max -scene ${mode}_SS -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/setup_paths_$mode.txt
   foreach corner {SS FF} {

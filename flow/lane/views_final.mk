@@ -6,7 +6,7 @@
 # stages depend on it rather than on the views themselves.
 .PHONY: lane-views-final
 
-LANE_VIEWS_FINAL_STAMP := $(call lane_stamp,views_final,$(LANE_FLOW)/views_final.tcl $(LAYOUT_HOOKS) $(LANE_SETTINGS) $(LANE_FUNC_SDC),$(THREADS))
+LANE_VIEWS_FINAL_STAMP := $(call lane_stamp,views_final,$(LANE_FLOW)/views_final.tcl flow/openrcx.tcl flow/rcx.tcl $(LAYOUT_HOOKS) $(LANE_SETTINGS) $(LANE_FUNC_SDC),$(THREADS))
 LANE_VIEWS_SOURCE := $(LANE_BUILD)/views/source.txt
 
 lane-views-final: $(LANE_VIEWS_SOURCE)

@@ -54,7 +54,8 @@ set_clock_groups -logically_exclusive -group scan_clk -group {core_clk lane_clk}
 
 # EXTRACTED WIRES
 source $rc_script
-extract_for_timing $platform_dir/rcx_patterns.rules
+source $project_dir/flow/openrcx.tcl
+read_spef [openrcx_spef $build_dir/final/$design_top.def $out_dir/${design_top}_$suffix.spef]
 
 # VIEWS
 # The model carries each clock pin's own tree delay, which the top's tree
