@@ -342,6 +342,7 @@ A region of width W and height H at pitch P takes ceil(W / P) by ceil(H / P) gro
 A grid point is at most 25 um from any point of its share, so with the legalizer's spread every gate has a spare of each kind within about 30 um.
 
 The spares are placed after global placement and after the placement repairs, and legalized with the rest.
+The top's spare flops follow after its clock tree, because with them in place the tree builder made the top's gated trees twice as deep (161 against 80 ps on one 31-sink gate) and hold repair took 1,208 buffers against 294. The run record of release 2.0 gives the trials.
 One tie-low cell in each group drives every input of the group's spares, the flops' clock, data, scan enable and scan input included, and every output is left open.
 The gates, the tie cells and their nets are kept out of every repair.
 The flops are not, since the tree builder stops at a kept flop, but their clock pins hang on the kept tie net, so no clock tree reaches them.

@@ -58,7 +58,10 @@ proc place_spare {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-proc insert_spares {plan_file} {
+# Only the kinds listed in kinds are inserted, or every kind when it is
+# empty, and the kinds in skip are left out. A group's tie cell and net are
+# made once, by the first call that reaches the group.
+proc insert_spares {plan_file {kinds {}} {skip {}}} {
   set plan [read_spare_plan $plan_file]
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -72,15 +75,22 @@ proc insert_spares {plan_file} {
       lassign $point group x y
 
       # TIE
-      set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
-      set low [odb::dbNet_create $block spare_${group}_low]
-      foreach iterm [$tie getITerms] {
-        if {[$iterm isOutputSignal]} {
-          $iterm connect $low
+      set tie [$block findInst spare_${group}_tie]
+      if {$tie eq "NULL"} {
+        set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
+        set low [odb::dbNet_create $block spare_${group}_low]
+        foreach iterm [$tie getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $low
+          }
         }
+        place_spare $tie $x $y
+        $tie setDoNotTouch 1
+      } else {
+        set low [$block findNet spare_${group}_low]
+        $low setDoNotTouch 0
       }
-      place_spare $tie $x $y
-      $tie setDoNotTouch 1
+      set region [$tie getRegion]
 
       # CELLS
       # Each group stands as a short stack of rows around its grid point,
@@ -88,6 +98,10 @@ proc insert_spares {plan_file} {
       set slot 0
       foreach cell [dict get $plan cells] {
         lassign $cell kind master_name number
+        if {($kinds ne "" && $kind ni $kinds) || $kind in $skip} {
+          incr slot $number
+          continue
+        }
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
           error "spares: no master $master_name"
@@ -102,6 +116,9 @@ proc insert_spares {plan_file} {
           set offset_x [expr {(($slot % 4) - 1.5) * 1.2}]
           set offset_y [expr {(($slot / 4) - 2) * 0.27}]
           place_spare $inst [expr {$x + $offset_x}] [expr {$y + $offset_y}]
+          if {$region ne "NULL"} {
+            $region addInst $inst
+          }
           if {$kind ne "flop"} {
             $inst setDoNotTouch 1
           }

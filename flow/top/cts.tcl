@@ -253,6 +253,11 @@ foreach name $bank_buffers {
   set_dont_touch [get_cells $name]
   puts "cts: $name fed from [$upper getName] ahead of [$leaf getName]"
 }
+
+# SPARE FLOPS
+# Each joins its group's region and tie net, and so stays off every tree.
+source $project_dir/flow/spares.tcl
+insert_spares $project_dir/flow/top/spare_plan.txt flop
 detailed_placement
 estimate_parasitics -placement
 

@@ -112,9 +112,12 @@ report_design_area
 
 # SPARE CELLS
 # Inserted after the repairs, which leave them alone from here on. Those in
-# the west leg join its regions below like every other cell there.
+# the west leg join its regions below like every other cell there. The
+# spare flops follow after the clock tree, since with them in place the
+# tree builder made the gated trees twice as deep and hold repair took four
+# times the buffers.
 source $project_dir/flow/spares.tcl
-set spare_count [insert_spares $project_dir/flow/top/spare_plan.txt]
+set spare_count [insert_spares $project_dir/flow/top/spare_plan.txt {} flop]
 
 # DETAILED PLACEMENT
 # The legalizer keeps cells of no region out of the regions, so the cells
