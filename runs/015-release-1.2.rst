@@ -13,7 +13,7 @@ What changed and what stayed
 * Stayed: the lanes (RTL, netlist, GDS SHA-256 d527ee4a760c576b, views), the top's pins, outline, floorplan, power grid, clock tree, scan chains and the place of every other cell, and every constraint.
 * The release 1.1 top is still built by the same checkout (``make final-top``, GDS SHA-256 52d3e1bb59a9c7b8, as in release 1.1), and ``make views-release-1.1`` writes its views.
 
-The three GDS files of the run have the SHA-256 hashes of the earlier builds of this session: lane d527ee4a760c576b, release 1.1 top 52d3e1bb59a9c7b8, ECO'd top 35790729a26ef839.
+The three GDS files of the run have the SHA-256 hashes given in the records of release 1.1 and of ECO 1: lane d527ee4a760c576b, release 1.1 top 52d3e1bb59a9c7b8, ECO'd top 35790729a26ef839.
 
 Verdicts
 --------
