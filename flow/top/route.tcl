@@ -48,9 +48,10 @@ set_global_routing_layer_adjustment M3 0.15
 # The channel above the lanes carries the feed and chain wires along the
 # lanes' north-edge pins on M4 and M6, and the hold buffers of those pins
 # stand in it as well. After repair one M6 edge there asked for 22 tracks
-# against 21 (and one M4 edge at a reserve of 0.20). M6 is 15% used over
-# the die, so it keeps the smaller reserve too.
-set_global_routing_layer_adjustment M6 0.15
+# against 21 (and one M4 edge at a reserve of 0.20). With the spare cells
+# an M6 edge at lane 0's north-west corner asked for 27 tracks against 26.
+# M6 is 14% used over the die, so it keeps a reserve of 0.10.
+set_global_routing_layer_adjustment M6 0.10
 # With the lanes' finer M7 grid the placement shifted, and one M2 edge in
 # the same channel, at lane 0's north-west corner, asked for 25 tracks
 # against 24. M2 is 13% used over the die.
