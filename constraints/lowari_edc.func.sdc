@@ -79,13 +79,20 @@ set lane_scan_capture [get_pins {u_lane1/scan_in* u_lane2/scan_in* u_lane3/scan_
 set_max_delay 600 -ignore_clock_latency -from $lane_scan_launch -to $lane_scan_capture
 set_false_path -hold -from $lane_scan_launch -to $lane_scan_capture
 # After lane 3 each chain runs back along the lanes, up to 550 um, into
-# the SI pin of the first flop of the top's own segment. The timer times
-# these wires as core_clk paths from lane_clk3's falling edge, half a
-# period, whatever scan_en selects. That is more than functional mode
-# needs, where the flop loads D, but a crossing must keep a bound from its
-# launching clock, which a false path would override, and lane 3's own
-# arc to its pin takes about 430 ps of the 600 ps that the limits allow
-# for such a bound, against about 320 ps of wire.
+# the SI pin of the first flop of the top's own segment. lane_clk3 is
+# asynchronous to core_clk, and with scan_en at 0 that flop loads D, so
+# nothing reads these wires in this mode: the sign-off equivalence of the
+# routed top with its synthesized netlist, which has no such wire, holds
+# scan_en at 0 and leaves the lanes' scan pins free. A crossing must still
+# keep a bound from its launching clock, which a false path would override,
+# and lane 3's arc to its pin (about 430 ps) and the wire (about 320 ps)
+# exceed the 600 ps that the limits allow for set_max_delay. The wires are
+# therefore timed from lane_clk3's falling edge at lane 3's clock pin with
+# one more core_clk period for setup, and hold stays at its usual edge.
+# Shift mode times the chains whole against scan_clk.
+set lane3_scan_out [get_pins u_lane3/scan_out*]
+set_multicycle_path 2 -setup -from [get_pins u_lane3/lane_clk] -through $lane3_scan_out
+set_multicycle_path 1 -hold -from [get_pins u_lane3/lane_clk] -through $lane3_scan_out
 
 # SERIALIZER
 # Each word must be valid 380 ps before and held 30 ps after lane_clkN at the
