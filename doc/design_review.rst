@@ -86,3 +86,65 @@ Second round
      - medium
      - ``wr_ready`` falls at the edge at which the write half enters reset and rises only after the read half's release has been seen in core_clk. The top keeps a sticky lane_reset_seen bit per lane, and the specification tells the host to reload tables and settings when it is set.
      - Top bench, run ``test=resets`` (lane_reset_seen set by each lane reset and cleared by ``CLEAR``), and the lane bench reset runs (no word accepted while either half is in reset).
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 for spare cells, the top's scan return wire and the flow's extraction was read against the requirements by a reader with no part in it.
+The reading started after the first release 2.0 build had begun, not before the layout runs, so its findings came while the layouts were being made.
+The reader ran the timer on a five-cell netlist and on a routed lane, the spare check on a routed lane, and no layout or sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Spare flops have a tied clock pin, and the timer's setup check reports them as unclocked register pins (30 in the routed lane), so the sign-off's constrained check would fail.
+     - high
+     - None needed. The sign-off's constrained check passed on the placed lane with its 30 spare flops, whose clock pins hang on a tie cell.
+     - Early sign-off of the placed lane (run early-spares-1), and the whole sign-off runs of release 2.0.
+   * - V2
+     - The final netlists hold spare flops and gates that the synthesized netlist lacks, so the equivalence, RTL and structure checks may fail.
+     - high
+     - None needed where the checks pass.
+     - lane-equiv-1 on a routed lane with spares: structure and equivalence passed. The whole sign-off runs of release 2.0.
+   * - V3
+     - A false path on the scan return, a crossing, removes the bound that the sign-off's crossing check needs, and a bound from lane 3's pins is not a bound on the crossing.
+     - high
+     - The return keeps a bound as a crossing: it is timed from lane 3's clock pin through its scan_out pins with one more core_clk period for setup and hold at its usual edge, and the constraint's comment gives the reason and the proof.
+     - CI's early sign-off of the top on the cut constraint (failed), sdc-trial-A and sdc-trial-B, and the top-only runs mcp-1 and mcp-a (run record of release 2.0).
+   * - V4
+     - The top's port buffers in the edge strip under the lanes (324 cells) are about 78 um from the nearest spare group.
+     - medium
+     - Not fixed. The strip holds only port buffers and is listed as a gap of the spare plan.
+     - The spare check's distance report on the release 2.0 top.
+   * - V5
+     - The spare check reports the distance from a logic cell to the nearest spare of each kind but fails on no limit.
+     - medium
+     - Not fixed, listed as a weakness. With the edge strip outside the plan, a 30 um limit would fail the top.
+     - None.
+   * - V6
+     - The channel's spare flops have no top scan chain and no top clock leaf near them, since the channel holds repeaters and the balanced lane trunks.
+     - medium
+     - Not fixed, listed as a weakness of the plan.
+     - None.
+   * - V7
+     - The hand-off views, the arrivals handed off with the schedule, the clock and schedule reports, the top's lane balance and bank trims, and the route and ECO stages' reports still use the layout tool's extraction.
+     - medium
+     - Not fixed, listed. The final reports, the lane's timing views and flat timing use OpenRCX.
+     - The comparison of the flow's final reports with sign-off on the release 2.0 layouts.
+   * - V8
+     - The lane keeps its spare flops at placement while the top's follow the clock tree, and no cause was found for the top's deeper trees.
+     - low
+     - Listed. The lane's trees and hold repair showed no effect (729 hold buffers against 1,088 in release 1.2).
+     - Clock reports of release 2.0.
+   * - V9
+     - ``runs/signoff.csv`` holds release 1.x figures, and the record check compares each run with it within 2%.
+     - medium
+     - The file is renewed from the release 2.0 layouts.
+     - The record check of the whole runs.

@@ -8,15 +8,14 @@ These notes give what the chip team needs to place, feed, clock, reset, time and
 Unless a figure names another source, it comes from run views-1, which built every view with ``make views`` from the final layouts of the lane (lane-signoff-7, commit 13c8aed, GDS SHA-256 6bcffe783beebb09) and of the top (top-route-9, commit 9d2083f, GDS SHA-256 7404600c70eef6d9).
 The top is not signed off: in release 1.1 its whole sign-off run top-signoff-7 gave SIGNOFF OPEN, with DRC open on the tables' pin markers (see Known limits).
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 changes the top's segment sequencer by an ECO on the routed top of release 1.1, with no new flop.
-In release 1.2 the ECO'd top's whole sign-off run eco1-signoff-1 gave SIGNOFF OPEN, with DRC open on the same markers of the tables' pins as release 1.1, and its frozen check found no change to the ports, pins, outline, clock tree or the place of any release cell.
-Nothing changes for the chip at the pins: the outline, the pins and their places, the clocks, resets, supplies and scan chains are those of release 1.1.
-The lane is the lane of release 1.1, and so are its views.
-The top's views come from the ECO's final database (``build/lowari_edc_eco1/final``), and ``make views`` builds them.
-The views of release 1.1 itself stay buildable with ``make views-release-1.1``, which writes them under ``build/handoff-1.1``.
+Release 2.0 builds both levels again from the RTL, which now holds release 1.2's endless segment loop, and adds spare cells to both levels for metal-only changes (specification, Spare cells).
+Nothing changes for the chip at the pins: the outline, the pins and their places, the clocks, resets, supplies and scan chains are those of release 1.1 and 1.2.
+The GDS, the abstracts, the Liberty views and the netlists of both levels are new, and ``make views`` builds them from the final layouts of the lane and the top.
+The spare cells are in the netlists, with their inputs on tie-low cells and their outputs open, so a netlist comparison or an LVS at the chip sees them as cells that drive nothing.
+Release 1.2 (the ECO'd top of release 1.1) is built from its own commit, 06b0d79, as the README says.
 
 Outline and the PLL keep-out
 ----------------------------

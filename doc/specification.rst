@@ -369,3 +369,6 @@ A later RTL change needs a reason from a report, a review or a failing test.
 
 The lane FIFO's restart was changed after the freeze into a full four-phase handshake, in which the side that finds an error clears its pointer at the edge that raises its request (interface note, "Timing of the lane").
 The reason is two failing cases listed under "Open weaknesses" in the verification note, a read side that ran on an empty FIFO after lane_clk and then core_clk stopped inside a restart, and ``stat_overflow`` set with about 4 words in the FIFO after lane_clk stopped for 9 core cycles following an underflow.
+
+Release 1.2 made a ``SEG_LOOPS`` count of 0xFFFF an endless segment by a change request, first as an ECO on the routed top.
+Release 2.0 brings the change into the segment sequencer's RTL, the reference model and the top bench, and nothing else in the RTL changes.

@@ -568,6 +568,76 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - 0
      - 1,209 (M4.W.3, tool row)
      - 2,331
+   * - rebuild-1.2
+     - lane, tops
+     - 06b0d79 (clean clone)
+     - make signoff, as in release-1.2
+     - +2.4 (top, sign-off)
+     - 0
+     - +10.4
+     - 0
+     - 1,209 (M4.W.3, tool row)
+     - 2,331
+   * - release-2.0-try-1
+     - top
+     - 927ba27 (clean clone)
+     - first global route, stopped
+     -
+     -
+     -
+     - 338 tracks
+     -
+     -
+   * - spares-A to spares-E
+     - top
+     - 927ba27 and trials of the spare flops (run record of release 2.0)
+     - clock tree
+     - +4.9 to +48.1 (flow)
+     -
+     -
+     -
+     -
+     -
+   * - release-2.0-try-2
+     - top
+     - 6c1c34d (clean clone)
+     - first global route, stopped
+     -
+     -
+     -
+     - 1 track (M6)
+     -
+     -
+   * - lane-equiv-1
+     - lane
+     - release-2.0-try-1's lane
+     - structure, equiv, rtl, constrained only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-2.0
+     - lane, top
+     - 442c57c (clean clone)
+     - whole sign-off of both levels (run record of release 2.0)
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - mcp-1, mcp-a, mcp-b, mcp-c
+     - top
+     - f7a3f8d and its variants, top on release-2.0's lane
+     - parasitics, slack, constrained, exceptions only
+     - +31.7 (sign-off, mcp-1)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     -
+     -
 
 Records, in the order of the runs:
 
@@ -587,3 +657,4 @@ Records, in the order of the runs:
 * Release 1.1
 * ECO 1: endless segment loop
 * Release 1.2
+* Release 2.0

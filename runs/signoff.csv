@@ -34,23 +34,3 @@ lowari_edc,setup_slack_ns,0.002343
 lowari_edc,synth_cells,9363
 lowari_edc,timed_endpoints,13750
 lowari_edc,wire_length_um,197185
-lowari_edc_eco1,bench_latency_lane0_cycles,27
-lowari_edc_eco1,bench_latency_lane1_cycles,27
-lowari_edc_eco1,bench_latency_lane2_cycles,27
-lowari_edc_eco1,bench_latency_lane3_cycles,27
-lowari_edc_eco1,bench_symbols_per_lane_cycle,8
-lowari_edc_eco1,bench_workload_end_ns,6926
-lowari_edc_eco1,bench_workload_start_ns,2926
-lowari_edc_eco1,cell_area_um2,2330.8
-lowari_edc_eco1,core_area_um2,158946
-lowari_edc_eco1,die_area_um2,161749
-lowari_edc_eco1,excepted_endpoints,74
-lowari_edc_eco1,exceptions,15
-lowari_edc_eco1,hold_slack_ns,0.010369
-lowari_edc_eco1,max_delays_ns,0.6
-lowari_edc_eco1,period_ns,1
-lowari_edc_eco1,power_mw,209.652
-lowari_edc_eco1,setup_slack_ns,0.00238
-lowari_edc_eco1,synth_cells,9411
-lowari_edc_eco1,timed_endpoints,13750
-lowari_edc_eco1,wire_length_um,198490
