@@ -61,13 +61,13 @@ Runs before the release run
 Verdicts
 --------
 
-The release run started at 14:51 from a clean clone of 442c57c.
+The release run started at 14:51 from a clean clone of 442c57c. The lane's whole run ended at 15:15 and the top's at 15:36.
 GDS SHA-256: lane c440262a8fb98cda, top bbeb782a55784b3f.
 
 .. code-block:: text
 
    edc_lane: SIGNOFF PASS edc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   TOP_VERDICT_LINE
+   lowari_edc: SIGNOFF FAIL lowari_edc (not signed off): 28 passed; failed: slack; open: drc; not applicable: frozen, antenna, rebuilt, faults
 
 Before and after, by class, against release 1.2 (lane-signoff-12 and eco1-signoff-1 of run release-1.2):
 
@@ -83,48 +83,99 @@ Before and after, by class, against release 1.2 (lane-signoff-12 and eco1-signof
      - +47.8 ps
      - +31.3 ps
      - +2.4 ps
-     - TOP_SETUP
+     - -8.7 ps
    * - Hold, worst
      - +6.0 ps
      - +5.7 ps
      - +10.4 ps
-     - TOP_HOLD
+     - +5.1 ps
    * - Router and DRC markers
      - 0, 0
      - 0, 0
      - 0, 1,209 M4.W.3 ('tool:' row)
-     - TOP_DRC
+     - 0, 1209
    * - Static IR drop, worst rail
      - 0.20%
      - 0.19%
      - 1.46%
-     - TOP_IR
+     - 1.47%
    * - Clock skew and insertion (sign-off's figures)
      - 47.8 ps, 234.2 ps
      - 69.6 ps, 246.1 ps
      - 22.9 ps, 351.8 ps
-     - TOP_CLOCK
+     - 29.7 ps, 341.2 ps
    * - Standard-cell area (sign-off, without fill and taps)
      - 5,100.0 um2
      - 5,104.7 um2
      - 2,330.8 um2
-     - TOP_AREA
+     - 2,356.4 um2
    * - Power, workload at the power corner
      - 41.4 mW
      - 41.5 mW
      - 209.7 mW
-     - TOP_POWER
+     - 209.8 mW
    * - Coverage, mutants
      - 100%, 100%; 100%
      - 100%, 100%; 100%
      - 100%, 100%; 100%
-     - TOP_COVERAGE
+     - 100%, 100%; 100%
 
 Classes that are worse than release 1.2:
+
+* Top setup, -8.7 ps against +2.4 ps, so the top's whole run is SIGNOFF FAIL on slack: the scan return of chain 1 from lane 3 into ``u_sequencer.g_segment[19].length_value[3]``/SI, the same class of path as release 1.2's worst, now with its first flop farther from the lanes and its clock behind a gate (below). The flow's final report, on OpenRCX parasitics, read the same -8.7 ps, where the layout tool's extraction had read +8.0 ps after the ECO stage.
+* Top hold, +5.1 ps against +10.4 ps at FF, now a functional path: the port ``cfg_in_valid`` into ``u_decoder.in_valid_q``. Release 1.2's worst hold was a scan input (``u_decoder.ready_q`` into ``in_word_q[30]``/SI). The port's hold budget is the constraints' own, and the ECO stage's hold margin of 5 ps is judged on the layout tool's extraction.
+* Top standard-cell area, 2,356.4 um2 against 2,330.8 um2, of which the spares take about 30 um2.
 
 * Lane setup, +31.3 ps against +47.8 ps. The worst path is now a tail term into the adder tree (``u_tail.g_coefficient[2].g_copy[1].g_linear.g_position[0].term[0]`` to ``u_sum.g_position[2].partial_s4[0][17]``), which read +55.0 ps in release 1.2. The lane was placed again with its spare groups, and its route and ECO stages repair only paths below their 20 ps margin on the layout tool's extraction, which read the lane at +23.7 ps after the ECO stage against +46.3 ps in release 1.2.
 * Lane hold, +5.7 ps against +6.0 ps at FF, on ``scan_in[0]`` into ``u_fifo.g_entry[6].entry_data[4]``, a port path.
 * Lane clock skew, 69.6 ps against 47.8 ps of the limit's 80 ps, and insertion 246.1 ps against 234.2 ps of 350 ps, the sign-off's figures for scan_clk in shift mode, whose tree was built again with the new placement.
+
+Own checks
+----------
+
+Every one of the 15 own checks of ``make signoff`` passed on the release run, which then ended with "not signed off: lowari_edc" (exit status 2), since the top is SIGNOFF FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-scan``
+     - passed: lane 8 chains, 7,957 scan flops; top 8 chains, 34,626 scan flops (the spare flops are in no chain)
+   * - ``flat-timing``
+     - passed: worst setup +1.8 ps on the same scan return, ``u_lane3/scan_lockup_1/Q`` to ``u_sequencer.g_segment[19].length_value[3]``/SI, and worst hold +24.8 ps, with the routed lane netlist in every lane
+   * - ``clock-report-top``
+     - passed: core_clk insertion 266.1 ps (402.6 ps in release 1.2) and skew 94.5 ps (90.3 ps) of the limits' 600 and 100 ps; lane_clk 157.9 ps with 13.0 ps in the top, skew 44.9 ps
+   * - ``clock-report-lane``, ``schedule-report``, ``check-fourstate``, ``check-outline``, ``check-latency``, ``check-bench-assertions``, ``equiv-lane-final``, ``check-drc-table-pins``, ``check-clamp-range``
+     - passed
+   * - ``check-spares-lane``, ``check-spares-top``, ``check-spares-cases``
+     - passed (below)
+
+The core_clk skew of 94.5 ps is 4.2 ps worse than release 1.2's and 5.5 ps inside its limit; the tree was built again on the new placement.
+The flat timing reads the scan return at +1.8 ps where the sign-off, on the lane's timing view, reads -8.7 ps.
+
+Spare cells
+-----------
+
+The spare check passed on both final DEFs of the release run (``make check-spares-lane``, ``make check-spares-top``), with every planned spare and tie cell placed within 10 um of its grid point (5.9 um at most in the lane, where the middle row's groups land on the tables, and 2.7 um in the top), every input on its group's tie net and every output open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares
+     - Share of logic cells
+     - Farthest logic cell from a spare of a kind
+   * - Lane
+     - 255 in 15 groups, 15 tie cells
+     - 1.00% of 25,440
+     - 24.1 to 27.5 um
+   * - Top
+     - 216 in 24 groups, 24 tie cells
+     - 1.53% of 14,095
+     - 97.2 to 97.9 um, all at port buffers in the edge strip under the lanes, which the plan leaves out
+
+The check's bad cases (``make check-spares-cases``) fail each broken copy of the lane's DEF on the rule that it breaks.
 
 The flow's timing against the sign-off's
 ----------------------------------------
@@ -179,3 +230,13 @@ Release 1.2 from its commit
 Release 1.2 left the branch and is built from its own commit.
 Run rebuild-1.2 did this as a new user would: a fresh clone, ``git checkout 06b0d79``, ``build/`` a link to an empty folder, and ``make signoff``, from 10:06 to 10:58 (52 minutes).
 Its three GDS files have the hashes of the release 1.2 record (lane d527ee4a760c576b, release 1.1 top 52d3e1bb59a9c7b8, release 1.2 top 35790729a26ef839), and it gave the same verdicts and figures: lane SIGNOFF PASS (+47.8 ps setup, +6.0 ps hold), release 1.1 top SIGNOFF OPEN on drc (+2.3, +10.4), release 1.2 top SIGNOFF OPEN on drc (+2.4, +10.4, IR 1.46%), and every one of its 20 own checks passed.
+
+Not done and not run
+--------------------
+
+* No whole sign-off and no ``make signoff`` of f7a3f8d, the commit that gives the scan return its extra period; its figures come from the top-only runs mcp-1 and mcp-a.
+* The 20-worst-path comparison of the flow's final reports with the sign-off on the release 2.0 layouts was not finished. On the top's worst path the flow's final report read -8.7 ps and the sign-off -8.718 ps.
+* Repairs at route and in the ECO stages are still judged on the layout tool's extraction, not on the corrected figures.
+* ``make views`` of release 2.0 was not run, and ``signoff run --release`` was not run, since the top is not SIGNOFF PASS.
+* ``runs/signoff.csv`` keeps release 1.x's figures for both levels; the record checks of the release run passed against them (17 of 17 and 22 of 22).
+* CI (``.ci/run`` on a clean clone with an empty HOME) passed on commit bf2ea9f in about 22 minutes, with the release run beside it on the machine.
