@@ -231,11 +231,42 @@ Release 1.2 left the branch and is built from its own commit.
 Run rebuild-1.2 did this as a new user would: a fresh clone, ``git checkout 06b0d79``, ``build/`` a link to an empty folder, and ``make signoff``, from 10:06 to 10:58 (52 minutes).
 Its three GDS files have the hashes of the release 1.2 record (lane d527ee4a760c576b, release 1.1 top 52d3e1bb59a9c7b8, release 1.2 top 35790729a26ef839), and it gave the same verdicts and figures: lane SIGNOFF PASS (+47.8 ps setup, +6.0 ps hold), release 1.1 top SIGNOFF OPEN on drc (+2.3, +10.4), release 1.2 top SIGNOFF OPEN on drc (+2.4, +10.4, IR 1.46%), and every one of its 20 own checks passed.
 
+The flow's timing on the release 2.0 layouts
+--------------------------------------------
+
+Run rc-release-2.0 timed both final layouts of the release run with the flow's OpenRCX SPEF, one mode and corner a session, on the sign-off's 20 worst setup and 20 worst hold endpoints. The flow's SPEF equals the sign-off's apart from its date line, and OpenROAD's timer on it matched the sign-off in all 16 checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Register paths, largest difference
+     - Boundary paths, largest difference
+     - Endpoints within 5 ps
+   * - Lane, func (SS, FF)
+     - 0.5 ps
+     - 7.8 ps (``stat_*`` and ``wr_ready`` at FF)
+     - 76 of 80
+   * - Lane, shift
+     - 0.0 ps
+     - 1.8 ps
+     - 80 of 80
+   * - Top, func
+     - 0.1 ps
+     - 4.4 ps
+     - 80 of 80
+   * - Top, shift
+     - 0.1 ps
+     - 27.3 ps (``scan_out`` at SS, 1.78 ns of slack)
+     - 60 of 80
+
+The worst setup of the top read -8.7 ps in both.
+Every path more than 5 ps apart is a port or lane-pin path on which the layout tool's timer is the pessimistic one: it takes the mean-arrival reference register's early arrival with reconvergence credit where the sign-off takes its late arrival without, and it gives 25.9 ps of credit on the shared scan_clk trunk where the sign-off gives 32.3 ps.
+
 Not done and not run
 --------------------
 
 * No whole sign-off and no ``make signoff`` of f7a3f8d, the commit that gives the scan return its extra period; its figures come from the top-only runs mcp-1 and mcp-a.
-* The 20-worst-path comparison of the flow's final reports with the sign-off on the release 2.0 layouts was not finished. On the top's worst path the flow's final report read -8.7 ps and the sign-off -8.718 ps.
 * Repairs at route and in the ECO stages are still judged on the layout tool's extraction, not on the corrected figures.
 * ``make views`` of release 2.0 was not run, and ``signoff run --release`` was not run, since the top is not SIGNOFF PASS.
 * ``runs/signoff.csv`` keeps release 1.x's figures for both levels; the record checks of the release run passed against them (17 of 17 and 22 of 22).
