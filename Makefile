@@ -209,7 +209,7 @@ SCHEDULE_DIR := build/schedule
 SCHEDULE_REPORT := $(SCHEDULE_DIR)/schedule-report.rst
 SCHEDULE_RECORD := runs/schedule-report.rst
 SCHEDULE_SOURCES := $(LANE_SCHEDULE) $(TOP_SCHEDULE) scripts/schedule_report.tcl scripts/schedule_document.py \
-  scripts/clock_report.tcl scripts/clock_report_top.tcl tools/layout_hooks.tcl $(LANE_SETTINGS) $(TOP_SETTINGS) \
+  scripts/clock_report.tcl scripts/clock_report_top.tcl tools/layout_hooks.tcl flow/openrcx.tcl flow/rcx.tcl $(LANE_SETTINGS) $(TOP_SETTINGS) \
   $(LANE_FUNC_SDC) constraints/lowari_edc.func.sdc
 
 # $(call schedule_session,LEVEL,CORNER,DEF,SCHEDULE,TABLE,LOG)

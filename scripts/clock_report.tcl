@@ -81,7 +81,11 @@ if {[catch {
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
   source $rc_script
-  extract_for_timing $platform_dir/rcx_patterns.rules
+  # The sign-off's extraction, into a scratch file.
+  source $project_dir/flow/openrcx.tcl
+  close [file tempfile spef /tmp/lowari_rcx.spef]
+  read_spef [openrcx_spef $::env(CLOCK_DEF) $spef]
+  file delete $spef [file rootname $spef].rcx.log
 } message]} {
   stop $message
 }

@@ -41,9 +41,13 @@ set_dont_use $pnr_dont_use
 # The last fixes of hold, setup, slew and load on the routed database, with
 # an incremental route of the nets that they touch.
 set rules_file $platform_dir/rcx_patterns.rules
-# Hold keeps a few ps in hand for fill and for the gap to the sign-off
-# extraction.
-repair_routed $rules_file 5
+# The margins ask for release 1.2's figures, which the layout of the same
+# RTL and schedule reached: 48 ps of setup, where the stage aimed at none
+# and release 2.0's first build kept 31 ps on the tail-to-sum paths, and
+# 7 ps of hold at FF, 5 ps for fill and the rest to keep above release
+# 1.2's 6 ps. Both are judged on the sign-off's extraction.
+source $project_dir/flow/openrcx.tcl
+repair_judged $out_dir $design_top $rules_file 7 48 {func_SS shift_SS} {func_SS func_FF shift_SS shift_FF}
 write_db $out_dir/$design_top.odb
 
 # ROUTER CHECK
@@ -54,7 +58,8 @@ if {$violations > 0} {
 check_antennas -report_file $out_dir/antenna.txt
 
 # REPORTS
-extract_for_timing $rules_file
+# On the sign-off's extraction.
+openrcx_read $out_dir/rcx $design_top
 foreach mode {func shift} {
   report_checks -path_delay max -scene ${mode}_SS -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/setup_paths_$mode.txt
   foreach corner {SS FF} {

@@ -8,8 +8,8 @@ include tools/route.mk
 LANE_SCHEDULE := $(LANE_FLOW)/skew_schedule.csv
 LANE_SHIFT_SDC := constraints/edc_lane.shift.sdc
 LANE_CTS_STAMP := $(call lane_stamp,cts,$(LANE_FLOW)/cts.tcl $(LAYOUT_HOOKS) $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SCHEDULE),$(THREADS))
-LANE_ROUTE_STAMP := $(call lane_stamp,route,$(LANE_FLOW)/route.tcl $(LAYOUT_HOOKS) $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC),$(THREADS))
-LANE_ECO_STAMP := $(call lane_stamp,eco,$(LANE_FLOW)/eco.tcl $(LAYOUT_HOOKS) $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC),$(THREADS))
+LANE_ROUTE_STAMP := $(call lane_stamp,route,$(LANE_FLOW)/route.tcl flow/openrcx.tcl flow/rcx.tcl $(LAYOUT_HOOKS) $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC),$(THREADS))
+LANE_ECO_STAMP := $(call lane_stamp,eco,$(LANE_FLOW)/eco.tcl flow/openrcx.tcl flow/rcx.tcl $(LAYOUT_HOOKS) $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC),$(THREADS))
 LANE_FINAL_STAMP := $(call lane_stamp,final,$(LANE_FLOW)/finish.tcl flow/openrcx.tcl flow/rcx.tcl $(LAYOUT_HOOKS) $(LANE_FLOW)/gds.py $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC),$(THREADS))
 
 cts-lane: $(LANE_BUILD)/cts/edc_lane.odb

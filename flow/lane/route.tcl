@@ -53,13 +53,14 @@ global_route -verbose
 write_db $out_dir/${design_top}_global.odb
 
 # DETAILED ROUTE
-set rules_file $platform_dir/rcx_patterns.rules
 detailed_route -output_drc $out_dir/drc_first.rpt -verbose 1
 
 write_db $out_dir/$design_top.odb
 
 # SLACK BEFORE THE ECO STAGE
-extract_for_timing $rules_file
+# On the sign-off's extraction.
+source $project_dir/flow/openrcx.tcl
+openrcx_read $out_dir/rcx $design_top
 set summary [open $out_dir/summary.txt w]
 foreach mode {func shift} {
   puts $summary [format "${mode}_setup_wns_ps %.1f" [worst_slack -max -scene ${mode}_SS]]

@@ -41,12 +41,18 @@ set_dont_use $pnr_dont_use
 # The last fixes of hold, setup, slew and load on the routed database, with
 # an incremental route of the nets that they touch.
 set rules_file $platform_dir/rcx_patterns.rules
-# Hold keeps a few ps in hand for fill and for the gap to the sign-off
-# extraction. Setup keeps 20 ps: the slew and wire-length repairs here cut
+# Hold asks for 11 ps at FF, above release 1.2's 10.4 ps: with 5 ps the
+# configuration inputs into the decoder kept only that much. Both margins
+# are judged on the sign-off's extraction. Setup keeps 20 ps: the slew and wire-length repairs here cut
 # the long feed wires to lanes 2 and 3 with small buffers, which took 46 ps
 # from them and left -4 ps after fill with no margin, and sign-off read
 # the worst path of top-route-9 18.6 ps below the flow's own figure.
-repair_routed $rules_file 5 20
+source $project_dir/flow/openrcx.tcl
+set hold_scenes {}
+foreach corner $corners {
+  lappend hold_scenes func_$corner shift_$corner
+}
+repair_judged $out_dir $design_top $rules_file 11 20 {func_SS shift_SS} $hold_scenes
 write_db $out_dir/$design_top.odb
 
 # ROUTER CHECK
@@ -57,7 +63,8 @@ if {$violations > 0} {
 check_antennas -report_file $out_dir/antenna.txt
 
 # REPORTS
-extract_for_timing $rules_file
+# On the sign-off's extraction.
+openrcx_read $out_dir/rcx $design_top
 foreach mode {func shift} {
   report_checks -path_delay max -scene ${mode}_SS -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/setup_paths_$mode.txt
   foreach corner $corners {

@@ -6,8 +6,8 @@
 TOP_SCHEDULE := $(TOP_FLOW)/skew_schedule.csv
 TOP_SHIFT_SDC := constraints/lowari_edc.shift.sdc
 TOP_CTS_STAMP := $(call top_stamp,cts,$(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl flow/spares.tcl $(TOP_FLOW)/spare_plan.txt $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SCHEDULE),$(THREADS))
-TOP_ROUTE_STAMP := $(call top_stamp,route,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_SCHEDULE) $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS))
-TOP_ECO_STAMP := $(call top_stamp,eco,$(TOP_FLOW)/eco.tcl $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS))
+TOP_ROUTE_STAMP := $(call top_stamp,route,$(TOP_FLOW)/route.tcl $(TOP_FLOW)/clock_balance.tcl flow/openrcx.tcl flow/rcx.tcl $(TOP_SCHEDULE) $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS))
+TOP_ECO_STAMP := $(call top_stamp,eco,$(TOP_FLOW)/eco.tcl flow/openrcx.tcl flow/rcx.tcl $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS))
 TOP_FINAL_STAMP := $(call top_stamp,final,$(TOP_FLOW)/finish.tcl flow/openrcx.tcl flow/rcx.tcl $(TOP_FLOW)/gds.py $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS))
 
 TOP_ROUTE_TARGETS := $(TOP_BUILD)/cts/lowari_edc.odb $(TOP_BUILD)/route/lowari_edc.odb $(TOP_BUILD)/eco/lowari_edc.odb $(TOP_BUILD)/final/lowari_edc.gds

@@ -84,14 +84,15 @@ if {$overflow > 0} {
 write_db $out_dir/${design_top}_global.odb
 
 # DETAILED ROUTE
-set rules_file $platform_dir/rcx_patterns.rules
 detailed_route -output_drc $out_dir/drc_first.rpt -verbose 1
 
 # LANE BALANCE ON EXTRACTED WIRES
 # The chain in front of the root clock mux gains or loses one buffer at a
 # time, each with an incremental route, until the lanes' registers meet
-# the top's within half a buffer.
+# the top's within half a buffer. Every arrival here is read on the
+# sign-off's extraction.
 source [file join [file dirname [info script]] clock_balance.tcl]
+source $project_dir/flow/openrcx.tcl
 set lanes {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $lane_macro} {
@@ -100,7 +101,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_mode func
 set top_pins [top_core_pins $project_dir/flow/top/skew_schedule.csv]
-extract_for_timing $rules_file
+openrcx_read $out_dir/rcx $design_top
 set gap [lane_gap func_SS $top_pins $lanes]
 puts [format "route: the lanes' registers come %.1f ps after the top's, with %d buffers ahead of the root clock mux" $gap [delay_buffers]]
 set changes 0
@@ -121,7 +122,7 @@ while {true} {
   }
   global_route -end_incremental
   detailed_route -output_drc $out_dir/drc_balance.rpt -verbose 0
-  extract_for_timing $rules_file
+  openrcx_read $out_dir/rcx $design_top
   set gap [lane_gap func_SS $top_pins $lanes]
   puts [format "route: %d buffers ahead of the root clock mux, gap %.1f ps" [delay_buffers] $gap]
 }
@@ -182,7 +183,7 @@ foreach {buffer cell} $bank_sizes {
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/drc_banks.rpt -verbose 0
-extract_for_timing $rules_file
+openrcx_read $out_dir/rcx $design_top
 set reference [core_reference func_SS $top_pins $lanes]
 foreach {pin offset} $bank_schedule {
   puts $trim_report [format "routed %s %.1f" [get_full_name $pin] [expr {[mean_arrival $pin func_SS] - $reference}]]
@@ -192,7 +193,7 @@ close $trim_report
 write_db $out_dir/$design_top.odb
 
 # SLACK BEFORE THE ECO STAGE
-extract_for_timing $rules_file
+# On the parasitics of the routed bank trim.
 set summary [open $out_dir/summary.txt w]
 foreach mode {func shift} {
   puts $summary [format "${mode}_setup_wns_ps %.1f" [worst_slack -max -scene ${mode}_SS]]

@@ -18,7 +18,8 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 source $rc_script
-extract_for_timing $platform_dir/rcx_patterns.rules
+source $project_dir/flow/openrcx.tcl
+openrcx_read [file rootname $report_file]_rcx $design_top
 
 # REFERENCED CLOCKS
 set source [open $mode_sdc]

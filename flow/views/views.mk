@@ -13,7 +13,7 @@ VIEW_MODES := func shift
 VIEW_FLOW := flow/views
 VIEW_SCRIPTS := $(VIEW_FLOW)/views.tcl $(VIEW_FLOW)/libraries.tcl $(VIEW_FLOW)/arrival.tcl \
   $(VIEW_FLOW)/lefshape.py $(VIEW_FLOW)/outline_lef.py $(VIEW_FLOW)/handoff_sdc.py scripts/check_abstract.py \
-  scripts/check_gds_keepout.py
+  scripts/check_gds_keepout.py flow/openrcx.tcl flow/rcx.tcl
 VIEW_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 VIEW_LANE_ENV := THREADS=$(VIEW_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) VIEW_SETTINGS=$(LANE_SETTINGS) \

@@ -55,8 +55,10 @@ set functional_clocks [lsearch -all -inline -not [lmap clock [all_clocks] {get_n
 set_clock_groups -logically_exclusive -group scan_clk -group $functional_clocks
 
 # EXTRACTED WIRES
+# The sign-off's extraction, from a DEF of the final database.
 source $rc_script
-extract_for_timing $platform_dir/rcx_patterns.rules
+source $project_dir/flow/openrcx.tcl
+openrcx_read $work_dir/rcx_$suffix $design_top
 
 # TIMING MODEL
 write_timing_model -library_name ${design_top}_$suffix -cell_name $design_top $out_dir/${design_top}_$suffix.lib
@@ -97,8 +99,7 @@ if {$corner eq "SS"} {
   puts "views: physical cells [lsort $physical_cells]"
 
   # PARASITICS
-  # ASAP7's extraction rules hold a single corner, so one SPEF serves SS, TT
-  # and FF alike.
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/$design_top.spef
+  # ASAP7's extraction rules hold a single corner, so the one SPEF that the
+  # timing model was written on serves SS, TT and FF alike.
+  file copy -force $work_dir/rcx_$suffix/$design_top.spef $out_dir/$design_top.spef
 }
