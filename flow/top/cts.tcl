@@ -178,6 +178,7 @@ while {[gets $source line] >= 0} {
   }
   set_clock_latency $offset $pin
   lappend scheduled_pins $pin
+  set scheduled_offset([get_full_name $pin]) $offset
   incr scheduled
 }
 close $source
@@ -241,18 +242,39 @@ while {$gap > $step / 2 || ([delay_buffers] == 0 && $gap > 0)} {
 # BANK OFFSETS
 # The tree balances each bank's own buffer with the registers, so a bank
 # pin comes out only a buffer's delay early, about 35 ps against the 50 ps
-# of its schedule. Each bank buffer is therefore fed from one level higher
-# in the tree, from the net ahead of the leaf buffer that reached it.
+# of its schedule. Each bank buffer is therefore fed from higher in the
+# tree: from the net ahead of the leaf buffer that reached it, and one
+# level higher again while the bank, timed on the global routes, still
+# comes more than 2 ps after its schedule. One level was not always enough:
+# in trial rcx-1 the builder had hung two leaf levels on one net, and four
+# banks fed one level up came 11 to 17 ps after their schedule, beyond
+# what the route stage's sizing of the bank buffer can take back.
+set bank_report [open $out_dir/bank_feeds.txt w]
+puts $bank_report "bank scheduled_ps level net offset_ps"
 foreach name $bank_buffers {
-  set input [[$block findInst $name] findITerm A]
-  set leaf [[net_driver [$input getNet]] getInst]
-  set upper [[$leaf findITerm A] getNet]
-  unset_dont_touch [get_cells $name]
-  $input disconnect
-  $input connect $upper
-  set_dont_touch [get_cells $name]
-  puts "cts: $name fed from [$upper getName] ahead of [$leaf getName]"
+  set buffer_inst [$block findInst $name]
+  set input [$buffer_inst findITerm A]
+  set bank_pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+  set target $scheduled_offset([get_full_name $bank_pin])
+  set driver [[net_driver [$input getNet]] getInst]
+  for {set level 1} {$level <= 3} {incr level} {
+    set upper [[$driver findITerm A] getNet]
+    unset_dont_touch [get_cells $name]
+    $input disconnect
+    $input connect $upper
+    set_dont_touch [get_cells $name]
+    global_route
+    estimate_parasitics -global_routing
+    set measured [expr {[mean_arrival $bank_pin ss] - [core_reference ss $top_pins $lanes]}]
+    puts $bank_report [format "%s %s %d %s %.1f" [get_full_name $bank_pin] $target $level [$upper getName] $measured]
+    puts [format "cts: %s fed from %s, %d levels above its own, at %.1f ps against %s" $name [$upper getName] $level $measured $target]
+    set driver [[net_driver $upper] getInst]
+    if {$measured <= $target + 2.0 || [[$driver getMaster] getName] ni $clock_buffers} {
+      break
+    }
+  }
 }
+close $bank_report
 
 # SPARE FLOPS
 # Each joins its group's region and tie net, and so stays off every tree.
