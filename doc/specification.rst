@@ -335,11 +335,40 @@ Every spare is RVT, the threshold of the flops and of the default cells, because
 The groups stand on a regular grid over every standard-cell region of a level.
 A region of width W and height H at pitch P takes ceil(W / P) by ceil(H / P) groups, each centred in its equal share.
 
-* Lane: the whole core at a pitch of 30 um across and 24 um up, which gives 5 by 3 groups (27.4 by 23.8 um), those of the middle row between the tables, and 255 cells, about 1.1% of its 23,650 logic cells.
-* Top: at a pitch of 40 um, the west leg below the banks (2 by 2 groups), the spine between the bank columns (1 by 5) and the channel above the lanes (15 by 1), which gives 24 groups and 216 cells.
-  The channel is 570 um long and takes a group every 38 um, so the top's spares come to about 1.5% of its logic cells.
+* Lane: the whole core at a pitch of 30 um across and 24 um up, which gives 5 by 3 groups (27.4 by 23.8 um), those of the middle row between the tables, and 255 cells, 0.98% of its 25,899 placed logic cells in trial rcx-3.
+* Top: at a pitch of 40 um, the west leg below the banks (2 by 2 groups), the spine between the bank columns (1 by 5), the channel above the lanes (15 by 1) and the edge strip below the lanes (15 by 1), which gives 39 groups and 351 cells, 2.4% of the top's 14,425 placed logic cells in trial rcx-3.
+  The pitch, not the share, sets this count, since three of the four regions are long and thin.
+  The channel and the edge strip are each 569 um long and take a group every 38 um.
 
-A grid point is at most 25 um from any point of its share, so with the legalizer's spread every gate has a spare of each kind within about 30 um.
+The edge strip holds the buffers of the ports under the lanes, 328 of them in run release-2.0.
+It has four rows, from 0.54 to 1.62 um, because the lanes' halo takes the two rows below them.
+A top group is 4.6 um of cells with its tie cell, and in the layout of run release-2.0 every grid point of the strip had at least 65 um of free sites within reach in these rows, which were 4.3% full.
+No other logic cell of the top lies outside the regions, since the rows of the lane gaps are shorter than the minimum row width and are dropped.
+
+A grid point is at most 25 um in a straight line from any point of its share.
+The largest share is the top's west leg below the banks, 29.9 by 39.4 um, whose corners lie 24.7 um from its grid point.
+The legalizer spreads a group over a few microns around its point (at most 5.9 um in the lane and 2.7 um at the top in run release-2.0), so the limit is 30 um on both levels.
+The check measures it in a straight line between cell centres.
+Along x and y the same corner lies 34.7 um away, and no grid at a 40 um pitch brings that figure under 30 um, so it is reported without a limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Largest share
+     - Its corner from the grid point
+     - Farthest logic cell, run release-2.0
+     - Farthest logic cell, trial rcx-3
+   * - Lane
+     - 27.4 by 23.8 um
+     - 18.1 um
+     - 20.1 um (27.5 um along x and y)
+     - 20.1 um
+   * - Top
+     - 29.9 by 39.4 um
+     - 24.7 um
+     - 81.2 um (97.9 um along x and y), in the edge strip, which had no groups then
+     - 25.9 um
 
 The spares are placed after global placement and after the placement repairs, and legalized with the rest.
 The top's spare flops follow after its clock tree, because with them in place the tree builder made the top's gated trees twice as deep (161 against 80 ps on one 31-sink gate) and hold repair took 1,208 buffers against 294. The run record of release 2.0 gives the trials.
@@ -353,7 +382,8 @@ A spare flop joins the design in a metal-only change as follows.
 * Scan: the chain of that domain is cut between two neighbouring flops of the group's area. The spare's scan input takes the earlier flop's output, the later flop's scan input takes the spare's output and the scan enable joins the nearest scan_en buffer. SDFH has an inverting output only, so the chain inverts once more at that point, and the chain record must say so for the shift test.
 * Function: its data input leaves the tie net and takes the new logic.
 
-A spare check reads the final database of each level and fails when a spare is missing from its grid point, has an input that is not on its group's tie net, or drives anything. It reports the count by kind and the largest distance from a logic cell to the nearest spare of each kind.
+A spare check reads the final database of each level and fails when a spare is missing from its grid point, has an input that is not on its group's tie net, or drives anything, and when a placed logic cell is farther than 30 um from every spare of one kind.
+It reports the count by kind and, for each kind, the largest distance from a placed logic cell to the nearest spare, in a straight line and along x and y.
 
 Targets that the project measures itself
 ----------------------------------------

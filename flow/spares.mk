@@ -2,8 +2,9 @@
 # Every group of each level's spare plan must be in its final layout: the
 # planned instances and masters and nothing more, placed within reach of the
 # grid point, every input on the group's own tie net, driven by its own tie
-# cell, and every output open. The check also counts the spares and reports
-# how far the farthest logic cell is from a spare of each kind.
+# cell, and every output open. The check also counts the spares, and no
+# placed logic cell may be farther than the plan's limit from a spare of
+# each kind.
 .PHONY: check-spares-lane check-spares-top check-spares-cases
 
 SPARES_DIR := build/spares

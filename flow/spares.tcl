@@ -17,6 +17,7 @@ proc read_spare_plan {path} {
     switch -- [lindex $fields 0] {
       pitch { dict set plan pitch [lrange $fields 1 2] }
       reach { dict set plan reach [lindex $fields 1] }
+      limit { dict set plan limit [lindex $fields 1] }
       tie { dict set plan tie [lindex $fields 1] }
       region { dict lappend plan regions [lrange $fields 1 5] }
       cell { dict lappend plan cells [lrange $fields 1 3] }

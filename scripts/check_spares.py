@@ -44,7 +44,7 @@ def read_plan(path):
             continue
         where = f"{path} line {line_number}"
         keyword, arguments = fields[0], fields[1:]
-        shapes = {"pitch": 2, "reach": 1, "tie": 1, "region": 5, "cell": 3}
+        shapes = {"pitch": 2, "reach": 1, "limit": 1, "tie": 1, "region": 5, "cell": 3}
         if keyword not in shapes or len(arguments) != shapes[keyword]:
             raise InputError(f"{where} is not a plan line: '{line.strip()}'")
         if keyword == "pitch":
@@ -53,6 +53,10 @@ def read_plan(path):
                 raise InputError(f"{where}: the pitch must be positive")
         elif keyword == "reach":
             plan["reach"] = number(arguments[0], where)
+        elif keyword == "limit":
+            plan["limit"] = number(arguments[0], where)
+            if plan["limit"] <= 0:
+                raise InputError(f"{where}: the limit must be positive")
         elif keyword == "tie":
             plan["tie"] = arguments[0]
         elif keyword == "region":
@@ -69,7 +73,7 @@ def read_plan(path):
             if any(cell[0] == kind for cell in plan["cells"]):
                 raise InputError(f"{where}: kind {kind} is given twice")
             plan["cells"].append((kind, master, int(count)))
-    for key in ("pitch", "reach", "tie", "regions", "cells"):
+    for key in ("pitch", "reach", "limit", "tie", "regions", "cells"):
         if not plan.get(key):
             raise InputError(f"{path} gives no {key}")
     return plan
@@ -321,8 +325,16 @@ def read_def(path):
 
 
 # NEAREST SITE
-def farthest_from_nearest(points, sites):
-    """Largest Manhattan distance from a point to its nearest site, and that point."""
+def straight(delta_x, delta_y):
+    return math.hypot(delta_x, delta_y)
+
+
+def along_axes(delta_x, delta_y):
+    return abs(delta_x) + abs(delta_y)
+
+
+def farthest_from_nearest(points, sites, measure):
+    """Largest distance from a point to its nearest site, and that point."""
     every_x = [x for _, x, _ in points] + [x for x, _ in sites]
     every_y = [y for _, _, y in points] + [y for _, y in sites]
     origin_x, origin_y = min(every_x), min(every_y)
@@ -347,7 +359,7 @@ def farthest_from_nearest(points, sites):
                 keys += [(column + ring, row + step) for step in range(-ring + 1, ring)]
             for key in keys:
                 for site_x, site_y in buckets.get(key, ()):
-                    distance = abs(site_x - x) + abs(site_y - y)
+                    distance = measure(site_x - x, site_y - y)
                     if distance < best:
                         best = distance
             # Every site beyond this ring lies at least ring * size away.
@@ -528,19 +540,44 @@ def main():
         centre_x, centre_y = centre(master, x, y, orientation)
         logic.append((name.replace("\\", ""), centre_x, centre_y))
     total = 0
+    worst = []
+    uncovered = []
     for kind, master, count in plan["cells"]:
         sites = [centre(cell[0], *cell[2:5]) for name, cell in present.items()
                  if expected[name][1] == kind and cell[1] in PLACED]
         total += len([name for name in present if expected[name][1] == kind])
         if sites and logic:
-            distance, cell = farthest_from_nearest(logic, sites)
-            cover = f"farthest logic cell {cell} at {distance:.2f} um from its nearest"
+            distance, cell = farthest_from_nearest(logic, sites, straight)
+            wire, wire_cell = farthest_from_nearest(logic, sites, along_axes)
+            cover = (f"farthest logic cell {cell} at {distance:.2f} um from its nearest, "
+                     f"{wire_cell} at {wire:.2f} um along x and y")
+            worst.append((distance, kind, cell))
         else:
             cover = "no placed spare of this kind" if logic else "no placed logic cell"
+            uncovered.append(kind)
         print(f"INFO {kind}: {len(sites)} placed of {count * len(groups)} planned {master}, {cover}")
     ties = len([name for name in present if expected[name][1] is None])
     share = f"{100.0 * total / len(logic):.2f}% of {len(logic)} placed logic cells" if logic else "no placed logic cell"
     print(f"INFO total: {total} spare cells and {ties} tie cells in {len(groups)} groups, {share}")
+
+    # DISTANCE
+    # The limit holds the straight-line distance, the one that the grid
+    # geometry bounds, and is checked for every kind.
+    beyond = [f"{kind} from {cell} at {distance:.2f} um" for distance, kind, cell in sorted(worst, reverse=True)
+              if distance > plan["limit"] + 1e-6]
+    if not logic:
+        text = "no placed logic cell to measure from"
+    else:
+        text = (f"{len(worst) - len(beyond)} of {len(plan['cells'])} kinds have a spare within {plan['limit']:g} um "
+                "of every placed logic cell")
+        if uncovered:
+            text += f", no placed spare of kind {', '.join(uncovered)}"
+        if beyond:
+            text += f", beyond it {listing(beyond, 5)}"
+        if not uncovered and not beyond:
+            farthest = max(worst)
+            text += f", farthest {farthest[1]} from {farthest[2]} at {farthest[0]:.2f} um"
+    verdict("distance", bool(logic) and not uncovered and not beyond, text)
 
     failed = [rule for rule, passed in results if not passed]
     print(f"{'FAIL' if failed else 'PASS'} spares: " + (", ".join(failed) if failed else f"every rule on {arguments.def_file}"))

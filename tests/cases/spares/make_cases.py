@@ -193,6 +193,13 @@ def main():
     case.edit_component(spare, r"(\+ (?:PLACED|FIXED) \( )(-?\d+)", r"\g<1>%d" % (x + shift))
     case.write(folder, "spare_moved")
 
+    # LOGIC CELL FAR FROM EVERY GROUP
+    # The groups cover the whole core, so the cell goes 60 um beyond the
+    # die's east edge to be farther than the limit from every spare.
+    case = base.copy()
+    case.edit_component(logic_cell, r"(\+ (?:PLACED|FIXED) \( )(-?\d+)", r"\g<1>%d" % (max(die_xs) + 60 * base.units))
+    case.write(folder, "logic_far")
+
     # SPARE DELETED
     case = base.copy()
     case.delete_component(spare)
