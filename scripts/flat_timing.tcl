@@ -249,6 +249,20 @@ if {$mode eq "func"} {
   set_max_delay 600 -ignore_clock_latency -from $chained_launch -through $chained_scan_inputs
   set_false_path -hold -from $chained_launch -through $chained_scan_inputs
   puts "INFO func: setup from core_clk through [llength $first_scan_inputs] scan_in pins of $first_lane left out, and [llength $chained_scan_inputs] scan_in pins of the other lanes bounded by 600 ps from [join [lmap clock $chained_launch {get_name $clock}] {, }], as in the top's constraints"
+
+  # The scan return from the last lane into the top's chains has one more
+  # core_clk period for setup in the top's constraints, from that lane's
+  # clock pin through its scan_out pins. Here the clock pin is hierarchical
+  # and starts no path, so the lane clock that drives it stands in.
+  set last_lane [lindex $lane_names end]
+  set return_pins [get_pins -quiet $last_lane/scan_out*]
+  set return_clock [get_clocks -quiet lane_clk[string index $last_lane end]]
+  if {![llength $return_pins] || [llength $return_clock] != 1} {
+    stop "no scan_out pin of $last_lane or no clock lane_clk[string index $last_lane end] in functional mode"
+  }
+  set_multicycle_path 2 -setup -from $return_clock -through $return_pins
+  set_multicycle_path 1 -hold -from $return_clock -through $return_pins
+  puts "INFO func: the scan return through [llength $return_pins] scan_out pins of $last_lane has two core_clk periods for setup from [get_name $return_clock], as in the top's constraints"
 }
 
 # SCAN FLOP DATA PINS IN SHIFT MODE
