@@ -14,6 +14,32 @@ Release 2.0
 Release 2.0 builds both levels again from the RTL, which now holds release 1.2's endless segment loop, and adds spare cells to both levels for metal-only changes (specification, Spare cells).
 Nothing changes for the chip at the pins: the outline, the pins and their places, the clocks, resets, supplies and scan chains are those of release 1.1 and 1.2.
 The GDS, the abstracts, the Liberty views and the netlists of both levels are new, and ``make views`` builds them from the final layouts of the lane and the top.
+Run views-2.0 built them from the final layouts of commit d5a60f8 (lane GDS SHA-256 b54326f34f648f49, top 973bbbd504a44f30, the same files as the release run's), in about 4 minutes; the abstract, keep-out and stand-alone constraint checks passed on both levels (``make check-views-sdc``, ``make check-views-lef-cases``, ``make check-views-gds-cases``).
+From release 2.0 on, the timing models and the SPEF of both levels rest on OpenRCX parasitics, extracted as the sign-off extracts them, where release 1.x used the layout tool's own extraction (run record of release 2.0, The flow's timing against the sign-off's).
+
+.. list-table:: Release 2.0 views (run views-2.0, MB and SHA-256)
+   :header-rows: 1
+
+   * - View
+     - Lane
+     - Top
+   * - GDS
+     - 34.8, b54326f34f648f49
+     - 68.2, 973bbbd504a44f30
+   * - LEF
+     - 0.03, 9b8d30dd3e3346f9
+     - 0.08, cff3f44c816f59e3
+   * - Liberty SS, TT, FF
+     - 0.7 each: fb22235b22caf659, 2227e27d27c344d3, dd52514c879198d8
+     - 1.5 each: 71ba05b8ffa00cae, 1e2dc687bc7ee9fd, 9fb38d83c1ff3955
+   * - Netlists (plain, with supplies)
+     - 3.6, 6.6: 57a7f526aabb1c42, fcc8bab79262a19a
+     - 1.9, 5.8: cb26222301c8f945, db6f2da2b3ad7d63
+   * - SPEF
+     - 38.7, 5f1a1975b48cecd9
+     - 28.7, ddef87832a945901
+
+The stand-alone constraints of release 2.0 kept every port slack within 38.6 ps (lane) and 53.0 ps (top) of the project's own constraints in ``make check-views-sdc``; the largest single differences are 24.1 ps on the lane's ``lane_rst_n`` in shift mode at SS and 27.7 ps on the top's ``cfg_in_data[11]`` in functional mode at SS.
 The spare cells are in the netlists, with their inputs on tie-low cells and their outputs open, so a netlist comparison or an LVS at the chip sees them as cells that drive nothing.
 Release 1.2 (the ECO'd top of release 1.1) is built from its own commit, 06b0d79, as the README says.
 
@@ -276,7 +302,7 @@ Hand-off views
 ``make views`` writes both levels' views under ``build/handoff/edc_lane`` and ``build/handoff/lowari_edc`` (``make views-lane`` and ``make views-top`` write one level), each with a ``MANIFEST`` that names the database they came from and each file's size and SHA-256.
 From release 1.2 on, the top's views are written from the ECO's database, as above.
 Every view comes from the final databases alone. The top's timing reads each lane through the routed lane's own models, which come from the lane's final database.
-The liberty, abstract, netlist and parasitics are written by the layout tool with its extraction, one corner a session.
+The liberty, abstract and netlist are written by the layout tool, one corner a session; from release 2.0 on, the parasitics, and the timing models written on them, come from OpenRCX, extracted as the sign-off extracts them.
 
 .. list-table::
    :header-rows: 1
