@@ -121,13 +121,13 @@ The reader ran the timer on a five-cell netlist and on a routed lane, the spare 
    * - V4
      - The top's port buffers in the edge strip under the lanes (324 cells) are about 78 um from the nearest spare group.
      - medium
-     - Not fixed. The strip holds only port buffers and is listed as a gap of the spare plan.
-     - The spare check's distance report on the release 2.0 top.
+     - Fixed after the first release run: the plan has an edge-strip region of 15 groups in the strip's four rows (specification, Spare cells).
+     - The spare check of the release run release-2.0-final: the farthest top logic cell is 25.9 um from a spare of its kind.
    * - V5
      - The spare check reports the distance from a logic cell to the nearest spare of each kind but fails on no limit.
      - medium
-     - Not fixed, listed as a weakness. With the edge strip outside the plan, a 30 um limit would fail the top.
-     - None.
+     - Fixed with V4: both plans carry a 30 um limit, measured in a straight line, which the check fails on.
+     - ``make check-spares-cases``, case ``logic_far`` (fails the distance rule alone), and the spare checks of release-2.0-final.
    * - V6
      - The channel's spare flops have no top scan chain and no top clock leaf near them, since the channel holds repeaters and the balanced lane trunks.
      - medium
@@ -136,8 +136,8 @@ The reader ran the timer on a five-cell netlist and on a routed lane, the spare 
    * - V7
      - The hand-off views, the arrivals handed off with the schedule, the clock and schedule reports, the top's lane balance and bank trims, and the route and ECO stages' reports still use the layout tool's extraction.
      - medium
-     - Not fixed, listed. The final reports, the lane's timing views and flat timing use OpenRCX.
-     - The comparison of the flow's final reports with sign-off on the release 2.0 layouts.
+     - Fixed after the first release run: the lane balance, bank trims, route and ECO stage summaries and margins, hand-off views, arrival tables and clock and schedule reports read OpenRCX parasitics. The ECO stage's own repair loop still extracts its own way between rounds, and its result is judged on OpenRCX.
+     - Trials rcx-1 to rcx-3 and the flow-against-sign-off comparison on the layouts of release-2.0-final (run record "Release 2.0, the release run").
    * - V8
      - The lane keeps its spare flops at placement while the top's follow the clock tree, and no cause was found for the top's deeper trees.
      - low
@@ -146,5 +146,5 @@ The reader ran the timer on a five-cell netlist and on a routed lane, the spare 
    * - V9
      - ``runs/signoff.csv`` holds release 1.x figures, and the record check compares each run with it within 2%.
      - medium
-     - The file is renewed from the release 2.0 layouts.
-     - The record check of the whole runs.
+     - The file is renewed from the release 2.0 layouts (runs record-2.0-lane and record-2.0-top), after the run of d5a60f8 failed its record check on the top's moved figures.
+     - The record check of release-2.0-final.

@@ -335,8 +335,8 @@ Every spare is RVT, the threshold of the flops and of the default cells, because
 The groups stand on a regular grid over every standard-cell region of a level.
 A region of width W and height H at pitch P takes ceil(W / P) by ceil(H / P) groups, each centred in its equal share.
 
-* Lane: the whole core at a pitch of 30 um across and 24 um up, which gives 5 by 3 groups (27.4 by 23.8 um), those of the middle row between the tables, and 255 cells, 0.98% of its 25,899 placed logic cells in trial rcx-3.
-* Top: at a pitch of 40 um, the west leg below the banks (2 by 2 groups), the spine between the bank columns (1 by 5), the channel above the lanes (15 by 1) and the edge strip below the lanes (15 by 1), which gives 39 groups and 351 cells, 2.4% of the top's 14,425 placed logic cells in trial rcx-3.
+* Lane: the whole core at a pitch of 30 um across and 24 um up, which gives 5 by 3 groups (27.4 by 23.8 um), those of the middle row between the tables, and 255 cells, 0.98% of its 25,899 placed logic cells in run release-2.0-final.
+* Top: at a pitch of 40 um, the west leg below the banks (2 by 2 groups), the spine between the bank columns (1 by 5), the channel above the lanes (15 by 1) and the edge strip below the lanes (15 by 1), which gives 39 groups and 351 cells, 2.4% of the top's 14,425 placed logic cells in run release-2.0-final.
   The pitch, not the share, sets this count, since three of the four regions are long and thin.
   The channel and the edge strip are each 569 um long and take a group every 38 um.
 
@@ -358,7 +358,7 @@ Along x and y the same corner lies 34.7 um away, and no grid at a 40 um pitch br
      - Largest share
      - Its corner from the grid point
      - Farthest logic cell, run release-2.0
-     - Farthest logic cell, trial rcx-3
+     - Farthest logic cell, run release-2.0-final
    * - Lane
      - 27.4 by 23.8 um
      - 18.1 um

@@ -4,6 +4,8 @@ Release 2.0
 Release 2.0 builds both levels again from the RTL, with release 1.2's endless segment loop in the RTL, spare cells in both levels for metal-only changes, and final timing on parasitics extracted as the sign-off extracts them.
 Its layouts and sign-off figures come from one ``make signoff`` of commit 442c57c on a fresh clone, with ``build/`` a link to an empty folder (run release-2.0).
 
+This record keeps the first release run and the trials before it. Release 2.0 was then changed and built again, and its release run, release-2.0-final, is recorded in "Release 2.0, the release run" (``runs/017-release-2.0-final.rst``), which supersedes the verdicts and figures below.
+
 What changed and what stayed
 ----------------------------
 

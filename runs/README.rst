@@ -638,6 +638,66 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - 0
      -
      -
+   * - rcx-1, rcx-2, rcx-3
+     - lane, top
+     - working trees after 6a91e5c (run record of the release run)
+     - GDS, flow's figures on OpenRCX
+     - +29.0 to +70.0 (top, flow)
+     - 0
+     - +5.3 to +12.0 (top, FF)
+     - 0
+     -
+     - 2,440 (top, flow)
+   * - release-2.0-rc
+     - lane, top
+     - d5a60f8 (clean clone)
+     - make signoff; top failed its record check, flat timing failed on the scan return
+     - +33.3 (top, sign-off)
+     - 0
+     - +12.0
+     - 0
+     - 1,044 (M4.W.3, tool row)
+     - 2,391
+   * - record-2.0-lane, record-2.0-top
+     - lane, top
+     - release-2.0-rc's layouts
+     - size, placement, routing, power, slack, constrained, exceptions, bench, design, structure (and levels at the top), with --record
+     - +51.1, +33.3
+     - 0
+     - +9.5, +12.0
+     - 0
+     -
+     - 5,139, 2,391
+   * - views-2.0
+     - lane, top
+     - release-2.0-rc's layouts
+     - make views and its checks
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rc-release-2.0-final
+     - lane, top
+     - release-2.0-rc's layouts and sign-off
+     - flow's timer against sign-off, 20 worst endpoints per check
+     - within 0.8 ps on register paths
+     -
+     - within 0.4 ps
+     -
+     -
+     -
+   * - release-2.0-final
+     - lane, top
+     - f48cf9a (clean clone)
+     - make signoff, the release run of release 2.0
+     - +51.1 (lane), +33.3 (top), sign-off
+     - 0
+     - +9.5, +12.0 (FF)
+     - 0
+     - 1,044 (M4.W.3, tool row)
+     - 2,391
 
 Records, in the order of the runs:
 
@@ -658,3 +718,4 @@ Records, in the order of the runs:
 * ECO 1: endless segment loop
 * Release 1.2
 * Release 2.0
+* Release 2.0, the release run
