@@ -330,11 +330,25 @@ Every register resets to 0 apart from the PRBS state.
    * - ``[23:20]``
      - lane_reset_seen of lanes 3 to 0
      - sticky, set in every cycle in which that lane's ``wr_ready`` is low
+   * - ``[24]``
+     - seq_done (from release 2.1; release 2.0 reads 0)
+     - sticky, set when playback ends on its own
 
 A sticky bit set by an event in the same cycle as a ``CLEAR`` of it stays set.
 The lane flags are cleared only by a reset of that lane.
 lane_reset_seen reads 1 after power-up, so the host clears it once the lanes are out of reset.
 When it is found set later, the lane has been reset: its settings are back at their reset values, and table writes and settings sent shortly before the reset may be lost, so the host reloads the tables and settings.
+
+From release 2.1, seq_done tells the host that a playback ended on its own, which running alone cannot: a playback that the host stopped also reads running 0, and a short playback can start and end between two polls.
+
+* It is set in the cycle in which playback ends on its own, that is after the last word of the last play of segment ``SEQ_LAST`` with wrap clear (Pattern memory and sequencer).
+  Playback then stops at the same core_clk edge E at which seq_done is set, so a ``REG_READ`` of ``STATUS`` whose registers are sampled at E or later reads running 0 and seq_done 1 together, and one sampled before E reads running 1.
+  The last word of the playback leaves the sequencer in the cycle before E and is on ``wr_symbols`` in the cycle from E+4, since the first word of a playback started at edge A+2 is there from A+7.
+* It is not set when run is written 0, by a segment with a ``SEG_LOOPS`` of 0xFFFF, which never ends on its own, or by a wrap to segment 0.
+* A write of run = 0 that takes effect at E itself, the edge of the natural end, stops nothing more: the last word was played in full, and seq_done is set.
+  A write of run = 0 that takes effect before E stops playback there and leaves seq_done as it was.
+* ``CLEAR`` with bit 24 set clears it. An end at the same edge as that clear leaves it set, as for the other sticky bits. It resets to 0.
+* Every other bit of ``STATUS`` and every other register read and write as in release 2.0.
 
 Pattern memory and sequencer
 ----------------------------
