@@ -41,8 +41,11 @@ endef
 
 # $(call scan_flops,NETLIST)
 # Scan flops of a netlist, less the spare flops (spare_*), whose clock and
-# scan pins are tied low and which belong to no chain.
-scan_flops = grep -E '^\s*SDFH' $(1) | grep -cvE '^\s*\S+\s+spare_'
+# scan pins are tied low and which belong to no chain, but for those that a
+# metal-only change joined to a chain, listed in SCAN_USED_SPARES.
+SCAN_USED_SPARES ?=
+scan_flops = { grep -E '^\s*SDFH' $(1) | grep -cvE '^\s*\S+\s+spare_'; \
+  $(if $(SCAN_USED_SPARES),grep -E '^\s*SDFH' $(1) | grep -cwFf $(SCAN_USED_SPARES);) } | awk '{total += $$1} END {print total}'
 
 # $(call scan_lane_arguments,NETLIST,RECORD,OUT)
 # The lengths come from the stitcher's record, and the count of scan flops

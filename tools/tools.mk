@@ -73,11 +73,23 @@ EQUIV_BUDGET ?= 3600
 # $(call changed_registers,OLD NETLIST,NEW NETLIST,TOP,LIBRARIES,CLOCKS,WORK FOLDER,OUT)
 # Proves two synthesized netlists register by register, with scan_en held
 # at 0, and lists the registers whose next state differs. Only the verdict
-# "not equivalent" with a complete list of differences is taken.
+# "not equivalent" with a complete list of differences is taken. A new
+# register leaves the first proof without an answer; the new netlist is
+# then proved twice more with that register held at 0 and at 1.
+changed_registers_proof = eqcheck in/old.v $(1) --top $(2) $(addprefix --lib ,$(3)) --paired \
+  $(addprefix --clock ,$(4)) --const scan_en=0 --threads $(THREADS) --wall $(EQUIV_BUDGET) \
+  --report $(5).json --log $(5).log > $(5).run 2>&1; echo $$? > $(5).status
+
 define changed_registers
 rm -rf $(6) && mkdir -p $(6)/in && cp $(1) $(6)/in/old.v && cp $(2) $(6)/in/new.v
-cd $(6) && { eqcheck in/old.v in/new.v --top $(3) $(addprefix --lib ,$(4)) --paired \
-  $(addprefix --clock ,$(5)) --const scan_en=0 --threads $(THREADS) --wall $(EQUIV_BUDGET) \
-  --report report.json --log equivalence.log > run.log 2>&1; echo $$? > status; }
-python3 tools/changed_registers.py --report $(6)/report.json --status $$(cat $(6)/status) --out $(7)
+cd $(6) && { $(call changed_registers_proof,in/new.v,$(3),$(4),$(5),report); }
+python3 tools/changed_registers.py --report $(6)/report.json --status $$(cat $(6)/report.status) \
+  --netlist $(6)/in/new.v --out $(7); status=$$?; \
+if [ $$status -eq 3 ]; then \
+  for value in 0 1; do \
+    (cd $(6) && $(call changed_registers_proof,in/new_held$$value.v,$(3),$(4),$(5),held$$value)); \
+  done; \
+  python3 tools/changed_registers.py --report $(6)/report.json --status $$(cat $(6)/report.status) \
+    --held $(6)/held0.json $$(cat $(6)/held0.status) --held $(6)/held1.json $$(cat $(6)/held1.status) --out $(7); \
+else exit $$status; fi
 endef
