@@ -296,6 +296,10 @@ include flow/top/bench_probes.mk
 # SPARE CELLS
 include flow/spares.mk
 
+# RELEASE 2.1: METAL-ONLY CHANGE ON RELEASE 2.0'S TOP
+include flow/eco2/eco.mk
+include flow/eco2/checks.mk
+
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlists, SPEF and stand-alone constraints of both
 # levels, from their final layouts (make views, views-lane, views-top).
@@ -346,15 +350,17 @@ check-drc-table-pins-cases:
 	done < $(TABLE_PINS_CASE_SOURCE)/cases.txt
 
 # SIGN-OFF
-# Both levels from the RTL to their GDS, the sign-off command on the lane
-# and then on the top, whose levels check reads the lane's run in its
-# default folder, and then the project's own checks. Every step runs,
-# and the target fails at the end if any of them failed or if any level is
-# not SIGNOFF PASS.
+# Both levels of release 2.0 from the RTL to their GDS, the sign-off command
+# on the lane and then on the top, whose levels check reads the lane's run
+# in its default folder, and then the project's own checks. Release 2.1
+# follows: its metal-only change of release 2.0's routed top, its own
+# sign-off run and its own checks. Every step runs, and the target fails at
+# the end if any of them failed or if any level is not SIGNOFF PASS.
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
   flat-timing check-outline check-latency check-bench-assertions equiv-lane-final check-drc-table-pins \
   check-clamp-range schedule-report check-spares-lane check-spares-top check-spares-cases
 SIGNOFF_LEVELS := edc_lane lowari_edc
+SIGNOFF_ECO2_CHECKS := $(ECO2_OWN_CHECKS)
 
 .PHONY: signoff
 signoff:
@@ -369,6 +375,16 @@ signoff:
 	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 && echo "$$check: passed" || \
 	    { echo "$$check: FAILED, see build/signoff/$$check.log"; failed="$$failed $$check"; }; \
 	done; \
+	if $(MAKE) --no-print-directory eco2 > build/signoff/eco2.log 2>&1; then \
+	  echo "eco2: release 2.1 layout built"; \
+	  signoff run signoff/lowari_edc_eco2.toml > build/signoff/lowari_edc_eco2.log 2>&1; \
+	  verdict=$$(tail -n 1 build/signoff/lowari_edc_eco2.log); echo "lowari_edc_eco2: $$verdict"; \
+	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || failed="$$failed lowari_edc_eco2"; \
+	  for check in $(SIGNOFF_ECO2_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 && echo "$$check: passed" || \
+	      { echo "$$check: FAILED, see build/signoff/$$check.log"; failed="$$failed $$check"; }; \
+	  done; \
+	else echo "eco2: FAILED, see build/signoff/eco2.log"; failed="$$failed eco2"; fi; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
 	echo "every level is SIGNOFF PASS and every own check passed"
 

@@ -380,6 +380,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", action="append", default=[], required=True)
+    parser.add_argument("--used", help="the spares that a change joined to the design, one name a line")
     arguments = parser.parse_args()
 
     results = []
@@ -395,7 +396,17 @@ def main():
         for path in arguments.lef:
             read_lef(path, macros)
         design = read_def(arguments.def_file)
+        used = set()
+        if arguments.used:
+            with open_text(arguments.used) as source:
+                used = {line.strip() for line in source if line.strip() and not line.startswith("#")}
+            if not used:
+                raise InputError(f"{arguments.used} names no spare")
     except InputError as error:
+        print(f"FAIL files: {error}")
+        print("FAIL spares: files")
+        return 1
+    except OSError as error:
         print(f"FAIL files: {error}")
         print("FAIL spares: files")
         return 1
@@ -484,13 +495,29 @@ def main():
             "tie nets are driven by their own tie cell alone and reach only their group"
             + (f"; {listing(tie_faults, 5)}" if tie_faults else ""))
 
+    # USED SPARES
+    # A spare that a change joined to the design must be in the plan and
+    # drive something. It is then logic, and the pin rules below leave it out.
+    if arguments.used:
+        faults = [f"{name} is not a planned spare" for name in sorted(used) if expected.get(name, (None, None))[1] is None]
+        for name in sorted(used):
+            if name not in present or expected[name][1] is None:
+                continue
+            master = macros[present[name][0]]
+            loads = [net for pin in signal_pins(master, "OUTPUT") for net in design.pin_nets.get((name, pin), [])
+                     if len(design.nets[net]) > 1]
+            if not loads:
+                faults.append(f"{name} drives nothing")
+        verdict("used", not faults, f"{len(used) - len(faults)} of {len(used)} spares listed in {arguments.used} "
+                "drive the design" + (f", but {listing(faults, 5)}" if faults else ""))
+
     # SPARE PINS
     loose_inputs = []
     driving_outputs = []
     input_count = output_count = 0
     for name, (master, *_rest) in present.items():
         group, kind = expected[name][:2]
-        if kind is None:
+        if kind is None or name in used:
             continue
         low = f"spare_{group}_low"
         for pin in signal_pins(macros[master], "INPUT"):
@@ -503,9 +530,10 @@ def main():
             for net in design.pin_nets.get((name, pin), []):
                 if len(design.nets[net]) > 1:
                     driving_outputs.append(f"{name}/{pin} on {net} with {len(design.nets[net]) - 1} other pins")
-    verdict("spare-inputs", not loose_inputs, f"{input_count - len(loose_inputs)} of {input_count} spare inputs "
+    unused = "unused " if used else ""
+    verdict("spare-inputs", not loose_inputs, f"{input_count - len(loose_inputs)} of {input_count} {unused}spare inputs "
             "are on their group's tie net" + (f", but {listing(loose_inputs, 5)}" if loose_inputs else ""))
-    verdict("spare-outputs", not driving_outputs, f"{output_count - len(driving_outputs)} of {output_count} spare "
+    verdict("spare-outputs", not driving_outputs, f"{output_count - len(driving_outputs)} of {output_count} {unused}spare "
             "outputs drive nothing" + (f", but {listing(driving_outputs, 5)}" if driving_outputs else ""))
 
     # REACH
@@ -556,6 +584,21 @@ def main():
             cover = "no placed spare of this kind" if logic else "no placed logic cell"
             uncovered.append(kind)
         print(f"INFO {kind}: {len(sites)} placed of {count * len(groups)} planned {master}, {cover}")
+    # What a later change can still use: the spares left free, measured from
+    # every placed logic cell, the used spares among them.
+    if used:
+        now_logic = logic + [(name, *centre(cell[0], *cell[2:5])) for name, cell in present.items()
+                             if name in used and cell[1] in PLACED]
+        for kind, master, count in plan["cells"]:
+            free = [centre(cell[0], *cell[2:5]) for name, cell in present.items()
+                    if expected[name][1] == kind and cell[1] in PLACED and name not in used]
+            taken = len([name for name in used if expected.get(name, (None, None))[1] == kind])
+            if free:
+                distance, cell = farthest_from_nearest(now_logic, free, straight)
+                text = f"farthest logic cell {cell} at {distance:.2f} um from its nearest"
+            else:
+                text = "none left"
+            print(f"INFO remaining {kind}: {len(free)} free, {taken} used, {text}")
     ties = len([name for name in present if expected[name][1] is None])
     share = f"{100.0 * total / len(logic):.2f}% of {len(logic)} placed logic cells" if logic else "no placed logic cell"
     print(f"INFO total: {total} spare cells and {ties} tie cells in {len(groups)} groups, {share}")
