@@ -1,6 +1,9 @@
 include = "signoff/edc_lane.limits.toml"
 design = "designs/edc_lane.json"
-patience = 2
+# The sign-off's proofs of equivalent mutants share its time-outs, which
+# patience multiplies. At 2 the proof of mutant 20, a clamp bit that the
+# level-2 prefix never sets, ran out in a run with others beside it.
+patience = 6
 
 [files]
 synth = "build/edc_lane/synth/edc_lane.v"
