@@ -299,6 +299,7 @@ include flow/spares.mk
 # RELEASE 2.1: METAL-ONLY CHANGE ON RELEASE 2.0'S TOP
 include flow/eco2/eco.mk
 include flow/eco2/checks.mk
+include flow/eco2/mutants.mk
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlists, SPEF and stand-alone constraints of both
@@ -415,15 +416,28 @@ ir-maps:
 	  --width 634.608 --height 254.88 --out runs/img/lowari_edc_ir_vss.png
 
 # CONTINUOUS INTEGRATION
-# Function first, of both levels, then the lane through placement with its checks and its equivalence
-# proof, then both levels' early sign-off, the four-state reset check and
-# the assertions bound into the lanes. The first failure ends the run.
+# Two streams side by side. One checks function: the lane, release 2.0's
+# top and release 2.1's patched top, with the mutants on the lane and on
+# release 2.1, whose bench holds every run of release 2.0's. The other takes
+# the lane through placement with its checks and its equivalence proof,
+# then both levels' early sign-off, the four-state reset check, the
+# assertions bound into the lanes and release 2.1's hand-made mutants. The
+# first failure ends the run.
 CI_DIR := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_RELEASE_CHECKS := lock,design,bench,coverage
 
+.PHONY: ci ci-function ci-layout
 ci:
+	$(MAKE) eco2-src
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
 	$(call signoff_run,signoff/edc_lane.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/edc_lane.function)
-	$(call signoff_run,signoff/lowari_edc.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/lowari_edc.function)
+	$(call signoff_run,signoff/lowari_edc.toml --only $(CI_RELEASE_CHECKS),$(CI_DIR)/lowari_edc.function)
+	$(call signoff_run,signoff/lowari_edc_eco2.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/lowari_edc_eco2.function)
+
+ci-layout:
 	$(MAKE) place-lane
 	$(MAKE) check-lane-place
 	$(MAKE) check-lane-place-cases
@@ -437,3 +451,4 @@ ci:
 	$(MAKE) check-bench-assertions
 	$(MAKE) check-clamp-range
 	$(MAKE) check-clamp-range-bad
+	$(MAKE) check-seq-done-mutants

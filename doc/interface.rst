@@ -342,7 +342,8 @@ When it is found set later, the lane has been reset: its settings are back at th
 From release 2.1, seq_done tells the host that a playback ended on its own, which running alone cannot: a playback that the host stopped also reads running 0, and a short playback can start and end between two polls.
 
 * It is set in the cycle in which playback ends on its own, that is after the last word of the last play of segment ``SEQ_LAST`` with wrap clear (Pattern memory and sequencer).
-  Playback then stops at the same core_clk edge E at which seq_done is set, so a ``REG_READ`` of ``STATUS`` whose registers are sampled at E or later reads running 0 and seq_done 1 together, and one sampled before E reads running 1.
+  Playback then stops at the same core_clk edge E at which seq_done is set.
+  A ``REG_READ`` samples the registers at H+3 with the values that they held before that edge, so a read with H+3 after E (H at E-2 or later) reads running 0 and seq_done 1 together, and one with H+3 at E or before reads running 1.
   The last word of the playback leaves the sequencer in the cycle before E and is on ``wr_symbols`` in the cycle from E+4, since the first word of a playback started at edge A+2 is there from A+7.
 * It is not set when run is written 0, by a segment with a ``SEG_LOOPS`` of 0xFFFF, which never ends on its own, or by a wrap to segment 0.
 * A write of run = 0 that takes effect at E itself, the edge of the natural end, stops nothing more: the last word was played in full, and seq_done is set.

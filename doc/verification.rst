@@ -158,6 +158,90 @@ Two checks bind modules of their own into the lanes, because the sign-off bench 
 * ``make check-bench-assertions`` runs every run of the list with two checkers. One asserts that bit 10 of the clamp's prefix is 1 at positions 5 to 7, whose code ranges (1152 to 1919) keep it there. The other asserts that a running FIFO read side that is not restarting never counts 16 words.
 * Both fail on cases of their own: the latency judgement on a missing figure, unequal lanes, a lane over 14, a miss, too few words, a missing netlist, a stopped simulator, a missing log and an expected 11; each checker on a case that holds it to a rule that the design does not keep (position 4, and a count below 6).
 
+Release 2.1: end-of-playback flag
+---------------------------------
+
+Release 2.1 adds the sticky bit seq_done, ``STATUS[24]`` (Top registers, in the interface note).
+Its model and bench changes are patches in ``eco/`` beside the RTL change, and ``make eco2-src`` applies all of them to a copy of release 2.0's sources, which stay as they are in ``rtl/``, ``model/`` and ``tb/``.
+
+The model places the end edge E of every start without wrap whose segments all end: E = A + 2 + words, where A takes the ``SEQ_CTRL`` data word.
+Each request is then judged at its own edge.
+A write takes effect at A+2, and a read samples at H+3 the values held before that edge, so a read shows the end from header edge E-2 on.
+A stop or a clear that takes effect at E leaves seq_done set, and a stop before E leaves it as it was.
+When wrap is cleared during a playback, the end falls at a round end that only the lanes show, so running and seq_done are masked until a lane shows it.
+A write of run = 1 or of wrap that takes effect from E-4 to E, and a pattern access within 8 edges of E, fail the run as requests whose outcome the bench cannot tell. No run sends one.
+
+The bench already has its twelve runs, so the cases are added to existing runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``test=sequencer``
+     - after the endless cases, on the pattern memory that they write in full, aimed plays of 10 words (4 words played twice, then 2):
+
+       * with wrap, STATUS sampled at the edge where an end would fall and at the two after it reads running 1 and seq_done 0
+       * without wrap, STATUS sampled at E reads running 1 and seq_done 0, and at E+1 and E+2 running 0 and seq_done 1, with busy_drop and bad_packet kept
+       * ``CLEAR`` of every bit but 24 keeps seq_done, and ``CLEAR`` of bit 24 clears it and nothing else
+       * a stop at E shows all 10 words and sets seq_done, a stop at E-3 shows 7 and keeps it at 1, and a stop at E-1 shows 9 and keeps it at 0
+       * a clear at E leaves seq_done set, and a clear at E+1 clears it
+
+       then natural ends with ``SEQ_LAST`` 0 and a segment of 1 word and of 2,048 words, and with ``SEQ_LAST`` 31 and one-word segments, the last played three times (34 words), and then a last segment of 2,048 words (2,079 words)
+   * - ``test=sequencer`` (endless cases)
+     - seq_done cleared first reads 0 during the endless play and after its stop, 1 after the natural end of the count written during an endless play, and 0 again after the endless segment entered by a wrap
+   * - ``test=resets`` (seeds 6 and 16)
+     - the round in play ends after wrap is cleared, a ``CLEAR`` of bits 1 to 3 keeps seq_done, and the core reset clears it
+   * - every run
+     - every read of ``STATUS`` is compared in all 32 bits, seq_done included, from the read after power-up on
+
+The aimed plays queue their requests at a falling edge of core_clk with no gap and no back-pressure, so that each request lands at an edge known in advance, and the bench reports a testbench error where one lands elsewhere.
+After each aimed play without wrap, every lane must have shown exactly the words played, from the first word to the first idle word, with the first word at the same lane latency after every start.
+The bench does not see ``wr_symbols``, since the sign-off bench may not reach inside the design, so the note's E+4 is checked on ``ser_data``: the stop at E-1 removes exactly the last word, the stop at E keeps it, and the last word follows the first by one lane cycle a word.
+
+The cases add 4,988 core cycles to the sequencer run (293,455 against 288,467, 1.7%) and 334 to each resets run, while the busy and latency runs end 55 and 159 cycles sooner, since the end is no longer awaited with a margin (runs eco2-fn and fn-2.0).
+At the sequencer run's speed, about 11 us of simulated time a second, that is about 0.5 s.
+Timed back to back on one machine, the sequencer run took 25.6 to 28.8 s with the cases and 25.6 to 26.4 s without, so repeats spread more than the cases add.
+
+Three copies of the patched RTL, each changed by hand (``tests/mutants/seq_done``), ran the whole run list in the project's simulator (run seq-done-mutants):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Runs that fail
+     - First error of ``test=sequencer +seed=4``
+   * - seq_done also set when run is written 0
+     - busy, regs (seeds 2 and 12), scan, sequencer, workload
+     - core cycle 77973, the read after the first endless segment is stopped: ``response 010000f0, expected 000000f0 (mask ffffffff) as word 1 of the answer to 20000010``
+   * - no clear
+     - sequencer
+     - core cycle 13515, the read during the first endless play: ``response 010000f1, expected 000000f1``
+   * - every ``CLEAR`` clears seq_done, whatever its bit 24
+     - sequencer, resets (seeds 6 and 16)
+     - core cycle 288429, the read after a clear of every other bit: ``response 000000f0, expected 010000f0``
+
+``make check-seq-done-mutants`` repeats the sequencer run on each copy and fails unless the unchanged copy passes and each changed copy fails with a first error on a read of ``STATUS`` whose bit 24 differs from the model's.
+It failed, as it must, on a copy whose patch changes only a comment.
+
+In run eco2-fn (``signoff run signoff/lowari_edc_eco2.toml --only design,bench,coverage,mutants``) all twelve runs passed, coverage was 100% of 674 lines and of 253 branches, and the mutants 30 of 30 (one set aside by rule) and 20 of 20 (one proved equivalent, one set aside by rule).
+No mutant of that draw falls on the flag's own logic. The one nearest, ``~finish`` stuck at 0 in the sequencer's running register, is caught by the latency run.
+Release 2.0's own checks are unchanged (run fn-2.0, ``--only design,bench,coverage`` on ``signoff/lowari_edc.toml``: twelve runs passed, 100% of 669 lines and of 251 branches).
+
+An earlier wording of the interface note had a read of ``STATUS`` whose registers are sampled at E read running 0 and seq_done 1.
+The model first took that literally, and the sequencer run failed on release 2.1's RTL at the read sampled at E in all four aimed plays that read there, with running 1 and seq_done 0 (run seq-done-literal, for example ``response 000000fb, expected 010000fa`` at core cycle 288386), while the reads sampled at E+1 and E+2 passed.
+Release 2.0's RTL reads running 1 at the same edge (run seq-done-literal-2.0), and the note keeps every other bit as in release 2.0, so the read of running is release 2.0's.
+The note now says that a read samples the registers at H+3 with the values that they held before that edge, so the end shows from header edge E-2 on, and the model follows it.
+
+Weaknesses of these cases:
+
+* The end edge is placed from the registers as they stand at the start. A write to ``SEG_*`` or ``SEQ_LAST`` during a playback without wrap, whose order the note leaves free, would move the end. No run makes one, and the model would misplace E there.
+* The exact edges are run with one seed and one set of lane clock phases, and the 2,048-word and ``SEQ_LAST`` 31 cases play once each.
+* The core reset clears seq_done only from a stopped sequencer. A reset at the edge of an end is not run.
+* Only the sequencer run catches the missing clear.
+* A clear of bit 24 while a round end is awaited leaves seq_done unknown to the model until the next clear that it can place. No run makes one.
+* The hand-made mutants run in the project's simulator, not in the sign-off command's Verilator build.
+
 Sign-off figures
 ----------------
 
