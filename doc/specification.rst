@@ -385,6 +385,110 @@ A spare flop joins the design in a metal-only change as follows.
 A spare check reads the final database of each level and fails when a spare is missing from its grid point, has an input that is not on its group's tie net, or drives anything, and when a placed logic cell is farther than 30 um from every spare of one kind.
 It reports the count by kind and, for each kind, the largest distance from a placed logic cell to the nearest spare, in a straight line and along x and y.
 
+Reach of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop can become a register that changes in every cycle only where three nets lie within the 30 um limit: an ungated leaf of its clock domain, a chain flop of that domain to cut in beside and a scan_en buffer net.
+A leaf behind a clock gate gives a gated register only.
+We measured, on the release-2.0-final layouts (GDS SHA-256 lane b54326f34f648f49, top 973bbbd504a44f30), the straight-line distance between cell centres from every spare flop to the driver of the nearest ungated and gated leaf of each domain, to the nearest stitched flop of each chain and to the driver of the nearest scan_en buffer net.
+The chains were followed through the final netlists, and each holds exactly the flop count of its chain record from placement.
+Every lane chain runs through both domains (about 103 core_clk and 891 lane_clk flops), so a chain flop counts only for a spare flop of its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Spare flops
+     - Domain
+     - Within 30 um of an ungated leaf
+     - Within 30 um of a leaf, a chain flop and scan_en
+     - Nearest ungated leaf
+     - Nearest chain flop of the domain
+   * - Lane
+     - core, every row
+     - 30
+     - lane_clk
+     - 30
+     - 30
+     - 0.5 to 6.5 um
+     - 0.3 to 2.7 um
+   * - Lane
+     - core, north row
+     - 10
+     - core_clk
+     - 7
+     - 7
+     - 4.5 to 45.1 um
+     - 0.6 to 39.0 um
+   * - Lane
+     - core, middle row
+     - 10
+     - core_clk
+     - 2
+     - 2
+     - 27.9 to 55.0 um
+     - 20.4 to 46.9 um
+   * - Lane
+     - core, south row
+     - 10
+     - core_clk
+     - 0
+     - 0
+     - 52.7 to 72.6 um
+     - 45.1 to 62.4 um
+   * - Top
+     - west leg below the banks
+     - 4
+     - core_clk
+     - 4
+     - 4
+     - 7.3 to 29.1 um
+     - 0.4 to 22.6 um
+   * - Top
+     - spine
+     - 5
+     - core_clk
+     - 5
+     - 5
+     - 2.4 to 16.1 um
+     - 0.5 to 12.5 um
+   * - Top
+     - channel
+     - 15
+     - core_clk
+     - 1
+     - 1
+     - 24.5 to 554.5 um
+     - 20.1 to 551.5 um
+   * - Top
+     - edge strip
+     - 15
+     - core_clk
+     - 0
+     - 0
+     - 62.4 to 558.8 um
+     - 59.4 to 555.3 um
+
+Every spare flop of the lane can become a lane_clk register, with an ungated leaf, a chain flop and a scan_en buffer within 6.5 um.
+Only 9 of the 30 can become a core_clk register without a long wire, 7 in the north row and 2 in the middle row, because every core_clk register of the lane, and so every core_clk leaf, lies within about 15 um of the north edge.
+The spare flops of the south row lie 52.7 to 72.6 um from the nearest ungated core_clk leaf.
+
+At the top, every spare flop of the west leg below the banks and of the spine reaches a leaf, a chain and scan_en, the farthest at 29.1 um.
+The spare flops of the channel and of the edge strip cannot make a state change without a long wire, except the westmost one of the channel.
+Every register of the top stands in the west leg, so the other 14 spare flops of the channel lie 61.5 um or more from an ungated leaf, and those of the edge strip 62.4 um or more, with the nearest chain flop and scan_en buffer at least 58 um away.
+The westmost spare flop of the channel reaches the leaf of the lane_feed registers at the inner corner at 24.5 um.
+The core_clk trunk to the lanes passes within 30 um of 7 spare flops of the channel, but it is not a leaf.
+It branches off ahead of the clock mux, so it carries no scan_clk in shift mode, and a flop on it would load the lanes' balanced trunk.
+A change that needs a new state bit near the channel or the edge strip must take a spare flop of the west leg and route to it.
+
+The distance is taken to the buffer that drives a leaf, not to its nearest wire or sink, and a leaf that also clocks a scheduled sink is not told apart, so the change must still check the arrival against the schedule.
+The chain figure is the distance to the nearest chain flop of the domain, not to both neighbours of a cut.
+
+Release 2.1 used five spares of the spine's groups leg_column_0_0 and leg_column_0_1: the flop, an inverter, an AOI21 and two OAI21 (run record of release 2.1).
+Measured from the free spares alone, the farthest logic cell then lies 54.2 um from a free OAI21, 37.5 um from a free AOI21, 36.8 um from a free flop and 36.4 um from a free inverter, so for these kinds the 30 um limit no longer holds in the spine.
+The spare check still judges the limit over every spare, used ones included, and reports the free spares of each kind on lines of their own.
+
 Targets that the project measures itself
 ----------------------------------------
 

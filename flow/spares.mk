@@ -60,3 +60,81 @@ check-spares-cases:
 	  done; \
 	  echo "check_spares failed $$case on $$rules, as it must"; \
 	done < $(SPARES_CASE_SOURCE)/cases.txt
+
+# SPARE FLOP REACH
+# For every spare flop of a level, the distance to the nearest driver of an
+# ungated and of a gated clock leaf of each domain, to the nearest stitched
+# flop of each scan chain and to the nearest scan_en buffer net, against
+# the plan's limit. The chain records of placement must agree with the
+# chains that the final netlist holds.
+.PHONY: spare-reach spare-reach-lane spare-reach-top spare-reach-cases
+
+SPARES_LANE_NETLIST ?= $(LANE_BUILD)/final/edc_lane.v
+SPARES_TOP_NETLIST ?= $(TOP_BUILD)/final/lowari_edc.v
+SPARES_LANE_CHAINS ?= $(LANE_BUILD)/place/scan_chains.txt
+SPARES_TOP_CHAINS ?= $(TOP_BUILD)/place/scan_chains.txt
+
+# $(call spare_reach,DEF,NETLIST,PLAN,LEFS,CHAINS,DOMAINS,OUTPUT)
+spare_reach = python3 scripts/spare_reach.py --def $(1) --netlist $(2) --plan $(3) $(addprefix --lef ,$(4)) \
+  --chains $(5) --domains $(6) > $(7) 2>&1
+
+spare-reach: spare-reach-lane spare-reach-top
+
+spare-reach-lane:
+	mkdir -p $(SPARES_DIR)
+	@$(call spare_reach,$(SPARES_LANE_DEF),$(SPARES_LANE_NETLIST),flow/lane/spare_plan.txt,$(SPARES_LANE_LEFS),$(SPARES_LANE_CHAINS),core_clk lane_clk,$(SPARES_DIR)/reach_lane.txt) || \
+	  { tail -n 5 $(SPARES_DIR)/reach_lane.txt; exit 1; }
+	@grep -v -E "^(INFO|FLOP) " $(SPARES_DIR)/reach_lane.txt
+
+spare-reach-top:
+	mkdir -p $(SPARES_DIR)
+	@$(call spare_reach,$(SPARES_TOP_DEF),$(SPARES_TOP_NETLIST),flow/top/spare_plan.txt,$(SPARES_TOP_LEFS),$(SPARES_TOP_CHAINS),core_clk,$(SPARES_DIR)/reach_top.txt) || \
+	  { tail -n 5 $(SPARES_DIR)/reach_top.txt; exit 1; }
+	@grep -v -E "^(INFO|FLOP) " $(SPARES_DIR)/reach_top.txt
+
+# Each bad input must fail with its own message, and the lane's own inputs
+# must pass: a DEF that is missing, the placement DEF against the final
+# netlist, and the top's chain record against the lane's chains.
+SPARE_REACH_CASE_DIR := $(SPARES_DIR)/reach_cases
+spare_reach_lane_case = $(call spare_reach,$(1),$(2),flow/lane/spare_plan.txt,$(SPARES_LANE_LEFS),$(3),core_clk lane_clk,$(SPARE_REACH_CASE_DIR)/$(4).txt)
+
+spare-reach-cases:
+	rm -rf $(SPARE_REACH_CASE_DIR) && mkdir -p $(SPARE_REACH_CASE_DIR)
+	@$(call spare_reach_lane_case,$(SPARES_LANE_DEF),$(SPARES_LANE_NETLIST),$(SPARES_LANE_CHAINS),base) || \
+	  { echo "spare_reach fails the lane's own inputs"; tail -n 5 $(SPARE_REACH_CASE_DIR)/base.txt; exit 1; }; \
+	echo "spare_reach passes the lane's own inputs"
+	@for case in missing_def placement_def foreign_chains; do \
+	  case $$case in \
+	    missing_def) def=$(SPARE_REACH_CASE_DIR)/missing.def; netlist=$(SPARES_LANE_NETLIST); chains=$(SPARES_LANE_CHAINS); \
+	      message="cannot read $$def" ;; \
+	    placement_def) def=$(LANE_BUILD)/place/edc_lane.def; netlist=$(SPARES_LANE_NETLIST); chains=$(SPARES_LANE_CHAINS); \
+	      message="netlist instances have no placed DEF component" ;; \
+	    foreign_chains) def=$(SPARES_LANE_DEF); netlist=$(SPARES_LANE_NETLIST); chains=$(SPARES_TOP_CHAINS); \
+	      message="differ from the record" ;; \
+	  esac; \
+	  if $(call spare_reach_lane_case,$$def,$$netlist,$$chains,$$case); then \
+	    echo "spare_reach passed the bad case $$case"; exit 1; fi; \
+	  grep -q "^FAIL spare-reach: .*$$message" $(SPARE_REACH_CASE_DIR)/$$case.txt || \
+	    { echo "spare_reach failed $$case without '$$message'"; cat $(SPARE_REACH_CASE_DIR)/$$case.txt; exit 1; }; \
+	  echo "spare_reach failed $$case, as it must: $$(grep -m 1 '^FAIL' $(SPARE_REACH_CASE_DIR)/$$case.txt | cut -c 1-160)"; \
+	done
+
+# SPARE PICTURE
+# The top's final layout with every spare group ringed. The same script
+# draws a later change on it: PICTURE_INSTANCES names the spares that the
+# change used and PICTURE_NETS its new nets. The target draws whatever DEF
+# is there and never asks for the layout to be built.
+.PHONY: spare-picture
+SPARES_PICTURE ?= runs/img/lowari_edc_place_spares.png
+SPARES_PICTURE_RESOLUTION ?= 0.4
+
+spare-picture:
+	test -s $(SPARES_TOP_DEF)
+	mkdir -p $(SPARES_DIR) $(dir $(SPARES_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(SPARES_TOP_DEF) PICTURE_PNG=$(SPARES_PICTURE) PICTURE_RESOLUTION=$(SPARES_PICTURE_RESOLUTION) \
+	  THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(TOP_LANE_LEF) \
+	  LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_FF=$(TOP_LANE_LIB_FF) \
+	  timeout 600 openroad -no_splash -gui flow/top/spare_picture.tcl > $(SPARES_DIR)/picture.log 2>&1 || \
+	  { tail -n 20 $(SPARES_DIR)/picture.log; exit 1; }
+	grep "^spare_picture:" $(SPARES_DIR)/picture.log
+	test -s $(SPARES_PICTURE)
