@@ -148,3 +148,66 @@ The reader ran the timer on a five-cell netlist and on a routed lane, the spare 
      - medium
      - The file is renewed from the release 2.0 layouts (runs record-2.0-lane and record-2.0-top), after the run of d5a60f8 failed its record check on the top's moved figures.
      - The record check of release-2.0-final.
+
+Release 2.1 change plan
+-----------------------
+
+The plan of release 2.1 (run record of release 2.1, Plan of the change) was read against the requirements and the change request by a reader with no part in it, before the release run.
+The reader also read the interface note (Top registers, Pattern memory and sequencer), the specification's Spare cells section, the RTL, model and testbench patches, the change, the ECO script, its make rules and checks, the sign-off configuration and the trial layout of the plan.
+The @-nets and the cones of the new gates were traced in release 2.0's netlist and in the trial netlist with a small script and checked against the RTL over every input value.
+The two DEFs were compared with the change's own wire comparison, and the spare check was run on the trial DEF and on one altered copy of it.
+No layout, simulation or sign-off was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The change moves 13 masks (M1 to M7, V1 to V6), and six of them (M5, M6, M7, V4, V5, V6) have no stated need. The wire comparison of the trial DEFs shows that the new connections themselves climb. net8853 (~finish) was a 0.2 um M2 hop between remap8931 and remap8932 and now runs to the AOI21 over M5, M6 and M7, net3034 (~rst_n) was routed on M2 to M4 and now reaches M7, eco2_seq_done reaches M6, and eco2_done_next and eco2_status_bit24 reach M5. Before the change only _02123_ and net4136 reached M6 or M7, two nets and not three. So these layers change because the ECO lets the router use M2 to M7 for the new branches, not because a whole reroute forces it, and the ECO notes of ``signoff help closing`` describe how whole masks are held (held nets made special, the changed nets routed, the result spliced back). The flop choice adds two 35 um links to the seq_done loop (the AOI21 in leg_column_0_0 to the flop in leg_column_0_1, and back through the inverter to the OAI21), although group leg_column_0_0's own flop has an ungated core_clk leaf (clkbuf_leaf_46__03359_) 2.5 um away and a chain pair within 1.4 um.
+     - high
+     - The loop was kept in one group as proposed (trial eco2-loop, flop in leg_column_0_0 on leaf clknet_leaf_46__03359_): the router then moved the wires of a neighbouring net (_09174_, a jog on M2 and M3), which the rewiring check now fails, so the flop stays in leg_column_0_1, where the two 35 um links meet setup by 393 ps and hold by 76 ps. Three attempts to keep the change below M5 failed: the routing layers narrowed to M2 to M4 (trial eco2-narrow, 32,326 router faults on the wires that other nets keep above M4), no global routing capacity above M4 (trial eco2-capacity, the new routes still reached M7) and the detailed router's top layer set to M4 (trial eco2-top, 32,666 faults). The splice method of the closing notes was not tried. The record of release 2.1 names every changed layer with its cause, and the change's masks stay an open item.
+     - open: M1 to M7 and V1 to V6 change (wire comparison of run release-2.1, ``wires.txt``)
+   * - E2
+     - The frozen check holds nothing that the change could break, and the supply grid is held by no check of the release run. ``layers`` lists V7, M8, V8 and M9, which the ECO's routing layers (signals on M2 to M7) cannot reach, and leaves out V9 and Pad. Release 2.0's DEF has supply shapes on M1 to M7 and their vias, which no ``keep`` item and no listed layer covers, and the wire comparison of ``make eco2`` writes special_nets_changed but exits 0 whatever it finds. A router that moved one strap via on V4 would pass the frozen check and the wire comparison, and only a change that broke the grid would show in the grid, IR-drop or DRC checks. The goal nets_rerouted (at most 17) holds the count of rewired nets, not the predicted list.
+     - medium
+     - The wire comparison fails on any changed special net and on any rewired net outside the list of nets whose pins the change moved, and it ends ``make eco2``, so it runs in every release run. ``layers`` now lists V7, M8, V8, M9, V9 and Pad, every layer that the change does not need.
+     - ``make check-wires-eco2-cases`` (fails on a list without one net and on a moved supply wire); trial eco2-loop, which it failed on _09174_
+   * - E3
+     - The interface note gives the wrong edge at which seq_done reads 1. It says that a ``REG_READ`` of ``STATUS`` whose registers are sampled at E reads running 0 and seq_done 1. The decoder captures the read word at H+3 from the values held before that edge, so a read with its header at H = E-3 is sampled at E and returns running 1 and seq_done 0. The release 2.1 model ("it sees an end at E from H = E-2") and the testbench's aimed reads ("shows the changes made at edges before X") agree with the RTL, not with the note.
+     - medium
+     - The note now says that a read samples the registers at H+3 with the values held before that edge, so a read with H at E-2 or later reads running 0 and seq_done 1 together.
+     - ``test=sequencer``, reads sampled at E, E+1 and E+2 (run eco2-fn)
+   * - E4
+     - The spare check does not check the pins of a used spare. A copy of the trial DEF with the spare flop's clock pin moved back onto spare_leg_column_0_1_low passes every rule with the list of used spares, because a listed spare is only required to drive something. A listed gate with one input left on its tie net passes too. The clock case is caught by the equivalence (clock source) and by the shift test, and a scan enable left on the tie net by the shift test alone.
+     - low
+     - The check fails any input of a used spare that is still on its tie net.
+     - ``make check-spares-eco2-cases``, case clock_tied (the flop's clock moved back onto its tie net)
+   * - E5
+     - After the change the spare check prints a pass on its distance rule (9 of 9 kinds within 30 um, farthest 25.9 um), because it measures from every spare, the five used ones included. Its own lines on the remaining spares show the nearest free OAI21 54.2 um from clkbuf_1_0__f__03360_, the nearest free AOI21 37.5 um from u_decoder.register_word_q[6], the nearest free flop 36.8 um and the nearest free inverter 36.4 um from a logic cell. The specification's 30 um rule no longer holds for four kinds, and neither the run record nor the specification says so.
+     - low
+     - The run record of release 2.1 and the specification's Spare cells section give the cover left on the free spares. The check's distance rule still judges every spare, used ones included, and its remaining lines report the free ones.
+     - ``make check-spares-eco2`` (lines ``INFO remaining``)
+   * - E6
+     - The mapping table that the request asks for gives the clock leaf 1.0 um from the flop. The ECO script reuses its distance variable in the search for the chain pair, so the figure is the pair's summed distance. The leaf buffer is 3.2 um away (3.3 um in the scan join record).
+     - low
+     - The leaf's distance has a variable of its own. The mapping gives 3.3 um, as the scan join record does.
+     - ``mapping.tsv`` of run release-2.1
+   * - E7
+     - The trial folder of the plan holds no GDS, no wire comparison and no check logs, and its GDS log ends on a DEF units warning. The plan's list of changed layers, and the layout commit's statement that scan shift and the spare check passed, have no report behind them there. The wire comparison, run on the trial DEFs, also lists a layer named ")" on all 17 nets, because it splits the RECT offsets of a wire into tokens.
+     - low
+     - ``make eco2`` ran to its end, and every release 2.1 check ran on it before the release run (trial eco2-pre). The wire comparison skips the closing bracket of a RECT.
+     - trial eco2-pre
+
+Found sound in the same reading.
+Each gate of the change computes what its comment says.
+Each @-net has the stated function in release 2.0's netlist, checked over every value of its inputs: ~finish over its 5 flops, ~clear over 9, ~(address == STATUS) over 8, ~read_data[24] over 12, ~rst_n over 3 with the scan_mode bypass of the RTL's reset synchronizer, and the QN of data_word_q[24].
+In the trial netlist the spare flop's next state equals the RTL's over all 2^19 values of its inputs, with reset, a stop in the end cycle and a clear in the end cycle among them, and the D input of register_word_q[24] equals the RTL's read bit over all 2^13.
+The clock leaf reaches the clock mux through buffers alone, with the root of busy_drop_q and no clock gate.
+The flop joins chain 4 between two flops on its own leaf, with a scan enable net that is a buffer of scan_en, and the shift test takes the inversion from the chain's length and checks the sum of the lengths against the netlist's count of scan flops.
+Hold on the changed register inputs is met at FF in both modes by 27.2 ps or more, no cell moved or changed master, and only the 17 predicted nets and no special net changed in the trial.
+A wrong @-net of another function fails the sign-off's equivalence against the resynthesized netlist. A tap that differed from the RTL only with scan_mode at 1 would pass it, and the chosen reset tap has the RTL's bypass.

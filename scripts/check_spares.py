@@ -508,8 +508,12 @@ def main():
                      if len(design.nets[net]) > 1]
             if not loads:
                 faults.append(f"{name} drives nothing")
+            low = f"spare_{expected[name][0]}_low"
+            tied = [pin for pin in signal_pins(master, "INPUT") if design.pin_nets.get((name, pin), []) == [low]]
+            if tied:
+                faults.append(f"{name} has {', '.join(tied)} still on its tie net")
         verdict("used", not faults, f"{len(used) - len(faults)} of {len(used)} spares listed in {arguments.used} "
-                "drive the design" + (f", but {listing(faults, 5)}" if faults else ""))
+                "drive the design with no input left on the tie net" + (f", but {listing(faults, 5)}" if faults else ""))
 
     # SPARE PINS
     loose_inputs = []

@@ -307,12 +307,12 @@ reason = "scan chain wires between the lanes; in functional mode scan_en holds e
 # FROZEN RELEASE 2.0 LAYOUT
 # Release 2.1 joins spare cells of release 2.0's routed top in the metal
 # and via layers alone. The router routes each net whose pins change again
-# whole, and those nets reach M7, so M1 to M7 and V1 to V6 change. The
-# layers above, which hold the supply straps alone, are held here.
+# whole, on M2 to M7, so M1 to M7 and V1 to V6 change. The layers above,
+# which hold the supply straps and the pads alone, are held here.
 [frozen]
 start = "build/lowari_edc/final/lowari_edc.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_leg_column_0_1_flop_0"]
 reason = "the spare flop that holds seq_done_q leaves its group's tie net for the core_clk leaf clknet_leaf_40__03359_, so the clock tree gains this one sink and no cell"
 

@@ -8,7 +8,7 @@ ECO2_SIGNOFF_DIR := build/signoff/lowari_edc_eco2
 
 ECO2_OWN_CHECKS := check-scan-eco2 check-fourstate-eco2 flat-timing-eco2 clock-report-top-eco2 \
   schedule-report-eco2 check-outline-eco2 check-latency-eco2 check-bench-assertions-eco2 \
-  check-drc-table-pins-eco2 check-spares-eco2 check-spares-eco2-cases
+  check-drc-table-pins-eco2 check-spares-eco2 check-spares-eco2-cases check-wires-eco2-cases
 
 .PHONY: $(ECO2_OWN_CHECKS)
 
@@ -79,7 +79,8 @@ check-spares-eco2: $(ECO2_FINAL)/lowari_edc.gds
 	exit $$status
 
 # The check must fail when a used spare is left out of the list, on the
-# rule of the spare's pins, and without its list.
+# rule of the spare's pins, without its list, and when a used flop's clock
+# is still on its tie net.
 check-spares-eco2-cases: $(ECO2_FINAL)/lowari_edc.gds
 	mkdir -p $(ECO2_SPARES_DIR)/cases
 	@$(call eco2_spares_check,$(ECO2_FINAL)/used_spares.txt,$(ECO2_SPARES_DIR)/cases/base.log) || \
@@ -98,3 +99,41 @@ check-spares-eco2-cases: $(ECO2_FINAL)/lowari_edc.gds
 	    { echo "check_spares failed without $$spare, but not on its pins"; grep "^FAIL" $$log; exit 1; }; \
 	  echo "check_spares failed with $$spare left out of the list, as it must"; \
 	done < $(ECO2_FINAL)/used_spares.txt
+	python3 tests/cases/spares/used_case.py $(ECO2_FINAL)/lowari_edc.def $(ECO2_FINAL)/used_spares.txt \
+	  $(ECO2_SPARES_DIR)/cases/clock_tied.def
+	@if python3 scripts/check_spares.py --def $(ECO2_SPARES_DIR)/cases/clock_tied.def --plan flow/top/spare_plan.txt \
+	  $(addprefix --lef ,$(SPARES_TOP_LEFS)) --used $(ECO2_FINAL)/used_spares.txt > $(ECO2_SPARES_DIR)/cases/clock_tied.log 2>&1; then \
+	  echo "check_spares passed a used flop whose clock is still tied"; exit 1; fi; \
+	grep -q "^FAIL used:.*still on its tie net" $(ECO2_SPARES_DIR)/cases/clock_tied.log || \
+	  { echo "check_spares failed the tied clock, but not on the used spares"; grep "^FAIL" $(ECO2_SPARES_DIR)/cases/clock_tied.log; exit 1; }; \
+	echo "check_spares failed a used flop whose clock is still tied, as it must"
+
+# REWIRED NETS
+# Only the nets whose pins the change moved may differ from release 2.0's
+# layout, and no special net. The check must fail on a list without one of
+# those nets and on a copy of the layout with one supply wire moved.
+check-wires-eco2-cases: $(ECO2_FINAL)/lowari_edc.gds
+	rm -rf $(ECO2_CHECK_DIR)/wires && mkdir -p $(ECO2_CHECK_DIR)/wires
+	python3 tests/cases/wires/make_cases.py $(ECO2_FINAL)/lowari_edc.def $(ECO2_FINAL)/touched_nets.txt $(ECO2_CHECK_DIR)/wires
+	@if python3 flow/eco2/wire_diff.py --start $(TOP_BUILD)/final/lowari_edc.def --final $(ECO2_FINAL)/lowari_edc.def \
+	  --touched $(ECO2_CHECK_DIR)/wires/touched_short.txt --out $(ECO2_CHECK_DIR)/wires/short.txt > $(ECO2_CHECK_DIR)/wires/short.log; then \
+	  echo "wire_diff passed a list without a touched net"; exit 1; fi; \
+	grep -q "^FAIL others:" $(ECO2_CHECK_DIR)/wires/short.log || { echo "wire_diff failed the short list for another reason"; exit 1; }; \
+	echo "wire_diff failed a list without a touched net, as it must"
+	@if python3 flow/eco2/wire_diff.py --start $(TOP_BUILD)/final/lowari_edc.def --final $(ECO2_CHECK_DIR)/wires/strap_moved.def \
+	  --touched $(ECO2_FINAL)/touched_nets.txt --out $(ECO2_CHECK_DIR)/wires/strap.txt > $(ECO2_CHECK_DIR)/wires/strap.log; then \
+	  echo "wire_diff passed a moved supply wire"; exit 1; fi; \
+	grep -q "^FAIL special:" $(ECO2_CHECK_DIR)/wires/strap.log || { echo "wire_diff failed the moved strap for another reason"; exit 1; }; \
+	echo "wire_diff failed a moved supply wire, as it must"
+
+# PICTURE OF THE CHANGE
+# Release 2.1's top around the change, with every spare group ringed, the
+# spares that the change used marked and the nets that it routed drawn.
+ECO2_PICTURE := runs/img/lowari_edc_eco2_change.png
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_FINAL)/lowari_edc.gds
+	$(MAKE) --no-print-directory spare-picture SPARES_TOP_DEF=$(ECO2_FINAL)/lowari_edc.def SPARES_PICTURE=$(ECO2_PICTURE) \
+	  SPARES_DIR=$(ECO2_CHECK_DIR)/picture SPARES_PICTURE_RESOLUTION=0.04 PICTURE_AREA="8 72 48 156" \
+	  PICTURE_INSTANCES="$$(tr '\n' ' ' < $(ECO2_FINAL)/used_spares.txt)" \
+	  PICTURE_NETS="$$(tr '\n' ' ' < $(ECO2_FINAL)/touched_nets.txt)" \
+	  PICTURE_LEGEND="10 152"

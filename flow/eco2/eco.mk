@@ -99,7 +99,7 @@ $(ECO2_FINAL)/lowari_edc.gds: $(ECO2_LAYOUT_STAMP) $(ECO2_BUILD)/cone/registers.
 	  --gds $(TOP_STREAM_GDS) --allow-empty '^fakeram' --out $@ > $(ECO2_FINAL)/gds.log 2>&1 || \
 	  { rm -f $@; tail -n 20 $(ECO2_FINAL)/gds.log; exit 1; }
 	python3 flow/eco2/wire_diff.py --start $(TOP_BUILD)/final/lowari_edc.def --final $(ECO2_FINAL)/lowari_edc.def \
-	  --out $(ECO2_FINAL)/wires.txt
+	  --touched $(ECO2_FINAL)/touched_nets.txt --out $(ECO2_FINAL)/wires.txt
 	cat $(ECO2_FINAL)/mapping.tsv $(ECO2_FINAL)/summary.txt
 
 $(ECO2_FINAL)/lowari_edc.def $(ECO2_FINAL)/lowari_edc.v $(ECO2_FINAL)/lowari_edc.odb: $(ECO2_FINAL)/lowari_edc.gds

@@ -199,6 +199,9 @@ proc nearest_spare {kind point} {
   return $best
 }
 
+# The flop goes nearest the mean place of every release 2.0 cell that the
+# change joins. With the flop in the group nearest its next state's cells
+# alone (leg_column_0_0), the router moved a neighbouring net's wires.
 set all_points {}
 foreach gate $gates {
   lappend all_points {*}[anchors [lindex $gate 3]]
@@ -269,6 +272,10 @@ proc move_pin {iterm net} {
   }
 }
 
+# The touched nets are routed on every signal layer. Narrowing the layers
+# to M2 to M4 for the change left the detailed router with over 32,000
+# faults on the wires that other nets keep above M4, and a global route
+# with no capacity above M4 did not keep the new routes below it.
 global_route -start_incremental
 
 # GATES
@@ -337,6 +344,7 @@ foreach gate $gates {
   if {$best_leaf eq ""} {
     error "eco2: no ungated core_clk leaf was found for $name"
   }
+  set leaf_distance $best_distance
   move_pin [find_iterm $flop CLK] $best_leaf
 
   set best_pair ""
@@ -471,7 +479,7 @@ foreach gate $gates {
   puts $mapping [format "%s\t%s\t%s\t%s\t%s\t%s\t%.1f" $name $kind $function [$inst getName] $group $far_cell $far]
 }
 puts $mapping [format "clock\tleaf\tcore_clk leaf %s\t%s\t%s\t%s\t%.1f" [$best_leaf getName] [$changed_flop getName] - \
-  [lindex [lmap t [$best_leaf getITerms] {if {[$t isOutputSignal]} {[$t getInst] getName} else continue}] 0] $best_distance]
+  [lindex [lmap t [$best_leaf getITerms] {if {[$t isOutputSignal]} {[$t getInst] getName} else continue}] 0] $leaf_distance]
 close $mapping
 
 # ROUTE
@@ -486,6 +494,7 @@ foreach name $touched_names {
 }
 global_route -end_incremental
 detailed_route -output_drc $out_dir/drc_route.rpt -verbose 0
+
 
 set violations [router_violations $out_dir/drc_final.rpt]
 if {$violations > 0} {

@@ -40,7 +40,7 @@ def layers_of(shapes):
     for layer, rest in shapes:
         used.add(layer)
         for token in rest.split():
-            if not token.startswith("(") and not re.fullmatch(r"-?\d+|\*|RECT|MASK|\d", token):
+            if not token.startswith("(") and not re.fullmatch(r"-?\d+|\*|\)|RECT|MASK|\d", token):
                 used.add(token)
     return used
 
@@ -50,6 +50,7 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--touched", help="the nets whose pins the change moved, one a line; any other rewired net fails")
     arguments = parser.parse_args()
 
     start = sections(arguments.start, "NETS")
@@ -80,6 +81,25 @@ def main():
             out.write(f"special {name}\n")
     print(f"wire_diff: {len(changed)} nets rewired on {' '.join(sorted(layers))}; {len(special)} special nets changed")
 
+    # Only the nets whose pins the change moved may differ, and no special
+    # net, the supply grid among them.
+    failed = False
+    if special:
+        print(f"FAIL special: {len(special)} special nets changed: {' '.join(special[:5])}")
+        failed = True
+    if arguments.touched:
+        with open(arguments.touched) as source:
+            touched = {line.strip() for line in source if line.strip()}
+        others = [name for name in changed if name not in touched]
+        if others:
+            print(f"FAIL others: {len(others)} nets rewired that the change did not touch: {' '.join(others[:5])}")
+            failed = True
+        else:
+            print(f"PASS others: every rewired net is one of the {len(touched)} that the change touched")
+    if not failed:
+        print("PASS special: no special net changed")
+    return 1 if failed else 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
