@@ -8,6 +8,32 @@ These notes give what the chip team needs to place, feed, clock, reset, time and
 Unless a figure names another source, it comes from run views-1, which built every view with ``make views`` from the final layouts of the lane (lane-signoff-7, commit 13c8aed, GDS SHA-256 6bcffe783beebb09) and of the top (top-route-9, commit 9d2083f, GDS SHA-256 7404600c70eef6d9).
 The top is not signed off: in release 1.1 its whole sign-off run top-signoff-7 gave SIGNOFF OPEN, with DRC open on the tables' pin markers (see Known limits).
 
+Release 2.1
+-----------
+
+Release 2.1 adds ``STATUS[24]`` seq_done (interface note, Top registers) to release 2.0's routed top in the metal and via layers alone, from spare cells of the top (run record of release 2.1).
+Nothing changes for the chip at the pins or the outline, and the lanes are release 2.0's, with their GDS (b54326f34f648f49), netlist and views.
+The top's GDS, netlists, Liberty views, SPEF and stand-alone constraints are new; its abstract is not, since the change moves no pin and its wires lie under the abstract's obstructions (the LEF's SHA-256 is cff3f44c816f59e3 in both releases).
+``make views`` builds release 2.1's top views from the database of ``make eco2``, and the lane's as before. Run views-2.1 built the top's from release 2.1's layout (GDS SHA-256 5a6979950d5b3a6e), and the abstract and keep-out checks passed.
+
+.. list-table:: Release 2.1 top views (run views-2.1, MB and SHA-256)
+   :header-rows: 1
+
+   * - View
+     - Top
+   * - GDS
+     - 68.3, 5a6979950d5b3a6e
+   * - LEF
+     - 0.08, cff3f44c816f59e3 (release 2.0's)
+   * - Liberty SS, TT, FF
+     - 1.5 each: 00cabb64c0ed1eaf, a8063c855c5e67f1, 6358ee1bd1cdbad1
+   * - Netlists (plain, with supplies)
+     - 1.9, 5.8: 5500216bfe31fa83, 4ff1171e4902ced5
+   * - SPEF
+     - 28.8, 1914cedae369e11a
+
+The change joins one spare flop to top scan chain 4, so that chain holds one flop more than in release 2.0 (351 in the top's segment), and five spare cells now drive logic, so a netlist comparison at the chip finds them connected.
+
 Release 2.0
 -----------
 
@@ -300,7 +326,7 @@ Hand-off views
 --------------
 
 ``make views`` writes both levels' views under ``build/handoff/edc_lane`` and ``build/handoff/lowari_edc`` (``make views-lane`` and ``make views-top`` write one level), each with a ``MANIFEST`` that names the database they came from and each file's size and SHA-256.
-From release 1.2 on, the top's views are written from the ECO's database, as above.
+From release 1.2 on, the top's views are written from the ECO's database, as above, and from release 2.1 on from the database of release 2.1's metal-only change.
 Every view comes from the final databases alone. The top's timing reads each lane through the routed lane's own models, which come from the lane's final database.
 The liberty, abstract and netlist are written by the layout tool, one corner a session; from release 2.0 on, the parasitics, and the timing models written on them, come from OpenRCX, extracted as the sign-off extracts them.
 

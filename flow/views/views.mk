@@ -6,7 +6,8 @@
 .PHONY: views views-lane views-top check-views-lef-cases check-views-gds-cases
 
 VIEWS_DIR ?= build/handoff
-VIEW_TOP_FINAL := $(TOP_BUILD)/final
+# From release 2.1 the top's views come from release 2.1's database.
+VIEW_TOP_FINAL := $(ECO2_FINAL)
 VIEW_THREADS ?= 4
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
