@@ -130,10 +130,15 @@ check-wires-eco2-cases: $(ECO2_FINAL)/lowari_edc.gds
 # Release 2.1's top around the change, with every spare group ringed, the
 # spares that the change used marked and the nets that it routed drawn.
 ECO2_PICTURE := runs/img/lowari_edc_eco2_change.png
-.PHONY: eco2-picture
+.PHONY: eco2-picture eco2-gds-picture
+eco2-gds-picture: runs/img/lowari_edc_eco2_gds.png
 eco2-picture: $(ECO2_FINAL)/lowari_edc.gds
 	$(MAKE) --no-print-directory spare-picture SPARES_TOP_DEF=$(ECO2_FINAL)/lowari_edc.def SPARES_PICTURE=$(ECO2_PICTURE) \
 	  SPARES_DIR=$(ECO2_CHECK_DIR)/picture SPARES_PICTURE_RESOLUTION=0.04 PICTURE_AREA="8 72 48 156" \
 	  PICTURE_INSTANCES="$$(tr '\n' ' ' < $(ECO2_FINAL)/used_spares.txt)" \
 	  PICTURE_NETS="$$(tr '\n' ' ' < $(ECO2_FINAL)/touched_nets.txt)" \
 	  PICTURE_LEGEND="10 152"
+
+# PICTURE OF THE GDS
+runs/img/lowari_edc_eco2_gds.png: flow/gds_picture.py $(ECO2_FINAL)/lowari_edc.gds
+	$(PYTHON_EXE) flow/gds_picture.py --gds $(ECO2_FINAL)/lowari_edc.gds --width 1800 --show 20 30 40 50 60 70 --out $@
