@@ -384,6 +384,7 @@ A spare flop joins the design in a metal-only change as follows.
 
 A spare check reads the final database of each level and fails when a spare is missing from its grid point, has an input that is not on its group's tie net, or drives anything, and when a placed logic cell is farther than 30 um from every spare of one kind.
 It reports the count by kind and, for each kind, the largest distance from a placed logic cell to the nearest spare, in a straight line and along x and y.
+After a metal-only change the check also takes the list of spares that the change used: each of them must drive the design with no input left on its tie net, every other spare must still sit on its tie net and drive nothing, and the free spares of each kind are reported with the farthest logic cell from them.
 
 Reach of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -698,6 +698,106 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - 0
      - 1,044 (M4.W.3, tool row)
      - 2,391
+   * - eco2-pre
+     - release 2.1 top
+     - 3e562cc and later, working tree
+     - make eco2 and every release 2.1 check; whole sign-off
+     - +33.2 (sign-off)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 1,044 (M4.W.3, tool row)
+     - 2,391
+   * - eco2-loop
+     - release 2.1 top
+     - working tree
+     - make eco2, flop in leg_column_0_0; failed the rewiring check (18 nets)
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - eco2-narrow
+     - release 2.1 top
+     - working tree
+     - make eco2, routing layers M2 to M4; failed, 32,326 router faults
+     -
+     -
+     -
+     -
+     - 32,326 (router)
+     -
+   * - eco2-capacity
+     - release 2.1 top
+     - working tree
+     - make eco2, no global capacity above M4; new routes reached M7
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+   * - eco2-top
+     - release 2.1 top
+     - working tree
+     - make eco2, detailed router top layer M4; failed, 32,666 router faults
+     -
+     -
+     -
+     -
+     - 32,666 (router)
+     -
+   * - mut-lane-a
+     - lane
+     - d91ff30
+     - sign-off mutants at patience 6, other runs beside it
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco2-fn
+     - release 2.1 top
+     - 6108c7d, working tree
+     - sign-off design, bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - record-eco2
+     - release 2.1 top
+     - 2a1ce5e, working tree
+     - sign-off with --record
+     - +33.2
+     - 0
+     - +12.0
+     - 0
+     -
+     - 2,391
+   * - views-2.1
+     - release 2.1 top
+     - 3e562cc layout
+     - make views-top
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-2.1
+     - lane, release 2.0 and 2.1 tops
+     - fa09e73 (clean clone)
+     - make signoff, the release run of release 2.1
+     - +51.1 (lane), +33.3 (2.0 top), +33.2 (2.1 top), sign-off
+     - 0
+     - +9.5, +12.0, +12.0 (FF)
+     - 0
+     - 1,044 on each top (M4.W.3, tool row)
+     - 2,391
 
 Records, in the order of the runs:
 
@@ -719,3 +819,4 @@ Records, in the order of the runs:
 * Release 1.2
 * Release 2.0
 * Release 2.0, the release run
+* Release 2.1: sticky end-of-playback flag in the metal layers
