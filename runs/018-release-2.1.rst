@@ -214,3 +214,9 @@ Layers that changed, each a mask: M1 to M7 and V1 to V6 (``wires.txt`` of the ru
 M1 to M4 and V1 to V3 are needed by the new routes and by the pins of the spare cells.
 M5 to M7 and V4 to V6 change only because the router routes each touched net again whole and climbs where it finds room (Trials).
 The supply grid and every layer above M7 are unchanged, and the router moved no other net.
+
+After the release run
+---------------------
+
+The commit after the record makes the change stop before any pin is moved when a gate's kind has no free spare within the spare plan's 30 um of the cells that it joins, and ``make eco2-reach-case`` shows it stopping with a reach of 5 um ("no free spare of kind flop within 5 um of (32.0, 117.7), the nearest is spare_leg_column_0_1_flop_0 at 13.9 um").
+``make eco2`` of that commit gave the release's GDS again (5a6979950d5b3a6e).

@@ -8,7 +8,7 @@ ECO2_SIGNOFF_DIR := build/signoff/lowari_edc_eco2
 
 ECO2_OWN_CHECKS := check-scan-eco2 check-fourstate-eco2 flat-timing-eco2 clock-report-top-eco2 \
   schedule-report-eco2 check-outline-eco2 check-latency-eco2 check-bench-assertions-eco2 \
-  check-drc-table-pins-eco2 check-spares-eco2 check-spares-eco2-cases check-wires-eco2-cases
+  check-drc-table-pins-eco2 check-spares-eco2 check-spares-eco2-cases check-wires-eco2-cases eco2-reach-case
 
 .PHONY: $(ECO2_OWN_CHECKS)
 

@@ -79,7 +79,8 @@ ECO2_START_DB := $(TOP_BUILD)/final/lowari_edc.odb
 ECO2_CHANGE := flow/eco2/change.txt
 ECO2_CHANGE_REGISTERS := u_decoder.register_word_q[24]$$_DFF_P_ u_registers.seq_done_q$$_SDFF_PP0_
 ECO2_CLOCK_REFERENCE := u_registers.busy_drop_q$$_SDFF_PP0_
-ECO2_LAYOUT_STAMP := $(call eco2_stamp,layout,flow/eco2/metal_eco.tcl flow/eco2/wire_diff.py $(ECO2_CHANGE) flow/openrcx.tcl flow/rcx.tcl $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS) $(ECO2_CLOCK_REFERENCE))
+ECO2_REACH = $(shell awk '$$1 == "limit" {print $$2}' flow/top/spare_plan.txt)
+ECO2_LAYOUT_STAMP := $(call eco2_stamp,layout,flow/eco2/metal_eco.tcl flow/eco2/wire_diff.py $(ECO2_CHANGE) flow/top/spare_plan.txt flow/openrcx.tcl flow/rcx.tcl $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS) $(ECO2_CLOCK_REFERENCE) $(ECO2_REACH))
 ECO2_FINAL := $(ECO2_BUILD)/final
 
 .PHONY: eco2 eco2-layout
@@ -93,7 +94,7 @@ $(ECO2_FINAL)/lowari_edc.gds: $(ECO2_LAYOUT_STAMP) $(ECO2_BUILD)/cone/registers.
 	$(call layout,flow/eco2/metal_eco.tcl,$(ECO2_FINAL)/eco.log,THREADS=$(THREADS) TOP_BUILD=$(ECO2_BUILD) \
 	  LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_FF=$(TOP_LANE_LIB_FF) \
 	  ECO_OUT=$(ECO2_FINAL) ECO_START_DB=$(ECO2_START_DB) ECO_CHANGE=$(ECO2_CHANGE) \
-	  ECO_CLOCK_REFERENCE='$(ECO2_CLOCK_REFERENCE)' ECO_START_CHAINS=$(TOP_BUILD)/place/scan_chains.txt)
+	  ECO_CLOCK_REFERENCE='$(ECO2_CLOCK_REFERENCE)' ECO_START_CHAINS=$(TOP_BUILD)/place/scan_chains.txt ECO_REACH=$(ECO2_REACH))
 	python3 $(TOP_FLOW)/gds.py --def $(ECO2_FINAL)/lowari_edc.def --top lowari_edc \
 	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef $(TOP_STREAM_LEFS) \
 	  --gds $(TOP_STREAM_GDS) --allow-empty '^fakeram' --out $@ > $(ECO2_FINAL)/gds.log 2>&1 || \
@@ -103,3 +104,18 @@ $(ECO2_FINAL)/lowari_edc.gds: $(ECO2_LAYOUT_STAMP) $(ECO2_BUILD)/cone/registers.
 	cat $(ECO2_FINAL)/mapping.tsv $(ECO2_FINAL)/summary.txt
 
 $(ECO2_FINAL)/lowari_edc.def $(ECO2_FINAL)/lowari_edc.v $(ECO2_FINAL)/lowari_edc.odb: $(ECO2_FINAL)/lowari_edc.gds
+
+# The change must stop before any pin is moved when a gate's kind has no
+# free spare within reach: here with a reach of 5 um, which no spare of the
+# change meets.
+.PHONY: eco2-reach-case
+eco2-reach-case: $(ECO2_BUILD)/cone/registers.txt $(ECO2_START_DB)
+	rm -rf $(ECO2_BUILD)/reach_case && mkdir -p $(ECO2_BUILD)/reach_case
+	@if THREADS=$(THREADS) TOP_BUILD=$(ECO2_BUILD) LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_FF=$(TOP_LANE_LIB_FF) \
+	  ECO_OUT=$(ECO2_BUILD)/reach_case ECO_START_DB=$(ECO2_START_DB) ECO_CHANGE=$(ECO2_CHANGE) \
+	  ECO_CLOCK_REFERENCE='$(ECO2_CLOCK_REFERENCE)' ECO_START_CHAINS=$(TOP_BUILD)/place/scan_chains.txt ECO_REACH=5 \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR_SCRIPT_RUN) flow/eco2/metal_eco.tcl > $(ECO2_BUILD)/reach_case/eco.log 2>&1; then \
+	  echo "eco2: the change went on with a reach of 5 um"; exit 1; fi
+	@grep -m 1 "no free spare of kind .* within 5 um" $(ECO2_BUILD)/reach_case/eco.log || \
+	  { echo "eco2: the change failed with a reach of 5 um, but not on its reach"; tail -n 5 $(ECO2_BUILD)/reach_case/eco.log; exit 1; }
+	@echo "eco2: the change stopped on its reach, as it must"

@@ -157,7 +157,8 @@ if {[dict size $spares] == 0} {
 
 # CHOICE OF SPARES
 # Each gate takes the free spare of its kind nearest the start layout's
-# cells that it joins. The flop comes first, nearest all the cells that
+# cells that it joins, within the spare plan's limit of them, or the change
+# stops before any pin is moved. The flop comes first, nearest all the cells that
 # the change joins, and the other gates count it among theirs.
 proc anchors {pins} {
   set points {}
@@ -194,6 +195,10 @@ proc nearest_spare {kind point} {
       set best $inst
       set best_distance $d
     }
+  }
+  if {$best_distance > $::env(ECO_REACH)} {
+    error [format "eco2: no free spare of kind %s within %s um of (%.1f, %.1f), the nearest is %s at %.1f um; no cell was changed" \
+      $kind $::env(ECO_REACH) {*}$point [$best getName] $best_distance]
   }
   dict set spares $kind [lsearch -all -inline -not -exact [dict get $spares $kind] $best]
   return $best
