@@ -300,6 +300,7 @@ include flow/spares.mk
 include flow/eco2/eco.mk
 include flow/eco2/checks.mk
 include flow/eco2/mutants.mk
+include flow/eco3/eco.mk
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlists, SPEF and stand-alone constraints of both

@@ -80,7 +80,7 @@ ECO2_CHANGE := flow/eco2/change.txt
 ECO2_CHANGE_REGISTERS := u_decoder.register_word_q[24]$$_DFF_P_ u_registers.seq_done_q$$_SDFF_PP0_
 ECO2_CLOCK_REFERENCE := u_registers.busy_drop_q$$_SDFF_PP0_
 ECO2_REACH = $(shell awk '$$1 == "limit" {print $$2}' flow/top/spare_plan.txt)
-ECO2_LAYOUT_STAMP := $(call eco2_stamp,layout,flow/eco2/metal_eco.tcl flow/eco2/wire_diff.py $(ECO2_CHANGE) flow/top/spare_plan.txt flow/openrcx.tcl flow/rcx.tcl $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS) $(ECO2_CLOCK_REFERENCE) $(ECO2_REACH))
+ECO2_LAYOUT_STAMP := $(call eco2_stamp,layout,flow/eco2/metal_eco.tcl flow/eco2/change_reports.tcl flow/eco2/wire_diff.py $(ECO2_CHANGE) flow/top/spare_plan.txt flow/openrcx.tcl flow/rcx.tcl $(LAYOUT_HOOKS) $(TOP_SETTINGS) $(TOP_SDC),$(THREADS) $(ECO2_CLOCK_REFERENCE) $(ECO2_REACH))
 ECO2_FINAL := $(ECO2_BUILD)/final
 
 .PHONY: eco2 eco2-layout

@@ -32,15 +32,12 @@ source $rc_script
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 source $project_dir/flow/openrcx.tcl
+source $project_dir/flow/eco2/change_reports.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 proc db_name {name} {
   string map {\\ {}} $name
-}
-
-proc sta_name {name} {
-  string map {[ \\[ ] \\]} $name
 }
 
 proc find_inst {name} {
@@ -76,12 +73,24 @@ proc distance {a b} {
 # start layout.
 set gates {}
 set rewires {}
+set forced_groups [dict create]
 set source [open $::env(ECO_CHANGE)]
 foreach line [split [read $source] "\n"] {
   set line [string trim [regsub {#.*$} $line {}]]
   if {$line eq ""} continue
   set fields [regexp -all -inline {\S+} $line]
   set kind [lindex $fields 0]
+  if {$kind eq "layers"} {
+    set budget_layers [lrange $fields 1 end]
+    continue
+  }
+  if {$kind eq "group"} {
+    if {[llength $fields] != 3} {
+      error "eco2: line not read in the change: $line"
+    }
+    dict set forced_groups [lindex $fields 1] [lindex $fields 2]
+    continue
+  }
   if {$kind eq "rewire"} {
     if {[llength $fields] != 3} {
       error "eco2: line not read in the change: $line"
@@ -182,7 +191,7 @@ proc mean_point {points} {
   list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
 }
 
-proc nearest_spare {kind point} {
+proc nearest_spare {kind point {group ""}} {
   global spares
   if {![dict exists $spares $kind] || [llength [dict get $spares $kind]] == 0} {
     error "eco2: no free spare of kind $kind is left"
@@ -190,11 +199,15 @@ proc nearest_spare {kind point} {
   set best ""
   set best_distance Inf
   foreach inst [dict get $spares $kind] {
+    if {$group ne "" && ![string match ${group}_${kind}_* [$inst getName]]} continue
     set d [distance [center $inst] $point]
     if {$d < $best_distance} {
       set best $inst
       set best_distance $d
     }
+  }
+  if {$best eq ""} {
+    error "eco2: no free spare of kind $kind is left in $group"
   }
   if {$best_distance > $::env(ECO_REACH)} {
     error [format "eco2: no free spare of kind %s within %s um of (%.1f, %.1f), the nearest is %s at %.1f um; no cell was changed" \
@@ -220,7 +233,7 @@ foreach gate $gates {
   lassign $gate kind name function pins
   if {$kind ne "flop"} continue
   set flop_point [mean_point $all_points]
-  dict set chosen $name [nearest_spare $kind $flop_point]
+  dict set chosen $name [nearest_spare $kind $flop_point [expr {[dict exists $forced_groups $name] ? [dict get $forced_groups $name] : ""}]]
 }
 foreach gate $gates {
   lassign $gate kind name function pins
@@ -242,7 +255,7 @@ foreach gate $gates {
   if {[llength $points] == 0} {
     error "eco2: gate $name joins no cell of the start layout or the flop"
   }
-  dict set chosen $name [nearest_spare $kind [mean_point $points]]
+  dict set chosen $name [nearest_spare $kind [mean_point $points] [expr {[dict exists $forced_groups $name] ? [dict get $forced_groups $name] : ""}]]
 }
 
 # NETS TOUCHED
@@ -487,10 +500,38 @@ puts $mapping [format "clock\tleaf\tcore_clk leaf %s\t%s\t%s\t%s\t%.1f" [$best_l
   [lindex [lmap t [$best_leaf getITerms] {if {[$t isOutputSignal]} {[$t getInst] getName} else continue}] 0] $leaf_distance]
 close $mapping
 
+# Every register input whose fan-in the change altered: the spare flop's
+# data and scan inputs, the scan input after it and the flops that the
+# rewired pins feed.
+set endpoints [list [$changed_flop getName]/D [$changed_flop getName]/SI [$chain_later getName]/SI]
+foreach {old_pin net_name} [join $rewires] {
+  set slash [string last / $old_pin]
+  set inst [find_inst [string range $old_pin 0 [expr {$slash - 1}]]]
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend endpoints [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+
+# HELD WIRES
+# A change whose wires are routed with every other wire held stops here,
+# with the edited design and its lists.
+set touched_names [lsort [dict keys $touched]]
+set listing [open $out_dir/endpoints.txt w]
+puts $listing [join $endpoints "\n"]
+close $listing
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"} {
+  set listing [open $out_dir/touched_nets.txt w]
+  puts $listing [join $touched_names "\n"]
+  close $listing
+  write_def $out_dir/edited.def
+  exit 0
+}
+
 # ROUTE
 # Only the touched nets lose their wires, and the router's incremental
 # mode routes them again around every other wire.
-set touched_names [lsort [dict keys $touched]]
 foreach name $touched_names {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -528,55 +569,4 @@ close $listing
 
 # REPORTS ON THE SIGN-OFF'S EXTRACTION
 read_spef [openrcx_spef $out_dir/$design_top.def $out_dir/$design_top.spef]
-# Every register input whose fan-in the change altered: the spare flop's
-# data and scan inputs, the scan input after it and the flops that the
-# rewired pins feed.
-set endpoints [list [$changed_flop getName]/D [$changed_flop getName]/SI [$chain_later getName]/SI]
-foreach {old_pin net_name} [join $rewires] {
-  set slash [string last / $old_pin]
-  set inst [find_inst [string range $old_pin 0 [expr {$slash - 1}]]]
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend endpoints [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-  }
-}
-set change_report $out_dir/change_timing.txt
-file delete $change_report
-set table [open $out_dir/change_slack.tsv w]
-puts $table "endpoint\tscene\tsetup_ps\thold_ps"
-foreach endpoint $endpoints {
-  foreach mode {func shift} {
-    foreach corner $corners {
-      set scene ${mode}_$corner
-      set figures {}
-      foreach kind {max min} {
-        set ends [find_timing_paths -to [get_pins [sta_name $endpoint]] -path_delay $kind -scene $scene]
-        lappend figures [expr {[llength $ends] > 0 ? [format %.1f [get_property [lindex $ends 0] slack]] : "unconstrained"}]
-        report_checks -to [get_pins [sta_name $endpoint]] -path_delay $kind -scene $scene -format full_clock_expanded -digits 1 >> $change_report
-      }
-      puts $table "$endpoint\t$scene\t[join $figures \t]"
-    }
-  }
-}
-close $table
-
-foreach mode {func shift} {
-  report_checks -path_delay max -scene ${mode}_SS -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out_dir/setup_paths_$mode.txt
-  foreach corner $corners {
-    report_checks -path_delay min -scene ${mode}_$corner -group_path_count 10 -format full_clock_expanded -digits 1 > $out_dir/hold_paths_${mode}_[string tolower $corner].txt
-  }
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
-
-set summary [open $out_dir/summary.txt w]
-foreach mode {func shift} {
-  puts $summary [format "${mode}_setup_wns_ps %.1f" [worst_slack -max -scene ${mode}_SS]]
-  foreach corner $corners {
-    puts $summary [format "${mode}_hold_wns_[string tolower $corner]_ps %.1f" [worst_slack -min -scene ${mode}_$corner]]
-  }
-}
-puts $summary "touched_nets [llength $touched_names]"
-puts $summary "router_violations $violations"
-puts $summary "antenna_violations $antennas"
-close $summary
+change_reports $out_dir $endpoints [llength $touched_names] $violations $antennas
