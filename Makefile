@@ -301,6 +301,7 @@ include flow/eco2/eco.mk
 include flow/eco2/checks.mk
 include flow/eco2/mutants.mk
 include flow/eco3/eco.mk
+include flow/eco3/checks.mk
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlists, SPEF and stand-alone constraints of both

@@ -28,7 +28,8 @@ $(call layout,flow/eco3/held_route.tcl,$(1)/route.log,THREADS=$(THREADS) TOP_BUI
   LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_FF=$(TOP_LANE_LIB_FF) ECO_OUT=$(1) ECO_SCRATCH=$(1)/scratch.def ECO_LAYERS="$(2)")
 python3 flow/eco3/held_route.py splice --edited $(1)/edited.def --routed $(1)/routed.def --plan $(1)/plan.json \
   --lef $(TOP_STREAM_LEFS) --report $(1)/splice.txt --out $(1)/spliced.def > $(1)/splice.log 2>&1 || \
-  { cat $(1)/splice.log; exit 1; }
+  { cat $(1)/splice.log; cat $(1)/route_status.txt; exit 1; }
+grep -qx ok $(1)/route_status.txt || { echo "eco3: the router $$(cat $(1)/route_status.txt)"; rm -f $(1)/spliced.def; exit 1; }
 endef
 
 .PHONY: eco3 eco3-layout eco3-budget-case

@@ -593,12 +593,14 @@ def pin_centre(geometry, pin):
 
 
 # PREPARE
-# The scratch design holds every untouched net as special shapes. A
-# touched net whose remaining wires keep to the budget goes on from them
-# (grow). One with wire outside the budget keeps its remaining wires as a
-# special net of its own with all but one kept pin, and the router joins
-# its new pins to that pin alone (anchor). A net without wires left is
-# routed whole (new).
+# The scratch design holds every untouched net as special wiring, and so
+# every touched net that only loses pins, with its remaining wires. A net
+# that gains pins and whose remaining wires keep to the budget goes on from
+# them (grow). One with wire outside the budget keeps its wires as a special
+# net of another name with its kept pins, and the router joins its new pins
+# to an IO pin laid on the kept wire nearest them (anchor), because a net
+# with wire above the router's top layer would be routed anew. A net with
+# no wire left is routed whole (new).
 def prepare(args):
     layers, vias, macros = load(args)
     start = read_def(args.start)
@@ -610,6 +612,7 @@ def prepare(args):
     blocks = {}
     special_blocks = []
     anchor_pins = []
+    removed_nets = set()
     for name in edited["net_order"]:
         net = edited["nets"][name]
         if name in touched or not net["statements"]:
@@ -630,7 +633,9 @@ def prepare(args):
         outside = [e for e in needed if not set(element_layers(e, geometry)) <= budget]
         if not needed:
             mode = "new"
-        elif outside and new_pins:
+        elif not new_pins:
+            mode = "held"
+        elif outside:
             mode = "anchor"
         else:
             mode = "grow"
@@ -667,11 +672,16 @@ def prepare(args):
                                f"        + FIXED ( {box[0]} {box[1]} ) N ;")
         elif mode == "grow":
             blocks[name] = net_text(net, needed, geometry)
+        elif mode == "held":
+            held = dict(net)
+            held["statements"] = [element_statement(e, geometry) for e in needed]
+            special_blocks.append(special_text(held, geometry))
+            removed_nets.add(name)
         else:
             blocks[name] = net_text(net, [], geometry)
         plan["nets"][name] = entry
     held_nets = {name for name in edited["net_order"] if name not in touched and edited["nets"][name]["statements"]}
-    text = add_special_nets(replace_nets(edited, blocks, removed=held_nets), special_blocks)
+    text = add_special_nets(replace_nets(edited, blocks, removed=held_nets | removed_nets), special_blocks)
     if anchor_pins:
         match = re.search(r"^PINS (\d+) ;\n", text, re.M)
         end = text.index("END PINS")
@@ -801,16 +811,22 @@ def splice(args):
     blocks = {}
     report = []
     totals = defaultdict(lambda: [0, 0])
+    total_length = 0.0
     for name, entry in plan["nets"].items():
         net = edited["nets"][name]
         needed = [ast.literal_eval(e) for e in entry["needed"]]
         removed = [ast.literal_eval(e) for e in entry["removed"]]
-        scratch = routed["nets"].get(name)
-        if scratch is None:
-            faults.append(f"{name}: not in the routed scratch design")
-            continue
-        route = net_elements(scratch)
-        if entry["mode"] == "anchor":
+        if entry["mode"] == "held":
+            route = []
+        else:
+            scratch = routed["nets"].get(name)
+            if scratch is None:
+                faults.append(f"{name}: not in the routed scratch design")
+                continue
+            route = net_elements(scratch)
+        if entry["mode"] == "held":
+            final = needed
+        elif entry["mode"] == "anchor":
             final = list(dict.fromkeys(split_at_joins(needed + [e for e in route if e not in needed], geometry)))
         else:
             final = route
@@ -832,7 +848,9 @@ def splice(args):
         opens = open_pins(final, net["connections"], geometry) if len(net["connections"]) > 1 else []
         for pin in opens:
             faults.append(f"{name}: pin {pin[0]}/{pin[1]} is left open")
-        report.append(f"net {name} {entry['mode']} added {len(added)} removed {len(dropped)}")
+        length = sum(abs(e[3][0] - e[4][0]) + abs(e[3][1] - e[4][1]) for e in added if e[0] == "segment") / geometry.dbu
+        report.append(f"net {name} {entry['mode']} added {len(added)} removed {len(dropped)} wire {length:.1f} um")
+        total_length += length
         blocks[name] = net_text(net, final, geometry)
     for fault in faults:
         print(f"held_route: {fault}")
@@ -840,6 +858,7 @@ def splice(args):
         out.write("\n".join(report) + "\n")
         for layer in sorted(totals, key=lambda l: list(layers).index(l) if l in layers else 99):
             out.write(f"layer {layer} added {totals[layer][0]} removed {totals[layer][1]}\n")
+        out.write(f"new_wire_um {total_length:.1f}\n")
         out.write(f"faults {len(faults)}\n")
     if faults:
         raise FlowError(f"{len(faults)} faults, so no design was written")

@@ -27,9 +27,20 @@ set bottom [lindex $routing 0]
 set top [lindex $routing end]
 
 # ROUTE
+# A route that the router gives up on is written as far as it got, so that
+# the splice names each net that it leaves open, and the stop is recorded.
+set status ok
 set_routing_layers -signal $bottom-$top
-global_route -critical_nets_percentage 0
-detailed_route -no_timing -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $out_dir/scratch_route.rpt -verbose 0
-set violations [router_violations $out_dir/scratch_check.rpt]
-puts "held_route: $violations markers in the scratch design, each to be judged on the spliced one"
+if {[catch {global_route -critical_nets_percentage 0} message]} {
+  set status "stopped in global routing: $message"
+} elseif {[catch {detailed_route -no_timing -bottom_routing_layer $bottom -top_routing_layer $top \
+                    -output_drc $out_dir/scratch_route.rpt -verbose 0} message]} {
+  set status "stopped in detailed routing: $message"
+} else {
+  set violations [router_violations $out_dir/scratch_check.rpt]
+  puts "held_route: $violations markers in the scratch design, each to be judged on the spliced one"
+}
+set listing [open $out_dir/route_status.txt w]
+puts $listing $status
+close $listing
 write_def $out_dir/routed.def
