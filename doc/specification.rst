@@ -490,6 +490,49 @@ Release 2.1 used five spares of the spine's groups leg_column_0_0 and leg_column
 Measured from the free spares alone, the farthest logic cell then lies 54.2 um from a free OAI21, 37.5 um from a free AOI21, 36.8 um from a free flop and 36.4 um from a free inverter, so for these kinds the 30 um limit no longer holds in the spine.
 The spare check still judges the limit over every spare, used ones included, and reports the free spares of each kind on lines of their own.
 
+Release 2.2 makes release 2.1's change again on release 2.0's routed top with the same five spares, so the cover of the free spares is release 2.1's (run release-2.2, ``make check-spares-eco3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Free spares at the top
+     - Farthest logic cell from a free spare
+   * - OAI21
+     - 37 of 39
+     - 54.2 um (``clkbuf_1_0__f__03360_``)
+   * - AOI21
+     - 38 of 39
+     - 37.5 um
+   * - Scan flop
+     - 38 of 39
+     - 36.8 um
+   * - Inverter
+     - 38 of 39
+     - 36.4 um
+   * - Buffer, NAND2, NOR2, XNOR2, mux
+     - 39 of 39 each
+     - 24.7 to 25.9 um
+
+So a next change that needs an OAI21, an AOI21, a flop or an inverter in the spine between y = 90 and 140 um must take it from a group farther off than 30 um.
+
+Procedure for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We make a metal-only change of the top as follows, as releases 2.1 and 2.2 did.
+
+1. Request to RTL: the change is written as a patch of the RTL, the model and the bench (``eco/*.patch``), and the patched sources are synthesized with the release's settings.
+   The proof of the release's netlist against the new one names the registers whose next state changes and the new ones (``make eco2-cone``).
+2. Mapping: the changed logic is written as gates of the spare kinds on nets that the routed top already has, in a change file (``flow/eco3/change.txt``), one line a gate with its pins.
+   Each gate must be checked over every input value against the RTL, and the nets that change pins are counted, for the sign-off's goal.
+   The script takes for each gate the free spare of its kind nearest the cells that it joins, within the 30 um limit, or stops before any pin moves.
+   A new flop takes the nearest ungated leaf of its domain and is cut into the nearest chain pair, and its clock arrival and chain place are recorded.
+3. Layer budget: the change file's ``layers`` line names the metal and via layers that may change, normally M1 to M4 and V1 to V3 (M1 and V1 because every pin is reached through them).
+4. Held-wire route (``make eco3``): every net that the change does not touch is held as special wiring, each touched net keeps its release wiring less the stubs to pins that left it, and the router adds only the branches, on the budget's layers.
+   The splice writes no design when a wire lies outside the budget, a kept wire is lost or a pin is left open, and names the net.
+5. Checks: the router check, the wiring and antenna checks, the held-wire check against the release's DEF, the spare check with the list of used spares, scan shift with the new chain record, four-state reset, flat timing, the clock and schedule reports, outline, latency and the bench assertions, each on the new layout.
+6. Sign-off: a configuration of its own that includes the locked limits, with ``files.synth`` the new netlist, ``[frozen]`` started at the release's routed DEF, keeping the base layers, ports, pins, pin order, outline, placement and clock tree (a new flop's sink under ``except``), and ``layers`` naming every layer outside the budget; and goals of 0 cells added, removed, resized and moved and at most the mapping's count of nets rerouted, written before the change runs.
+
 Targets that the project measures itself
 ----------------------------------------
 
