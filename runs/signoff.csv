@@ -56,3 +56,24 @@ lowari_edc_eco2,setup_slack_ns,0.033246
 lowari_edc_eco2,synth_cells,9398
 lowari_edc_eco2,timed_endpoints,13754
 lowari_edc_eco2,wire_length_um,199786
+lowari_edc_eco3,bench_latency_lane0_cycles,27
+lowari_edc_eco3,bench_latency_lane1_cycles,27
+lowari_edc_eco3,bench_latency_lane2_cycles,27
+lowari_edc_eco3,bench_latency_lane3_cycles,27
+lowari_edc_eco3,bench_symbols_per_lane_cycle,8
+lowari_edc_eco3,bench_workload_end_ns,6926
+lowari_edc_eco3,bench_workload_start_ns,2926
+lowari_edc_eco3,cell_area_um2,2390.54
+lowari_edc_eco3,core_area_um2,158946
+lowari_edc_eco3,die_area_um2,161749
+lowari_edc_eco3,excepted_endpoints,90
+lowari_edc_eco3,exceptions,17
+lowari_edc_eco3,hold_slack_ns,0.01202
+lowari_edc_eco3,max_delays_ns,0.6
+lowari_edc_eco3,multicycles,3
+lowari_edc_eco3,period_ns,1
+lowari_edc_eco3,power_mw,209.75
+lowari_edc_eco3,setup_slack_ns,0.033298
+lowari_edc_eco3,synth_cells,9398
+lowari_edc_eco3,timed_endpoints,13754
+lowari_edc_eco3,wire_length_um,199794

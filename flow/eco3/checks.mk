@@ -8,7 +8,7 @@ ECO3_SIGNOFF_DIR := build/signoff/lowari_edc_eco3
 ECO3_OWN_CHECKS := check-scan-eco3 check-fourstate-eco3 flat-timing-eco3 clock-report-top-eco3 \
   schedule-report-eco3 check-outline-eco3 check-latency-eco3 check-bench-assertions-eco3 \
   check-drc-table-pins-eco3 check-spares-eco3 check-spares-eco3-cases check-wires-eco3-cases \
-  eco3-budget-case eco2-reach-case
+  eco3-budget-case eco3-splice-case eco2-reach-case check-eco3-frozen-layers check-eco3-masks
 
 .PHONY: $(ECO3_OWN_CHECKS)
 
@@ -100,9 +100,11 @@ check-spares-eco3-cases: $(ECO3_FINAL)/lowari_edc.gds
 	echo "check_spares failed a used flop whose clock is still tied, as it must"
 
 # HELD WIRES
-# The release 2.2 layout passes the held-wire check, which must fail on a
-# copy with one via of an untouched net moved by one unit, on a copy whose
-# touched net lost a release 2.0 wire that it still needs, and on release
+# The release 2.2 layout passes the held-wire check, which must fail on
+# copies of it with one via of an untouched net moved by one unit, with a
+# release 2.0 wire that a touched net still needs taken off, with the stubs
+# of a touched net put back onto pins of other nets, with a dead end added,
+# with a new net left unrouted and with a supply wire moved, and on release
 # 2.1's layout, which routed its nets again whole up to M7.
 ECO3_WIRES_DIR := $(ECO3_CHECK_DIR)/wires
 eco3_wire_check = python3 flow/eco3/wire_check.py --start $(ECO3_START_DEF) --final $(1) --touched $(ECO3_FINAL)/touched_nets.txt \
@@ -114,7 +116,7 @@ check-wires-eco3-cases: $(ECO3_FINAL)/lowari_edc.gds $(ECO2_FINAL)/lowari_edc.gd
 	  { echo "wire_check fails release 2.2's layout"; cat $(ECO3_WIRES_DIR)/release.log; exit 1; }
 	@cat $(ECO3_WIRES_DIR)/release.log
 	python3 tests/cases/wires/held_cases.py $(ECO3_START_DEF) $(ECO3_FINAL)/lowari_edc.def $(ECO3_FINAL)/touched_nets.txt $(ECO3_WIRES_DIR)
-	@for case in via_moved:held wire_lost:needed; do \
+	@for case in via_moved:held wire_lost:needed stub_kept:foreign dangling:dead-end unrouted:open strap_moved:frozen; do \
 	  name=$${case%%:*}; rule=$${case##*:}; \
 	  if $(call eco3_wire_check,$(ECO3_WIRES_DIR)/$$name.def,$(ECO3_WIRES_DIR)/$$name.txt); then \
 	    echo "wire_check passed $$name"; exit 1; fi; \
@@ -131,7 +133,7 @@ check-wires-eco3-cases: $(ECO3_FINAL)/lowari_edc.gds $(ECO2_FINAL)/lowari_edc.gd
 # Release 2.2's top around the change, with each new wire drawn in the
 # colour of its layer, so that the masks that carry them can be seen.
 ECO3_PICTURE := runs/img/lowari_edc_eco3_change.png
-.PHONY: eco3-picture eco3-gds-picture
+.PHONY: eco3-picture eco3-gds-picture check-eco3-frozen-layers check-eco3-masks
 eco3-gds-picture: runs/img/lowari_edc_eco3_gds.png
 
 runs/img/lowari_edc_eco3_gds.png: flow/gds_picture.py $(ECO3_FINAL)/lowari_edc.gds
@@ -140,3 +142,32 @@ runs/img/lowari_edc_eco3_gds.png: flow/gds_picture.py $(ECO3_FINAL)/lowari_edc.g
 eco3-picture: $(ECO3_FINAL)/lowari_edc.gds
 	$(PYTHON_EXE) flow/eco3/change_picture.py --start $(ECO3_START_DEF) --final $(ECO3_FINAL)/lowari_edc.def \
 	  --touched $(ECO3_FINAL)/touched_nets.txt --lef $(TOP_STREAM_LEFS) --area 16 78 44 150 --out $(ECO3_PICTURE)
+
+# FROZEN LAYERS
+# Every layer outside the change file's budget must be held by the
+# sign-off's frozen check. A budget of M2, V2 and M3 alone must fail it.
+check-eco3-frozen-layers:
+	mkdir -p $(ECO3_CHECK_DIR)/frozen_layers
+	python3 flow/eco3/check_frozen_layers.py --change $(ECO3_CHANGE) --config signoff/lowari_edc_eco3.toml
+	sed 's/^layers .*/layers M2 V2 M3/' $(ECO3_CHANGE) > $(ECO3_CHECK_DIR)/frozen_layers/narrow.txt
+	@if python3 flow/eco3/check_frozen_layers.py --change $(ECO3_CHECK_DIR)/frozen_layers/narrow.txt \
+	  --config signoff/lowari_edc_eco3.toml > $(ECO3_CHECK_DIR)/frozen_layers/narrow.log 2>&1; then \
+	  echo "check_frozen_layers passed a budget narrower than the held layers"; exit 1; fi; \
+	grep -q "^FAIL frozen: M1 M4 V1 V3 outside the budget" $(ECO3_CHECK_DIR)/frozen_layers/narrow.log || \
+	  { echo "check_frozen_layers failed the narrow budget for another reason"; cat $(ECO3_CHECK_DIR)/frozen_layers/narrow.log; exit 1; }; \
+	echo "check_frozen_layers failed the narrow budget on M1 M4 V1 V3, as it must"
+
+# MASKS
+# Release 2.2's GDS against release 2.0's, mask by mask: only layers of
+# the budget may change. Release 2.1's GDS must fail the same comparison.
+check-eco3-masks: $(ECO3_FINAL)/lowari_edc.gds $(ECO2_FINAL)/lowari_edc.gds
+	mkdir -p $(ECO3_CHECK_DIR)/masks
+	$(PYTHON_EXE) flow/eco3/gds_compare.py --start $(TOP_BUILD)/final/lowari_edc.gds --final $(ECO3_FINAL)/lowari_edc.gds \
+	  --budget "$(ECO3_LAYERS)" --out $(ECO3_CHECK_DIR)/masks/release.txt
+	@sed -n '/^layer/,/^RESULT/p' $(ECO3_CHECK_DIR)/masks/release.txt
+	@if $(PYTHON_EXE) flow/eco3/gds_compare.py --start $(TOP_BUILD)/final/lowari_edc.gds --final $(ECO2_FINAL)/lowari_edc.gds \
+	  --budget "$(ECO3_LAYERS)" --out $(ECO3_CHECK_DIR)/masks/release_2.1.txt > /dev/null; then \
+	  echo "gds_compare passed release 2.1's GDS"; exit 1; fi; \
+	grep -q "^FAIL layer M5:" $(ECO3_CHECK_DIR)/masks/release_2.1.txt || \
+	  { echo "gds_compare failed release 2.1's GDS, but not on M5"; exit 1; }; \
+	echo "gds_compare failed release 2.1's GDS on the masks above M4, as it must"

@@ -69,3 +69,20 @@ eco3-budget-case: $(ECO2_BUILD)/cone/registers.txt $(ECO2_START_DB) $(ECO3_START
 	@grep -m 3 "^held_route: .*: .*outside the budget\|^held_route: .*: pin .* is left open" $(ECO3_BUILD)/budget_case.log || \
 	  { echo "eco3: the change failed with a budget of M2 alone, but on no net"; tail -n 5 $(ECO3_BUILD)/budget_case.log; exit 1; }
 	@echo "eco3: the change stopped on its budget and named the net, as it must"
+
+# The splice must refuse a route with a wire outside the budget and name
+# its net: here release 2.2's own route with an M5 wire added to a net.
+.PHONY: eco3-splice-case
+eco3-splice-case: $(ECO3_FINAL)/lowari_edc.gds
+	rm -rf $(ECO3_BUILD)/splice_case && mkdir -p $(ECO3_BUILD)/splice_case
+	python3 tests/cases/wires/splice_cases.py $(ECO3_FINAL)/routed.def $(ECO3_FINAL)/plan.json \
+	  $(ECO3_BUILD)/splice_case/routed.def | tee $(ECO3_BUILD)/splice_case/case.txt
+	@net=$$(sed -n 's/^splice_cases: \([^:]*\):.*/\1/p' $(ECO3_BUILD)/splice_case/case.txt); \
+	if python3 flow/eco3/held_route.py splice --edited $(ECO3_FINAL)/edited.def --routed $(ECO3_BUILD)/splice_case/routed.def \
+	  --plan $(ECO3_FINAL)/plan.json --lef $(TOP_STREAM_LEFS) --report $(ECO3_BUILD)/splice_case/splice.txt \
+	  --out $(ECO3_BUILD)/splice_case/spliced.def > $(ECO3_BUILD)/splice_case/splice.log 2>&1; then \
+	  echo "eco3: the splice took a wire outside the budget"; exit 1; fi; \
+	test ! -e $(ECO3_BUILD)/splice_case/spliced.def || { echo "eco3: the splice wrote a design"; exit 1; }; \
+	grep "^held_route: $$net: new .* outside the budget" $(ECO3_BUILD)/splice_case/splice.log || \
+	  { echo "eco3: the splice failed, but not on $$net's wire outside the budget"; cat $(ECO3_BUILD)/splice_case/splice.log; exit 1; }; \
+	echo "eco3: the splice refused the wire outside the budget and named $$net, as it must"

@@ -38,6 +38,9 @@ if {$violations > 0} {
   error "eco3: $violations router violations in the spliced design, listed in $out_dir/drc_final.rpt"
 }
 set antennas [check_antennas -report_file $out_dir/antenna.txt]
+if {$antennas > 0} {
+  error "eco3: $antennas antenna violations in the spliced design, listed in $out_dir/antenna.txt"
+}
 set faults [wiring_faults]
 if {$faults > 0} {
   error "eco3: the wiring check found $faults faults in the spliced design"

@@ -788,9 +788,12 @@ def open_pins(elements, pins, geometry):
     groups = defaultdict(list)
     for pin, node in roots.items():
         groups[find(node) if node else None].append(pin)
-    if len(groups) <= 1 and None not in groups:
+    if len(groups) == 1 and None not in groups:
         return []
-    largest = max((key for key in groups if key is not None), key=lambda key: len(groups[key]), default=None)
+    joined = [key for key in groups if key is not None]
+    if not joined:
+        return sorted(roots)
+    largest = max(joined, key=lambda key: (len(groups[key]), repr(key)))
     return sorted(pin for key, members in groups.items() if key != largest for pin in members)
 
 

@@ -1038,6 +1038,64 @@ def run(arguments):
     results["open"] = failures
 
     report.append("")
+    report.append("CHECK 6 FOREIGN PINS AND DEAD ENDS")
+    failures = 0
+    for name in sorted(touched):
+        after = final.nets.get(name)
+        if after is None:
+            continue
+        before = start.nets.get(name)
+        own = set(after.connections)
+        shapes = [(layer, rect) for element in after.elements for layer, rect in element_shapes(final, library, after, element)]
+        if not shapes:
+            continue
+        box = (min(r[0] for _, r in shapes), min(r[1] for _, r in shapes), max(r[2] for _, r in shapes), max(r[3] for _, r in shapes))
+        touching = set()
+        for component, (macro_name, placement) in final.components.items():
+            if placement is None:
+                continue
+            (px, py), orientation = placement
+            width, height = library.macros[macro_name].size
+            extent = (width, height) if orientation in ("N", "S", "FN", "FS") else (height, width)
+            cell = (2 * px, 2 * py, 2 * px + extent[0], 2 * py + extent[1])
+            if cell[0] > box[2] or box[0] > cell[2] or cell[1] > box[3] or box[1] > cell[3]:
+                continue
+            for pin in library.macros[macro_name].pins:
+                if (component, pin) in own:
+                    continue
+                for layer, rect in pin_shapes(final, library, (component, pin)):
+                    if any(layer == l and r[0] <= rect[2] and rect[0] <= r[2] and r[1] <= rect[3] and rect[1] <= r[3] for l, r in shapes):
+                        touching.add((component, pin))
+                        break
+        for connection in sorted(touching):
+            report.append(f"FAIL foreign net {name}: its wiring touches {pin_name(connection)}, which is not on the net")
+            failures += 1
+        # An added wire must touch the net's other metal or one of its pins
+        # at both ends, and an added via on both of its metals.
+        old_elements = set(before.elements) if before else set()
+        pin_rects = [(layer, rect) for connection in own for layer, rect in pin_shapes(final, library, connection)]
+        for index, element in enumerate(after.elements):
+            if element[0] == "patch" or element in old_elements:
+                continue
+            others = [(layer, rect) for other_index, other in enumerate(after.elements) if other_index != index
+                      for layer, rect in element_shapes(final, library, after, other)] + pin_rects
+            ends = []
+            if element[0] == "wire":
+                (layer, rect), = element_shapes(final, library, after, element)
+                half = min(rect[2] - rect[0], rect[3] - rect[1]) // 2
+                for x, y in ((2 * element[3], 2 * element[4]), (2 * element[5], 2 * element[6])):
+                    ends.append((layer, (x - half, y - half, x + half, y + half)))
+            else:
+                ends = element_shapes(final, library, after, element)
+            for layer, rect in ends:
+                if not any(layer == l and r[0] <= rect[2] and rect[0] <= r[2] and r[1] <= rect[3] and rect[1] <= r[3] for l, r in others):
+                    report.append(f"FAIL dead-end net {name}: added {describe(element)} touches nothing on {layer} at one end")
+                    failures += 1
+                    break
+    report.append(f"failures {failures}")
+    results["foreign"] = failures
+
+    report.append("")
     report.append("CHECK 5 MASK TABLE")
     report.append(f"touched nets {len(touched)} (in start {len(touched & set(start.nets))}, in final {len(touched & set(final.nets))})")
     report.append(f"{'layer':<6} {'added':>7} {'removed':>7} changed")

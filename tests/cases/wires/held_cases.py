@@ -3,7 +3,7 @@
 via_moved.def moves one via of the first untouched routed net by one
 database unit. wire_lost.def drops a release 2.0 wire that a touched net
 still needs: the longest segment of a touched net that the start layout
-also has.
+also has. The other cases are described where they are written.
 """
 
 import re
@@ -64,3 +64,67 @@ cut = block[: wire.start()] + block[wire.end():]
 with open(f"{out}/wire_lost.def", "w") as target:
     target.write(text[:start] + cut + text[end:])
 print(f"held_cases: {match.group(1)}: {wire.group(0).strip()} removed")
+
+
+def replace_block(source_text, net, new_block):
+    found = re.search(rf"^    - {re.escape(net)} .*?;\s*$", source_text, re.M | re.S)
+    return source_text[: found.start()] + new_block + source_text[found.end():]
+
+
+def block_of(source_text, net):
+    found = re.search(rf"^    - {re.escape(net)} .*?;\s*$", source_text, re.M | re.S)
+    if found is None:
+        sys.exit(f"held_cases: net {net} is not in the DEF")
+    return found.group(0)
+
+
+def routes(block):
+    return [" ".join(line.split()) for line in re.findall(r"(?:\+ ROUTED|NEW) ([^\n;]+)", block)]
+
+# stub_kept.def puts back every release 2.0 wire that a touched net lost, so
+# that its stubs touch pins now on other nets.
+lost_net = None
+for name in sorted(touched):
+    old = re.search(rf"^    - {re.escape(name)} .*?;\s*$", start_text, re.M | re.S)
+    if old is None or name not in text:
+        continue
+    missing = [route for route in routes(old.group(0)) if route not in routes(block_of(text, name))]
+    if missing and (lost_net is None or len(missing) > len(lost_net[1])):
+        lost_net = (name, missing)
+if lost_net is None:
+    sys.exit("held_cases: no touched net lost a wire")
+name, missing = lost_net
+block = block_of(text, name).rstrip().rstrip(";").rstrip()
+kept = block + "".join(f"\n      NEW {route}" for route in missing) + " ;"
+with open(f"{out}/stub_kept.def", "w") as target:
+    target.write(replace_block(text, name, kept))
+print(f"held_cases: {name}: {len(missing)} lost release 2.0 wires put back")
+
+# dangling.def adds a 3 um dead end to the first vertical M3 wire of the
+# first new net, and unrouted.def takes every wire off that net.
+new_nets = sorted(name for name in touched if not re.search(rf"^    - {re.escape(name)} ", start_text, re.M))
+if not new_nets:
+    sys.exit("held_cases: the change has no new net")
+name = new_nets[0]
+block = block_of(text, name)
+wire = re.search(r"NEW M3 \( (\d+) (\d+) \) \( \* (\d+) \)", block)
+if wire is None:
+    sys.exit(f"held_cases: {name} has no vertical M3 wire")
+x, y1, y2 = int(wire.group(1)), int(wire.group(2)), int(wire.group(3))
+low = min(y1, y2)
+dangling = block.rstrip().rstrip(";").rstrip() + f"\n      NEW M3 ( {x} {low} ) ( * {low - 3000} ) ;"
+with open(f"{out}/dangling.def", "w") as target:
+    target.write(replace_block(text, name, dangling))
+print(f"held_cases: {name}: M3 ( {x} {low} ) to ( {x} {low - 3000} ) added")
+head = block.split("+ ROUTED")[0].rstrip()
+with open(f"{out}/unrouted.def", "w") as target:
+    target.write(replace_block(text, name, head + " ;"))
+print(f"held_cases: {name}: every wire taken off")
+
+# strap_moved.def moves one supply wire of SPECIALNETS by one track.
+start = text.index("\nSPECIALNETS")
+point = re.compile(r"\( (\d+) (\d+) \)").search(text, start)
+moved = f"( {int(point.group(1)) + 144} {point.group(2)} )"
+with open(f"{out}/strap_moved.def", "w") as target:
+    target.write(text[: point.start()] + moved + text[point.end():])
+print(f"held_cases: SPECIALNETS {point.group(0)} moved to {moved}")
