@@ -171,7 +171,7 @@ No layout, simulation or sign-off was run.
      - The change moves 13 masks (M1 to M7, V1 to V6), and six of them (M5, M6, M7, V4, V5, V6) have no stated need. The wire comparison of the trial DEFs shows that the new connections themselves climb. net8853 (~finish) was a 0.2 um M2 hop between remap8931 and remap8932 and now runs to the AOI21 over M5, M6 and M7, net3034 (~rst_n) was routed on M2 to M4 and now reaches M7, eco2_seq_done reaches M6, and eco2_done_next and eco2_status_bit24 reach M5. Before the change only _02123_ and net4136 reached M6 or M7, two nets and not three. So these layers change because the ECO lets the router use M2 to M7 for the new branches, not because a whole reroute forces it, and the ECO notes of ``signoff help closing`` describe how whole masks are held (held nets made special, the changed nets routed, the result spliced back). The flop choice adds two 35 um links to the seq_done loop (the AOI21 in leg_column_0_0 to the flop in leg_column_0_1, and back through the inverter to the OAI21), although group leg_column_0_0's own flop has an ungated core_clk leaf (clkbuf_leaf_46__03359_) 2.5 um away and a chain pair within 1.4 um.
      - high
      - The loop was kept in one group as proposed (trial eco2-loop, flop in leg_column_0_0 on leaf clknet_leaf_46__03359_): the router then moved the wires of a neighbouring net (_09174_, a jog on M2 and M3), which the rewiring check now fails, so the flop stays in leg_column_0_1, where the two 35 um links meet setup by 393 ps and hold by 76 ps. Three attempts to keep the change below M5 failed: the routing layers narrowed to M2 to M4 (trial eco2-narrow, 32,326 router faults on the wires that other nets keep above M4), no global routing capacity above M4 (trial eco2-capacity, the new routes still reached M7) and the detailed router's top layer set to M4 (trial eco2-top, 32,666 faults). The splice method of the closing notes was not tried. The record of release 2.1 names every changed layer with its cause, and the change's masks stay an open item.
-     - open: M1 to M7 and V1 to V6 change (wire comparison of run release-2.1, ``wires.txt``)
+     - masks: closed by release 2.2, which makes the same change with every other wire held and alters V1, M2, V2, M3, V3 and M4 alone (``make check-eco3-masks`` and the frozen check of run release-2.2). Loop in one group: still open, since with every neighbour held the flop of leg_column_0_0 left its output no way out of the group past the chain net's wires (trial eco3-loop, run record of release 2.2)
    * - E2
      - The frozen check holds nothing that the change could break, and the supply grid is held by no check of the release run. ``layers`` lists V7, M8, V8 and M9, which the ECO's routing layers (signals on M2 to M7) cannot reach, and leaves out V9 and Pad. Release 2.0's DEF has supply shapes on M1 to M7 and their vias, which no ``keep`` item and no listed layer covers, and the wire comparison of ``make eco2`` writes special_nets_changed but exits 0 whatever it finds. A router that moved one strap via on V4 would pass the frozen check and the wire comparison, and only a change that broke the grid would show in the grid, IR-drop or DRC checks. The goal nets_rerouted (at most 17) holds the count of rewired nets, not the predicted list.
      - medium
@@ -211,3 +211,74 @@ The clock leaf reaches the clock mux through buffers alone, with the root of bus
 The flop joins chain 4 between two flops on its own leaf, with a scan enable net that is a buffer of scan_en, and the shift test takes the inversion from the chain's length and checks the sum of the lengths against the netlist's count of scan flops.
 Hold on the changed register inputs is met at FF in both modes by 27.2 ps or more, no cell moved or changed master, and only the 17 predicted nets and no special net changed in the trial.
 A wrong @-net of another function fails the sign-off's equivalence against the resynthesized netlist. A tap that differed from the RTL only with scan_mode at 1 would pass it, and the chosen reset tap has the RTL's bypass.
+
+Release 2.2 change plan
+-----------------------
+
+The plan of release 2.2 (run record of release 2.2, Plan of the change) was read against the requirements, the change request and the interface note by a reader with no part in it, before the release run.
+The reader also read the specification's Spare cells section, the record of release 2.1, the change file, the edit, route, splice and finish scripts, the held-wire check, the make rules and checks, the sign-off configuration and the layouts of the plan (the first ``make eco3`` build and trial eco3-loop).
+The DEFs of releases 2.0, 2.1 and 2.2 were compared with scripts of the reader's own, the GDS of releases 2.0 and 2.2 layer by layer with KLayout, and the held-wire check was run on altered copies of the release 2.2 DEF.
+No layout, simulation or sign-off was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The release 2.2 top has no pending row for the DRC 'tool:' item that releases 2.0 and 2.1 carry, though it holds the same lanes and tables, so its sign-off could only end in SIGNOFF FAIL on the same 1,044 M4.W.3 markers.
+     - high
+     - A pending row for the release 2.2 top, with ``make check-drc-table-pins-eco3`` as its stand-in.
+     - first sign-off of the release 2.2 top (drc open on the 1,044 markers alone), run release-2.2
+   * - G2
+     - The held-wire check judged only what a touched net lost. A copy of the DEF with all 28 release 2.0 wires of spare_leg_column_0_1_low put back, which touch eight pins now on other nets (the clock leaf, the scan enable net and six more), passed, and so did a copy with a 3 um dead-end M3 wire added to net3034.
+     - medium
+     - The check also fails a touched net whose wiring touches a pin that is not on the net, and an added wire or via that touches nothing at one of its ends.
+     - ``make check-wires-eco3-cases`` (cases stub_kept and dangling)
+   * - G3
+     - The splice let a net through whose pins touched no wire at all: with no pin joined, its open-pin test found one group and reported nothing. The budget case with M2 alone showed it, where the five new nets had no wire and no "left open" line.
+     - medium
+     - A net with no joined pin reports every pin as open.
+     - ``make eco3-budget-case`` (12 pins of the new nets reported open); ``make check-wires-eco3-cases`` (case unrouted)
+   * - G4
+     - The budget case never reached the splice's rule on added wires: with M2 alone the router stops in global routing and adds nothing, so the case would pass without that rule.
+     - medium
+     - A second case gives the splice release 2.2's own route with a VIA45 and an M5 wire added to a net, which it must refuse, naming the net.
+     - ``make eco3-splice-case``
+   * - G5
+     - The masks that change are counted from the DEF, where a VIA12 counts on M1. In the GDS the M1 layer of release 2.2 equals release 2.0's, since every VIA12 pad lies inside a cell pin, so six masks change, not seven, and release 2.1's M1 is unchanged too (12 masks, not 13). The spare flop's D, SE and SI pins are on M2 and are reached without a V1 via, so "every new pin is reached by a V1 via" is wrong. No check looks at the GDS.
+     - medium
+     - A comparison of the two GDS files mask by mask, merged over the hierarchy around each change, fails on any mask outside the budget and gives the mask table. M1 stays in the budget, because the sign-off's frozen check counts a VIA12's pad as a change of M1 (14 changes in trial so-m1), and the record says that its merged mask is unchanged. The plan's text on V1 is corrected.
+     - ``make check-eco3-masks`` (fails release 2.1's GDS on M5 to M7 and V4 to V6)
+   * - G6
+     - The spare choice rests on one route of trial eco3-loop that the splice refused, so its new wire length came from a route that moved kept wires, and the plan's timing for that choice had no run behind it. The second attempt, with the chain net's wires held as well, had no folder or log.
+     - medium
+     - The record gives the second attempt as made with an earlier state of the scripts, whose log was not kept, drops the timing claim for the rejected choice, and this review keeps the loop half of E1 open.
+     - run record of release 2.2, Spare choice
+   * - G7
+     - Held clock nets lose their non-default rule in the scratch design, so the router keeps only the default spacing from them. New M3 wires of _02123_ and eco2_status_bit24 run 18 nm from M3 via pads of clknet_0__03359_, clknet_0__03361_ and clknet_1_0__f__03361_, where CTS_NDR_0 asks for 36 nm. The default spacing is met, and release 2.0 has about 69 such pairs in the same window.
+     - low
+     - Kept, and written down in the record as a weakness of the held-wire route.
+     - open (weakness)
+   * - G8
+     - The finish step counted antenna violations without stopping on them, though the plan lists them among its checks.
+     - low
+     - The finish stops on any antenna violation.
+     - ``make eco3`` of run release-2.2 (0 antenna violations)
+   * - G9
+     - The budget of the change file and the sign-off's held layers are kept by hand in two places, and the held-wire check's open-pin and special-net rules were never seen to fail.
+     - low
+     - A check ties the held layers to the budget and fails a budget of M2, V2 and M3. The held-wire check is seen failing on an unrouted net and on a moved supply wire.
+     - ``make check-eco3-frozen-layers``; ``make check-wires-eco3-cases`` (cases unrouted and strap_moved)
+
+Found sound in the same reading.
+Exactly the 17 touched nets differ from release 2.0's DEF, and the special nets and components are identical.
+Every net's pin list equals release 2.1's, so the spares, the clock leaf and the chain place are release 2.1's.
+The GDS comparison shows no change on V4 and above, on labels and pins, or on any cell layer.
+In the window of the change no shape touches a shape of another net, every touched net is a tree with no dead end or loop, and the tie nets keep no stub.
+Both anchored branches land on a vertex of kept wire on a kept VIA34, and in the extracted SPEF each touched net is one connected network with all its pins.
+The timing table of the plan matches both releases' reports, core_clk skew is 95.6 ps over 6,043 registers, and chain 4 holds 351 flops.
