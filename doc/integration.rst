@@ -8,6 +8,35 @@ These notes give what the chip team needs to place, feed, clock, reset, time and
 Unless a figure names another source, it comes from run views-1, which built every view with ``make views`` from the final layouts of the lane (lane-signoff-7, commit 13c8aed, GDS SHA-256 6bcffe783beebb09) and of the top (top-route-9, commit 9d2083f, GDS SHA-256 7404600c70eef6d9).
 The top is not signed off: in release 1.1 its whole sign-off run top-signoff-7 gave SIGNOFF OPEN, with DRC open on the tables' pin markers (see Known limits).
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's function, ``STATUS[24]`` seq_done (interface note, Top registers), made again on release 2.0's routed top so that only the masks that its new wires need change (run record of release 2.2).
+It becomes the hand-off, and release 2.1 stays buildable (``make eco2``).
+For the chip, six masks of the top are made again: V1, M2, V2, M3, V3 and M4.
+Every other mask is release 2.0's: M1 (every via pad of the change lies inside a cell pin, so the merged M1 layer is unchanged), V4 to V9, M5 to M9, Pad and every cell layer (``make check-eco3-masks``).
+Nothing changes at the pins, the outline or the lanes, whose GDS (b54326f34f648f49), netlist and views are release 2.0's.
+The top's abstract has release 2.0's pins, shapes, obstructions and size; only the order of its pins differs (VDD and VSS come first, as the database read from the change's DEF lists them), so its SHA-256 is new.
+``make views`` builds release 2.2's top views from the database of ``make eco3``; run views-2.2 built them from release 2.2's layout (GDS SHA-256 1d97161687b37345), and the abstract and keep-out checks passed.
+
+.. list-table:: Release 2.2 top views (run views-2.2, MB and SHA-256)
+   :header-rows: 1
+
+   * - View
+     - Top
+   * - GDS
+     - 68.3, 1d97161687b37345
+   * - LEF
+     - 0.08, 07592ac76cb24c00 (release 2.0's content, pins in another order)
+   * - Liberty SS, TT, FF
+     - 1.5 each: 87adbd5933ea5816, 63145797f7944c1a, 3d69eb0eedf442b2
+   * - Netlists (plain, with supplies)
+     - 1.9, 5.8: d3e85b01aece7c55, b0bc8ba747efb092
+   * - SPEF
+     - 28.8, 69792e243a6f42dc
+
+As in release 2.1, the spare flop is in top scan chain 4 (351 flops in the top's segment), and five spare cells drive logic.
+
 Release 2.1
 -----------
 
