@@ -150,3 +150,160 @@ Weaknesses
 * A grown net's kept wires are held only by the splice's check: the router may move them to make way, and then the change stops (trial eco3-loop) rather than routing around them.
 * The anchored nets' branches overlap their own held wires in the scratch design, where the router reports them (six markers on net4136 and _02123_); they are judged on the spliced design, whose router check is clean.
 * The held-wire check compares DEF shapes, and ``make check-eco3-masks`` merged GDS masks; neither is a mask-making step, and neither reads fill, which the layout has none of.
+
+Release 2.2, the release run
+----------------------------
+
+Release 2.2 is built from commit 980da1a.
+Its layouts, verdicts and figures come from one ``make signoff`` of that commit on a fresh clone, with ``build/`` a link to an empty folder (run release-2.2, 02:27 to 03:39, 72 minutes, with a CI run of the same commit beside it for its first 15 minutes).
+The run built release 2.0 first, both levels from the RTL, then release 2.1's layout again without a sign-off, then release 2.2's change on release 2.0's routed top.
+
+GDS SHA-256: lane b54326f34f648f49 and release 2.0 top 973bbbd504a44f30, both equal to release 2.0's; release 2.1 top 5a6979950d5b3a6e, equal to release 2.1's; release 2.2 top 1d97161687b37345, equal to the plan's build after the review.
+
+.. code-block:: text
+
+   edc_lane: SIGNOFF PASS edc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   lowari_edc: SIGNOFF OPEN lowari_edc (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults
+   eco2: release 2.1 layout built, GDS 5a6979950d5b3a6e
+   eco3: release 2.2 layout built, GDS 1d97161687b37345
+   lowari_edc_eco3: SIGNOFF OPEN lowari_edc_eco3 (not signed off): 30 passed; open: drc; not applicable: antenna, rebuilt, faults
+   OPEN  drc  3 of 4 items passed
+         fail rule/M4.W.3: 1044 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+
+Both tops are open on their DRC 'tool:' rows alone, with the same 1,044 markers, every one on a table pin inside a lane (``make check-drc-table-pins``, ``make check-drc-table-pins-eco3``).
+``make signoff`` then ended with "not signed off: lowari_edc lowari_edc_eco3" (exit status 2), since no top is SIGNOFF PASS.
+
+Release 2.2's sign-off, in its own words where it judges the change:
+
+* frozen, 20 of 20: base_layers, ports, pins, pin_order, outline, placement and clock_tree 0 changes (the spare flop's sink is allowed under ``except``), and V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9 and Pad 0 changes each.
+* goals, 7 of 7: cells_added, cells_removed, cells_resized and cells_moved 0, nets_rerouted 17 (at most 17), with the locked goals.
+* equiv and rtl: 2,799 of 2,799 registers' next states, clocks and resets, 354 of 354 outputs and 860 of 860 macro inputs proved equal to the resynthesized netlist and to the RTL.
+* bench 12 runs, coverage 100% of 674 lines and of 253 branches, mutants 30 of 30 (1 set aside) and 20 of 20 (1 proved equivalent, 1 set aside); record against the figures of run record-eco3.
+
+In the same run the lane's mutant 20 (bit 13 of the clamp's ``level2_s7`` stuck at 0) counted as a survivor again, 29 of 30, with the CI run beside it; it was proved equivalent in run release-2.1, and the lane passes at 96.7% against 85%.
+
+Own checks, every one passed:
+
+* Release 2.0: both clock reports, scan shift, four-state reset, flat timing, outline, latency, bench assertions, the final lane equivalence, the DRC stand-in, the clamp proof, the schedule report and the spare checks of both levels with their cases.
+* Release 2.2: scan shift through every chain (8 chains, 34,627 scan flops, the joined flop in chain 4), four-state reset, flat timing with the lanes' routed netlists (+38.4 ps setup and +24.6 ps hold in functional mode, +9.5 ps hold in shift mode), the clock report (core_clk 405.9 ps insertion and 95.6 ps skew over 6,043 registers), the schedule report, outline, latency, bench assertions, the DRC stand-in, the spare check with the five used spares and its cases, the held-wire check with its eight bad cases (release 2.1's layout among them), the budget case, the splice case, the reach case, the held layers against the budget and the mask comparison, which fails release 2.1's GDS on M5 to M7 and V4 to V6.
+* The router, wiring and antenna checks of the spliced design found 0 faults each.
+
+The masks
+~~~~~~~~~
+
+One row per layer against release 2.0.
+"Changed in 2.1" and "changed in 2.2" come from the mask comparison of this run (``make check-eco3-masks``, GDS merged over the hierarchy around each change), and the sign-off's frozen check of this run holds every layer marked "held".
+The shapes added and removed are the change's wire comparison of this run (``wires.txt`` of ``make eco3``), counted in the DEF, where a via counts on its cut and both metals and a wire cut where a branch joins it counts as removed and added again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Changed in 2.1
+     - Changed in 2.2
+     - Shapes added, removed in 2.2 (DEF)
+     - Why it changed in 2.2
+   * - M1
+     - no
+     - no
+     - 18, 15
+     - the DEF's counts are the pads of the VIA12s added and removed; each lies inside the cell pin that it lands on, so the merged mask is release 2.0's
+   * - V1
+     - yes
+     - yes
+     - 18, 15
+     - the new pins on M1 (every gate input and output of the four spare gates, and the flop's QN and clock) are reached through V1, and each cut pin on M1 loses its via
+   * - M2
+     - yes
+     - yes
+     - 133, 42
+     - the branches start on M2 over the pins, and the flop's D, SE and SI pins are on M2; the stubs to the cut pins lose their M2
+   * - V2
+     - yes
+     - yes
+     - 67, 12
+     - every branch climbs from M2 to M3
+   * - M3
+     - yes
+     - yes
+     - 215, 25
+     - the vertical runs of the branches, up to 37 um between the two groups and the sequencer
+   * - V3
+     - yes
+     - yes
+     - 73, 2
+     - the horizontal legs on M4; two VIA34 of the tie net of leg_column_0_1 go with its stub
+   * - M4
+     - yes
+     - yes
+     - 111, 3
+     - the horizontal legs of the branches
+   * - V4, M5, V5, M6, V6, M7
+     - yes
+     - no (held)
+     - 0, 0
+     -
+   * - V7, M8, V8, M9, V9, Pad
+     - no
+     - no (held)
+     - 0, 0
+     -
+
+Release 2.2 changes six masks, V1, M2, V2, M3, V3 and M4.
+Release 2.1 changed twelve; M1 is unchanged in its GDS too, though its record counted it from the DEF.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+By class, against release 2.0 (the top of this run's release 2.0 build) and release 2.1 (run release-2.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Top, release 2.0
+     - Top, release 2.1
+     - Top, release 2.2
+   * - Setup, worst of all modes and corners (sign-off)
+     - +33.3 ps
+     - +33.2 ps
+     - +33.3 ps
+   * - Hold, worst (sign-off)
+     - +12.0 ps
+     - +12.0 ps
+     - +12.0 ps
+   * - Slew at SS, worst pin
+     - 0.114 ns of 0.32
+     - 0.123 ns of 0.32 (spare_leg_column_0_0_oai21_0/A1)
+     - 0.119 ns of 0.32 (spare_leg_column_0_0_oai21_0/B)
+   * - Capacitance at SS, worst pin
+     - 1.57 fF of 23.04
+     - 6.65 fF of 23.04 (spare_leg_column_0_0_aoi21_0/Y)
+     - 6.86 fF of 23.04 (spare_leg_column_0_0_aoi21_0/Y)
+   * - Router and DRC markers
+     - 0, 1,044 M4.W.3 ('tool:' row)
+     - 0, 1,044 M4.W.3 ('tool:' row)
+     - 0, 1,044 M4.W.3 ('tool:' row)
+   * - Static IR drop, worst rail
+     - 1.47%
+     - 1.47%
+     - 1.47%
+   * - core_clk insertion and skew over top and lanes (own check)
+     - 405.9 ps, 95.6 ps
+     - 405.9 ps, 95.6 ps
+     - 405.9 ps, 95.6 ps
+   * - Hold-buffer share, SLVT share
+     - 2.01%, 9.44%
+     - 2.01%, 9.44%
+     - 2.01%, 9.44%
+   * - Power (sign-off, SS workload)
+     - 209.75 mW
+     - 209.75 mW
+     - 209.75 mW
+   * - Wire length
+     - 199,595 um
+     - 199,786 um
+     - 199,794 um
+
+One class is worse than in release 2.1: the largest load at SS, 6.86 fF against 6.65 fF, on the AOI21's output net done_next, which runs 37 um from group leg_column_0_0 to the flop in leg_column_0_1.
+In release 2.1 it climbed to M5 to M7, and in release 2.2 it stays on M2 to M4, whose wires carry more capacitance per micron; it leaves 16 fF of the limit, and the flop's D input meets setup by 388 ps.
