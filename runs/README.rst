@@ -812,52 +812,52 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - release 2.2 top
      - working tree
      - scratch route with the detailed router held to M4; net4136 and _02123_ routed anew whole
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
-     - 
-     - 
+     -
+     -
    * - eco3-open
      - release 2.2 top
      - working tree
      - scratch route with no top layer for the detailed router; three branches climbed to M5 to M7
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
      - 0 (router)
-     - 
+     -
    * - eco3-anchor-all
      - release 2.2 top
      - working tree
      - every kept wire held, each branch joined to an IO pin on it; one cut spacing fault in the spliced design
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
      - 1 (router)
-     - 
+     -
    * - eco3-loop
      - release 2.2 top
      - working tree
      - flop in leg_column_0_0; the splice refused a route that moved the chain net's kept wires
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
-     - 
-     - 
+     -
+     -
    * - eco3-loop-held
      - release 2.2 top
      - working tree (earlier scripts, log not kept)
      - flop in leg_column_0_0 with the chain net held; a short and an end-of-line fault left
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
      - 4 (router)
-     - 
+     -
    * - so-eco3-1
      - release 2.2 top
      - 22839ad
@@ -872,12 +872,12 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - release 2.2 top
      - 22839ad, M1 held
      - sign-off --only frozen; FAIL, 14 VIA12 pads on M1
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
    * - record-eco3
      - release 2.2 top
      - 22839ad
@@ -886,18 +886,28 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - 0
      - +12.0
      - 0
-     - 
+     -
      - 2,391
    * - views-2.2
      - release 2.2 top
      - 980da1a
      - make views
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-2.2
+     - lane, release 2.0 and 2.2 tops (2.1 layout rebuilt)
+     - 980da1a (clean clone)
+     - make signoff, the release run of release 2.2
+     - +51.1 (lane), +33.3 (2.0 top), +33.3 (2.2 top), sign-off
+     - 0
+     - +9.5, +12.0, +12.0 (FF)
+     - 0
+     - 1,044 on each top (M4.W.3, tool row)
+     - 2,391
 
 Records, in the order of the runs:
 
