@@ -527,10 +527,10 @@ We make a metal-only change of the top as follows, as releases 2.1 and 2.2 did.
    Each gate must be checked over every input value against the RTL, and the nets that change pins are counted, for the sign-off's goal.
    The script takes for each gate the free spare of its kind nearest the cells that it joins, within the 30 um limit, or stops before any pin moves.
    A new flop takes the nearest ungated leaf of its domain and is cut into the nearest chain pair, and its clock arrival and chain place are recorded.
-3. Layer budget: the change file's ``layers`` line names the metal and via layers that may change, normally M1 to M4 and V1 to V3 (M1 and V1 because every pin is reached through them).
+3. Layer budget: the change file's ``layers`` line names the metal and via layers that may change, normally M1 to M4 and V1 to V3. V1 is needed because a pin on M1 is reached through a V1 via, and M1 because the sign-off's frozen check counts the via's pad on M1, though the pad lies inside the pin and leaves the merged M1 mask as it was.
 4. Held-wire route (``make eco3``): every net that the change does not touch is held as special wiring, each touched net keeps its release wiring less the stubs to pins that left it, and the router adds only the branches, on the budget's layers.
    The splice writes no design when a wire lies outside the budget, a kept wire is lost or a pin is left open, and names the net.
-5. Checks: the router check, the wiring and antenna checks, the held-wire check against the release's DEF, the spare check with the list of used spares, scan shift with the new chain record, four-state reset, flat timing, the clock and schedule reports, outline, latency and the bench assertions, each on the new layout.
+5. Checks: the router check, the wiring and antenna checks, the held-wire check against the release's DEF, the mask comparison against the release's GDS, the spare check with the list of used spares, scan shift with the new chain record, four-state reset, flat timing, the clock and schedule reports, outline, latency and the bench assertions, each on the new layout.
 6. Sign-off: a configuration of its own that includes the locked limits, with ``files.synth`` the new netlist, ``[frozen]`` started at the release's routed DEF, keeping the base layers, ports, pins, pin order, outline, placement and clock tree (a new flop's sink under ``except``), and ``layers`` naming every layer outside the budget; and goals of 0 cells added, removed, resized and moved and at most the mapping's count of nets rerouted, written before the change runs.
 
 Targets that the project measures itself

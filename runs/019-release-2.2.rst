@@ -79,7 +79,7 @@ Timing
 ~~~~~~
 
 No hold buffer can be added.
-On the first build of ``make eco3``, timed on OpenRCX parasitics at both corners and modes:
+On the builds of ``make eco3`` of the plan, timed on OpenRCX parasitics at both corners and modes (the release run's layout gives the same figures, ``change_slack.tsv`` of run release-2.2):
 
 .. list-table::
    :header-rows: 1
