@@ -2,9 +2,9 @@
 # Times in ps and loads in fF, as the ASAP7 libraries give them.
 
 # CLOCKS
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 888 [get_ports core_clk]
 foreach lane {0 1 2 3} {
-  create_clock -name lane_clk$lane -period 1000 [get_ports lane_clk$lane]
+  create_clock -name lane_clk$lane -period 888 [get_ports lane_clk$lane]
 }
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

@@ -22,13 +22,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.888,
+      "target_ns": 0.888
     },
     {
       "port": "lane_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.888,
+      "target_ns": 0.888
     }
   ],
   "reset": {

@@ -31,28 +31,28 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.888,
+      "target_ns": 0.888
     },
     {
       "port": "lane_clk0",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.888,
+      "target_ns": 0.888
     },
     {
       "port": "lane_clk1",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.888,
+      "target_ns": 0.888
     },
     {
       "port": "lane_clk2",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.888,
+      "target_ns": 0.888
     },
     {
       "port": "lane_clk3",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.888,
+      "target_ns": 0.888
     }
   ],
   "reset": {

@@ -1,4 +1,4 @@
-# Lowari-EDC top level (lowari_edc) with four hardened lanes.
+# Lowari-EDC top level (lowari_edc) with four hardened lanes, 9 GBd grade.
 # Targets: SS 0.63 V 100 C, 5% OCV, hold also at FF; the top routes to M7, M8 and M9 carry power.
 
 kind = "block"
@@ -22,7 +22,7 @@ max_delay_ns = 0.6             # FIFO Gray pointer bits arrive within 600 ps of 
 [[timing.clock]]
 name = ["core_clk", "lane_clk*"]
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.888                # 9 GBd: 1.125 GHz (0.8889 ns), rounded down to the picosecond
 uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]

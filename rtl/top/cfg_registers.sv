@@ -16,6 +16,7 @@ module cfg_registers (
   input  logic [3:0]       lane_underflow,
   input  logic [3:0]       lane_table_drop,
   input  logic             seq_running,
+  input  logic             seq_done,         // playback ends on its own (release 2.1)
   input  logic [15:0]      segment_data,
   output logic             seq_start,
   output logic             seq_stop,
@@ -49,6 +50,7 @@ module cfg_registers (
   logic             lane_drop_q;
   logic             bad_packet_q;
   logic [3:0]       reset_seen_q;
+  logic             seq_done_q;
   logic [3:0]       overflow_q;
   logic [3:0]       underflow_q;
   logic [3:0]       table_drop_q;
@@ -133,6 +135,18 @@ module cfg_registers (
     end
   end
 
+  // From release 2.1: a playback that ended on its own, after the last play
+  // of SEQ_LAST with wrap clear. It is made from the spare cells of release
+  // 2.0 in the metal layers alone, so it is a sticky flag of the same form
+  // as the others, with its own register and synchronous reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_done_q <= 1'b0;
+    end else begin
+      seq_done_q <= seq_done | (seq_done_q & ~(clear & write_data[24]));
+    end
+  end
+
   always_ff @(posedge clk) begin
     overflow_q <= lane_overflow;
     underflow_q <= lane_underflow;
@@ -140,7 +154,7 @@ module cfg_registers (
   end
 
   // READ MUX
-  assign status = {8'd0, reset_seen_q, table_drop_q, underflow_q, overflow_q, lane_ready,
+  assign status = {7'd0, seq_done_q, reset_seen_q, table_drop_q, underflow_q, overflow_q, lane_ready,
                    bad_packet_q, lane_drop_q, busy_drop_q, seq_running};
 
   // The decoder reads only mapped addresses, so the segment table takes every

@@ -45,6 +45,7 @@ module lowari_edc (
   logic        seq_wrap;
   logic [4:0]  seq_last;
   logic        seq_running;
+  logic        seq_done;
   logic [10:0] seq_address;
   logic [15:0] segment_data;
 
@@ -158,6 +159,7 @@ module lowari_edc (
     .lane_underflow  (stat_underflow),
     .lane_table_drop (stat_table_drop),
     .seq_running     (seq_running),
+    .seq_done        (seq_done),
     .segment_data    (segment_data),
     .seq_start       (seq_start),
     .seq_stop        (seq_stop),
@@ -186,6 +188,7 @@ module lowari_edc (
     .wrap          (seq_wrap),
     .last_segment  (seq_last),
     .running       (seq_running),
+    .done          (seq_done),
     .address       (seq_address)
   );
 

@@ -13,6 +13,7 @@ module segment_sequencer (
   input  logic        wrap,
   input  logic [4:0]  last_segment,
   output logic        running,
+  output logic        done,            // playback ends on its own in this cycle
   output logic [10:0] address
 );
 
@@ -222,6 +223,10 @@ module segment_sequencer (
 
   assign next_single = next_length_q == '0;
   assign next_once = next_loops_q == '0;
+
+  // From release 2.1 the status register keeps a sticky flag of a playback
+  // that ended on its own. A stop in the same cycle does not hide it.
+  assign done = finish;
 
   assign running = running_q;
   assign address = address_q;

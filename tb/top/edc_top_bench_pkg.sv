@@ -302,6 +302,7 @@ package edc_top_bench_pkg;
     longint         change_words [int];
     longint         change_edge [int];
     bit             seq_end_seen;
+    longint         seq_end_edge;       // launch edge of the first idle word after a playback
 
     // lane cycles from a request to the word that shows its change, and the PRBS
     // state behind each word shown, to judge a seed that equals the state it replaces
@@ -334,6 +335,7 @@ package edc_top_bench_pkg;
       paused_steps = 0;
       lag = 0;
       seq_end_seen = 1'b0;
+      seq_end_edge = -1;
       change_delay_known = 1'b0;
       codes_live = 1'b0;
       resync_at = 0;
@@ -848,7 +850,10 @@ package edc_top_bench_pkg;
         shown_prbs.push_back(shown);
         if (shown_prbs.size() > PRBS_HISTORY) void'(shown_prbs.pop_front());
       end
-      if (running_before && !state.cursor.running) seq_end_seen = 1'b1;
+      if (running_before && !state.cursor.running) begin
+        seq_end_seen = 1'b1;
+        seq_end_edge = launch_edge;
+      end
       if (counting && !gap && state.is_data()) data_words++;
       if (state.prbs_rewind) begin
         state.prbs_rewind = 1'b0;
