@@ -296,12 +296,11 @@ include flow/top/bench_probes.mk
 # SPARE CELLS
 include flow/spares.mk
 
-# RELEASE 2.1: METAL-ONLY CHANGE ON RELEASE 2.0'S TOP
-include flow/eco2/eco.mk
-include flow/eco2/checks.mk
-include flow/eco2/mutants.mk
-include flow/eco3/eco.mk
-include flow/eco3/checks.mk
+# HAND-MADE MUTANTS OF SEQ_DONE
+include flow/seq_done_mutants.mk
+
+# METAL-ONLY CHANGE OF THE ROUTED TOP
+include flow/metal_eco/metal_eco.mk
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty, netlists, SPEF and stand-alone constraints of both
@@ -353,19 +352,15 @@ check-drc-table-pins-cases:
 	done < $(TABLE_PINS_CASE_SOURCE)/cases.txt
 
 # SIGN-OFF
-# Both levels of release 2.0 from the RTL to their GDS, the sign-off command
-# on the lane and then on the top, whose levels check reads the lane's run
-# in its default folder, and then the project's own checks. Release 2.1's
-# layout is built again and its GDS hash shown, since the held-wire check
-# must fail on it, but it is not signed off again. Release 2.2 follows: its
-# metal-only change of release 2.0's routed top, its own sign-off run and
-# its own checks. Every step runs, and the target fails at the end if any
-# of them failed or if any level is not SIGNOFF PASS.
+# Both levels from the RTL to their GDS, the sign-off command on the lane
+# and then on the top, whose levels check reads the lane's run in its
+# default folder, and then the project's own checks. Every step runs, and
+# the target fails at the end if any of them failed or if any level is not
+# SIGNOFF PASS.
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
   flat-timing check-outline check-latency check-bench-assertions equiv-lane-final check-drc-table-pins \
   check-clamp-range schedule-report check-spares-lane check-spares-top check-spares-cases
 SIGNOFF_LEVELS := edc_lane lowari_edc
-SIGNOFF_ECO3_CHECKS := $(ECO3_OWN_CHECKS)
 
 .PHONY: signoff
 signoff:
@@ -380,19 +375,6 @@ signoff:
 	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 && echo "$$check: passed" || \
 	    { echo "$$check: FAILED, see build/signoff/$$check.log"; failed="$$failed $$check"; }; \
 	done; \
-	if $(MAKE) --no-print-directory eco2 > build/signoff/eco2.log 2>&1; then \
-	  echo "eco2: release 2.1 layout built, GDS $$(sha256sum $(ECO2_FINAL)/lowari_edc.gds | cut -c1-16)"; \
-	else echo "eco2: FAILED, see build/signoff/eco2.log"; failed="$$failed eco2"; fi; \
-	if $(MAKE) --no-print-directory eco3 > build/signoff/eco3.log 2>&1; then \
-	  echo "eco3: release 2.2 layout built, GDS $$(sha256sum $(ECO3_FINAL)/lowari_edc.gds | cut -c1-16)"; \
-	  signoff run signoff/lowari_edc_eco3.toml > build/signoff/lowari_edc_eco3.log 2>&1; \
-	  verdict=$$(tail -n 1 build/signoff/lowari_edc_eco3.log); echo "lowari_edc_eco3: $$verdict"; \
-	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || failed="$$failed lowari_edc_eco3"; \
-	  for check in $(SIGNOFF_ECO3_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 && echo "$$check: passed" || \
-	      { echo "$$check: FAILED, see build/signoff/$$check.log"; failed="$$failed $$check"; }; \
-	  done; \
-	else echo "eco3: FAILED, see build/signoff/eco3.log"; failed="$$failed eco3"; fi; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
 	echo "every level is SIGNOFF PASS and every own check passed"
 
@@ -423,26 +405,21 @@ ir-maps:
 	  --width 634.608 --height 254.88 --out runs/img/lowari_edc_ir_vss.png
 
 # CONTINUOUS INTEGRATION
-# Two streams side by side. One checks function: the lane, release 2.0's
-# top and release 2.2's patched top (release 2.1's sources), with the
-# mutants on the lane and on release 2.2, whose bench holds every run of
-# release 2.0's. The other takes the lane through placement with its checks
-# and its equivalence proof, then both levels' early sign-off, the
+# Two streams side by side. One checks function: the lane and the top, each
+# with its mutants. The other takes the lane through placement with its
+# checks and its equivalence proof, then both levels' early sign-off, the
 # four-state reset check, the assertions bound into the lanes and the
 # sequencer's hand-made mutants. The first failure ends the run.
 CI_DIR := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-CI_RELEASE_CHECKS := lock,design,bench,coverage
 
 .PHONY: ci ci-function ci-layout
 ci:
-	$(MAKE) eco2-src
 	$(MAKE) -j2 --output-sync=target ci-function ci-layout
 
 ci-function:
 	$(call signoff_run,signoff/edc_lane.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/edc_lane.function)
-	$(call signoff_run,signoff/lowari_edc.toml --only $(CI_RELEASE_CHECKS),$(CI_DIR)/lowari_edc.function)
-	$(call signoff_run,signoff/lowari_edc_eco3.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/lowari_edc_eco3.function)
+	$(call signoff_run,signoff/lowari_edc.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/lowari_edc.function)
 
 ci-layout:
 	$(MAKE) place-lane

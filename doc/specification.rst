@@ -519,18 +519,24 @@ So a next change that needs an OAI21, an AOI21, a flop or an inverter in the spi
 Procedure for a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We make a metal-only change of the top as follows, as releases 2.1 and 2.2 did.
+We make a metal-only change of the top as follows, as releases 2.1 and 2.2 did on release 2.0's routed top.
+The change starts from the release's commit and its build, whose final folder (``build/lowari_edc/final``) holds the routed top.
+The targets of the change take the change file as ``CHANGE`` and write into ``build/lowari_edc_metal_eco``.
 
-1. Request to RTL: the change is written as a patch of the RTL, the model and the bench (``eco/*.patch``), and the patched sources are synthesized with the release's settings.
-   The proof of the release's netlist against the new one names the registers whose next state changes and the new ones (``make eco2-cone``).
-2. Mapping: the changed logic is written as gates of the spare kinds on nets that the routed top already has, in a change file (``flow/eco3/change.txt``), one line a gate with its pins.
+1. Request to RTL: the change is made in the RTL, the model and the bench, and the changed RTL is synthesized with the release's settings.
+   ``make metal-eco-cone RELEASE_NETLIST=...`` proves the release's synthesized netlist against the new one and names the registers whose next state changes and the new ones.
+2. Mapping: the changed logic is written as gates of the spare kinds on nets that the routed top already has, in a change file, one line a gate with its kind, name, function and pins.
+   A net named ``@INSTANCE/PIN`` is the release's net on that pin, and any other name is a new net. A ``rewire`` line moves one pin of a release cell to a net.
    Each gate must be checked over every input value against the RTL, and the nets that change pins are counted, for the sign-off's goal.
-   The script takes for each gate the free spare of its kind nearest the cells that it joins, within the 30 um limit, or stops before any pin moves.
-   A new flop takes the nearest ungated leaf of its domain and is cut into the nearest chain pair, and its clock arrival and chain place are recorded.
+   The edit (``flow/metal_eco/edit.tcl``) takes for each gate the free spare of its kind nearest the cells that it joins, within the 30 um limit, or stops before any pin moves.
+   A new flop takes the nearest ungated leaf of its domain (``CLOCK_REFERENCE`` names a register whose clock root it must share) and is cut into the nearest chain pair, and its clock arrival and chain place are recorded.
 3. Layer budget: the change file's ``layers`` line names the metal and via layers that may change, normally M1 to M4 and V1 to V3. V1 is needed because a pin on M1 is reached through a V1 via, and M1 because the sign-off's frozen check counts the via's pad on M1, though the pad lies inside the pin and leaves the merged M1 mask as it was.
-4. Held-wire route (``make eco3``): every net that the change does not touch is held as special wiring, each touched net keeps its release wiring less the stubs to pins that left it, and the router adds only the branches, on the budget's layers.
+4. Held-wire route (``make metal-eco CHANGE=...``): after the edit, every net that the change does not touch is held as special wiring in a scratch design, each touched net keeps its release wiring less the stubs to pins that left it, and the router adds only the branches, on the budget's layers (``flow/metal_eco/held_route.py`` and ``held_route.tcl``).
    The splice writes no design when a wire lies outside the budget, a kept wire is lost or a pin is left open, and names the net.
-5. Checks: the router check, the wiring and antenna checks, the held-wire check against the release's DEF, the mask comparison against the release's GDS, the spare check with the list of used spares, scan shift with the new chain record, four-state reset, flat timing, the clock and schedule reports, outline, latency and the bench assertions, each on the new layout.
+   The finish (``flow/metal_eco/finish.tcl``) runs the router, wiring and antenna checks and reports the change's timing, and the target ends with the held-wire check against the release's DEF (``flow/metal_eco/wire_check.py``) and the mask comparison against the release's GDS (``flow/metal_eco/gds_compare.py``).
+5. Checks: ``make metal-eco-cases`` must show the held-wire check failing on six broken copies of the new layout, the splice refusing a wire outside the budget and the change stopping on a budget of M2 alone.
+   The spare check with the list of used spares (``make check-spares-top SPARES_TOP_USED=...``), scan shift with the new chain record, four-state reset, flat timing, the clock and schedule reports, outline, latency and the bench assertions each run on the new layout, through the variables of their targets that name the final folder (for example ``make flat-timing FLAT_TOP_FINAL=build/lowari_edc_metal_eco/final``).
+   ``make metal-eco-frozen-layers CHANGE=... CONFIG=...`` fails when a layer outside the budget is not held by the sign-off configuration, and ``make metal-eco-picture`` draws the new wires in the colour of their layer.
 6. Sign-off: a configuration of its own that includes the locked limits, with ``files.synth`` the new netlist, ``[frozen]`` started at the release's routed DEF, keeping the base layers, ports, pins, pin order, outline, placement and clock tree (a new flop's sink under ``except``), and ``layers`` naming every layer outside the budget; and goals of 0 cells added, removed, resized and moved and at most the mapping's count of nets rerouted, written before the change runs.
 
 Targets that the project measures itself

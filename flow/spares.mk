@@ -11,6 +11,9 @@ SPARES_DIR := build/spares
 SPARES_LANE_DEF ?= $(LANE_BUILD)/final/edc_lane.def
 SPARES_TOP_DEF ?= $(TOP_BUILD)/final/lowari_edc.def
 
+# After a metal-only change, SPARES_TOP_USED names the spares that it used.
+SPARES_TOP_USED ?=
+
 # The LEF files are the ones that the level's settings read.
 SPARES_LANE_LEFS = $(shell printf 'source %s\nputs [concat $$cell_lefs $$macro_lefs]\n' $(LANE_SETTINGS) | \
   THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) tclsh)
@@ -18,8 +21,8 @@ SPARES_TOP_LEFS = $(shell printf 'source %s\nputs [concat $$cell_lefs $$macro_le
   THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(TOP_LANE_LEF) \
   LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_FF=$(TOP_LANE_LIB_FF) tclsh)
 
-# $(call spares_check,DEF,PLAN,LEFS,LOG)
-spares_check = python3 scripts/check_spares.py --def $(1) --plan $(2) $(addprefix --lef ,$(3)) > $(4) 2>&1
+# $(call spares_check,DEF,PLAN,LEFS,LOG,OPTIONS)
+spares_check = python3 scripts/check_spares.py --def $(1) --plan $(2) $(addprefix --lef ,$(3)) $(5) > $(4) 2>&1
 
 check-spares-lane:
 	mkdir -p $(SPARES_DIR)
@@ -29,7 +32,7 @@ check-spares-lane:
 
 check-spares-top:
 	mkdir -p $(SPARES_DIR)
-	@$(call spares_check,$(SPARES_TOP_DEF),flow/top/spare_plan.txt,$(SPARES_TOP_LEFS),$(SPARES_DIR)/top.log); status=$$?; \
+	@$(call spares_check,$(SPARES_TOP_DEF),flow/top/spare_plan.txt,$(SPARES_TOP_LEFS),$(SPARES_DIR)/top.log,$(if $(SPARES_TOP_USED),--used $(SPARES_TOP_USED))); status=$$?; \
 	grep -E "^(PASS|FAIL|INFO) " $(SPARES_DIR)/top.log || tail -n 5 $(SPARES_DIR)/top.log; \
 	exit $$status
 

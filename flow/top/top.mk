@@ -64,13 +64,11 @@ $(TOP_BUILD)/2_pdn.odb: $(TOP_PDN_STAMP) $(TOP_BUILD)/1_floorplan.odb
 	$(call layout,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/pdn/pdn.log)
 
 # BUMP FEED POINTS
-# The sign-off configurations of the release 2.0 top and of its metal-only
-# releases carry the grid step's feed points, rewritten here whenever the
-# grid changes. The rewritten files are committed.
+# The top's sign-off configuration carries the grid step's feed points,
+# rewritten here whenever the grid changes. The rewritten file is committed.
 .PHONY: power-sources
 power-sources: $(TOP_BUILD)/2_pdn.odb
-	for config in signoff/lowari_edc.toml signoff/lowari_edc_eco2.toml signoff/lowari_edc_eco3.toml; do \
-	  python3 scripts/power_sources.py $(TOP_BUILD)/pdn/bump_sources.txt $$config || exit 1; done
+	python3 scripts/power_sources.py $(TOP_BUILD)/pdn/bump_sources.txt signoff/lowari_edc.toml
 
 $(TOP_BUILD)/3_place.odb: $(TOP_PLACE_STAMP) $(TOP_BUILD)/2_pdn.odb
 	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place/place.log)

@@ -6,8 +6,7 @@
 .PHONY: views views-lane views-top check-views-lef-cases check-views-gds-cases
 
 VIEWS_DIR ?= build/handoff
-# From release 2.2 the top's views come from release 2.2's database.
-VIEW_TOP_FINAL := $(ECO3_FINAL)
+VIEW_TOP_FINAL := $(TOP_BUILD)/final
 VIEW_THREADS ?= 4
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift

@@ -1,5 +1,5 @@
 """Draw a metal-only change by layer: its new wires and vias in the colour
-of their layer, the touched nets' kept release 2.0 wires in grey and the
+of their layer, the touched nets' kept wires of the start layout in grey and the
 wires that the change removed in black outline."""
 import argparse
 import os

@@ -31,8 +31,6 @@ foreach mode {func shift} {
 source $rc_script
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-source $project_dir/flow/openrcx.tcl
-source $project_dir/flow/eco2/change_reports.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -44,7 +42,7 @@ proc find_inst {name} {
   global block
   set inst [$block findInst [db_name $name]]
   if {$inst eq "NULL"} {
-    error "eco2: instance $name is not in the start layout"
+    error "metal_eco: instance $name is not in the start layout"
   }
   return $inst
 }
@@ -52,7 +50,7 @@ proc find_inst {name} {
 proc find_iterm {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
-    error "eco2: [$inst getName] has no pin $pin"
+    error "metal_eco: [$inst getName] has no pin $pin"
   }
   return $iterm
 }
@@ -86,14 +84,14 @@ foreach line [split [read $source] "\n"] {
   }
   if {$kind eq "group"} {
     if {[llength $fields] != 3} {
-      error "eco2: line not read in the change: $line"
+      error "metal_eco: line not read in the change: $line"
     }
     dict set forced_groups [lindex $fields 1] [lindex $fields 2]
     continue
   }
   if {$kind eq "rewire"} {
     if {[llength $fields] != 3} {
-      error "eco2: line not read in the change: $line"
+      error "metal_eco: line not read in the change: $line"
     }
     lappend rewires [lrange $fields 1 2]
     continue
@@ -108,7 +106,7 @@ foreach line [split [read $source] "\n"] {
     }
   }
   if {[llength $pins] == 0} {
-    error "eco2: line not read in the change: $line"
+    error "metal_eco: line not read in the change: $line"
   }
   lappend gates [list $kind [lindex $fields 1] [join $words] $pins]
 }
@@ -122,13 +120,13 @@ proc net_of {name} {
     set iterm [find_iterm [find_inst [string range $ref 0 [expr {$slash - 1}]]] [string range $ref [expr {$slash + 1}] end]]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-      error "eco2: $ref is on no net in the start layout"
+      error "metal_eco: $ref is on no net in the start layout"
     }
     return $net
   }
-  set net [$block findNet eco2_$name]
+  set net [$block findNet eco_$name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block eco2_$name]
+    set net [odb::dbNet_create $block eco_$name]
   }
   return $net
 }
@@ -161,7 +159,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[dict size $spares] == 0} {
-  error "eco2: the start layout holds no free spare cell"
+  error "metal_eco: the start layout holds no free spare cell"
 }
 
 # CHOICE OF SPARES
@@ -194,7 +192,7 @@ proc mean_point {points} {
 proc nearest_spare {kind point {group ""}} {
   global spares
   if {![dict exists $spares $kind] || [llength [dict get $spares $kind]] == 0} {
-    error "eco2: no free spare of kind $kind is left"
+    error "metal_eco: no free spare of kind $kind is left"
   }
   set best ""
   set best_distance Inf
@@ -207,19 +205,20 @@ proc nearest_spare {kind point {group ""}} {
     }
   }
   if {$best eq ""} {
-    error "eco2: no free spare of kind $kind is left in $group"
+    error "metal_eco: no free spare of kind $kind is left in $group"
   }
   if {$best_distance > $::env(ECO_REACH)} {
-    error [format "eco2: no free spare of kind %s within %s um of (%.1f, %.1f), the nearest is %s at %.1f um; no cell was changed" \
+    error [format "metal_eco: no free spare of kind %s within %s um of (%.1f, %.1f), the nearest is %s at %.1f um; no cell was changed" \
       $kind $::env(ECO_REACH) {*}$point [$best getName] $best_distance]
   }
   dict set spares $kind [lsearch -all -inline -not -exact [dict get $spares $kind] $best]
   return $best
 }
 
-# The flop goes nearest the mean place of every release 2.0 cell that the
-# change joins. With the flop in the group nearest its next state's cells
-# alone (leg_column_0_0), the router moved a neighbouring net's wires.
+# The flop goes nearest the mean place of every cell of the start layout
+# that the change joins. With the flop in the group nearest its next
+# state's cells alone, release 2.2's router moved a neighbouring net's
+# wires.
 set all_points {}
 foreach gate $gates {
   lappend all_points {*}[anchors [lindex $gate 3]]
@@ -253,7 +252,7 @@ foreach gate $gates {
     }
   }
   if {[llength $points] == 0} {
-    error "eco2: gate $name joins no cell of the start layout or the flop"
+    error "metal_eco: gate $name joins no cell of the start layout or the flop"
   }
   dict set chosen $name [nearest_spare $kind [mean_point $points] [expr {[dict exists $forced_groups $name] ? [dict get $forced_groups $name] : ""}]]
 }
@@ -289,12 +288,6 @@ proc move_pin {iterm net} {
     $object setDoNotTouch 1
   }
 }
-
-# The touched nets are routed on every signal layer. Narrowing the layers
-# to M2 to M4 for the change left the detailed router with over 32,000
-# faults on the wires that other nets keep above M4, and a global route
-# with no capacity above M4 did not keep the new routes below it.
-global_route -start_incremental
 
 # GATES
 foreach gate $gates {
@@ -334,13 +327,13 @@ proc clock_root {net} {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  error "eco2: the clock of [$net getName] has no root within 32 buffers"
+  error "metal_eco: the clock of [$net getName] has no root within 32 buffers"
 }
 
-set reference_root [clock_root [[find_iterm [find_inst $::env(ECO_CLOCK_REFERENCE)] CLK] getNet]]
 foreach gate $gates {
   lassign $gate kind name function pins
   if {$kind ne "flop"} continue
+  set reference_root [clock_root [[find_iterm [find_inst $::env(ECO_CLOCK_REFERENCE)] CLK] getNet]]
   set flop [dict get $chosen $name]
   set here [center $flop]
 
@@ -360,7 +353,7 @@ foreach gate $gates {
     }
   }
   if {$best_leaf eq ""} {
-    error "eco2: no ungated core_clk leaf was found for $name"
+    error "metal_eco: no ungated core_clk leaf was found for $name"
   }
   set leaf_distance $best_distance
   move_pin [find_iterm $flop CLK] $best_leaf
@@ -386,7 +379,7 @@ foreach gate $gates {
     }
   }
   if {$best_pair eq ""} {
-    error "eco2: no pair of neighbouring scan flops was found for $name"
+    error "metal_eco: no pair of neighbouring scan flops was found for $name"
   }
   lassign $best_pair earlier later
   set changed_flop $flop
@@ -415,11 +408,11 @@ foreach gate $gates {
       }
     }
     if {$driver eq ""} {
-      error "eco2: the chain through [$later getName] has a net without a driver"
+      error "metal_eco: the chain through [$later getName] has a net without a driver"
     }
     if {[[$driver getMaster] isBlock]} {
       if {![regexp {^scan_out\[([0-9]+)\]$} $driver_pin -> chain]} {
-        error "eco2: the chain through [$later getName] leaves lane [$driver getName] at $driver_pin"
+        error "metal_eco: the chain through [$later getName] leaves lane [$driver getName] at $driver_pin"
       }
       break
     }
@@ -433,12 +426,12 @@ foreach gate $gates {
       }
     }
     if {$next eq "NULL"} {
-      error "eco2: the chain stops at [$driver getName]"
+      error "metal_eco: the chain stops at [$driver getName]"
     }
     set net [$next getNet]
   }
   if {$chain eq ""} {
-    error "eco2: the chain of [$later getName] reaches no scan_in port"
+    error "metal_eco: the chain of [$later getName] reaches no scan_in port"
   }
   # The chain record of the start layout with the joined flop counted in
   # its chain. Like every scan flop it inverts, which the shift test takes
@@ -456,7 +449,7 @@ foreach gate $gates {
   close $record_in
   close $record_out
   if {$found != 1} {
-    error "eco2: chain $chain is not in $::env(ECO_START_CHAINS) once"
+    error "metal_eco: chain $chain is not in $::env(ECO_START_CHAINS) once"
   }
 
   set join [open $out_dir/scan_join.txt w]
@@ -514,59 +507,14 @@ foreach {old_pin net_name} [join $rewires] {
   }
 }
 
-# HELD WIRES
-# A change whose wires are routed with every other wire held stops here,
-# with the edited design and its lists.
+# EDITED DESIGN
+# The touched nets are routed with every other wire held, in sessions of
+# their own, so the edit stops here with the edited design and its lists.
 set touched_names [lsort [dict keys $touched]]
 set listing [open $out_dir/endpoints.txt w]
 puts $listing [join $endpoints "\n"]
 close $listing
-if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "held"} {
-  set listing [open $out_dir/touched_nets.txt w]
-  puts $listing [join $touched_names "\n"]
-  close $listing
-  write_def $out_dir/edited.def
-  exit 0
-}
-
-# ROUTE
-# Only the touched nets lose their wires, and the router's incremental
-# mode routes them again around every other wire.
-foreach name $touched_names {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $out_dir/drc_route.rpt -verbose 0
-
-
-set violations [router_violations $out_dir/drc_final.rpt]
-if {$violations > 0} {
-  error "eco2: $violations router violations remain, listed in $out_dir/drc_final.rpt"
-}
-set antennas [check_antennas -report_file $out_dir/antenna.txt]
-set faults [wiring_faults]
-if {$faults > 0} {
-  error "eco2: the wiring check found $faults faults"
-}
-
-# FINAL VIEWS
-set fill_cells {}
-foreach vt $vt_flavours {
-  set tag [string map {VT {}} $vt]
-  foreach stem {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${stem}_ASAP7_75t_$tag
-  }
-}
-write_db $out_dir/$design_top.odb
-write_def $out_dir/$design_top.def
-write_verilog -remove_cells [concat $fill_cells $tap_cell] $out_dir/$design_top.v
 set listing [open $out_dir/touched_nets.txt w]
 puts $listing [join $touched_names "\n"]
 close $listing
-
-# REPORTS ON THE SIGN-OFF'S EXTRACTION
-read_spef [openrcx_spef $out_dir/$design_top.def $out_dir/$design_top.spef]
-change_reports $out_dir $endpoints [llength $touched_names] $violations $antennas
+write_def $out_dir/edited.def

@@ -30,20 +30,20 @@ foreach mode {func shift} {
 source $rc_script
 set_wire_rc -clock -layer M5
 source $project_dir/flow/openrcx.tcl
-source $project_dir/flow/eco2/change_reports.tcl
+source $project_dir/flow/metal_eco/change_reports.tcl
 
 # CHECKS OF THE SPLICED DESIGN
 set violations [router_violations $out_dir/drc_final.rpt]
 if {$violations > 0} {
-  error "eco3: $violations router violations in the spliced design, listed in $out_dir/drc_final.rpt"
+  error "metal_eco: $violations router violations in the spliced design, listed in $out_dir/drc_final.rpt"
 }
 set antennas [check_antennas -report_file $out_dir/antenna.txt]
 if {$antennas > 0} {
-  error "eco3: $antennas antenna violations in the spliced design, listed in $out_dir/antenna.txt"
+  error "metal_eco: $antennas antenna violations in the spliced design, listed in $out_dir/antenna.txt"
 }
 set faults [wiring_faults]
 if {$faults > 0} {
-  error "eco3: the wiring check found $faults faults in the spliced design"
+  error "metal_eco: the wiring check found $faults faults in the spliced design"
 }
 
 # FINAL VIEWS
