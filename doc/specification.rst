@@ -1,10 +1,10 @@
 Lowari-EDC specification
 ========================
 
-Lowari-EDC is the digital path of the four PAM4 instrument channels of a pulse pattern generator, running at 8 GBd per channel.
+Lowari-EDC is the digital path of the four PAM4 instrument channels of a pulse pattern generator, running at 9 GBd per channel.
 In every core cycle the top reads one 64-bit pattern word, 16 bits for each channel, or takes PRBS data, and hands each lane a word of 8 symbols with an optional configuration word.
 Each lane corrects the edge timing of its 8 symbols and drives its serializer with 8 symbols and 8 fine-delay codes in every lane cycle.
-The block is built in ASAP7 at 1.0 GHz, with the lane hardened once and placed four times.
+The block is built in ASAP7 at 1.125 GHz, with the lane hardened once and placed four times.
 
 Ports, registers, packets and the arithmetic that the testbenches check are given in the Lowari-EDC interface note.
 This note gives the structure, clocking, floorplan and budgets behind them.
@@ -45,11 +45,11 @@ Clocks and modes
      - Source
      - Clocks
    * - ``core_clk``
-     - 1.0 ns
+     - 0.888 ns
      - chip PLL, top pin on the notch edge near the inner corner
      - the top, and the FIFO write side of every lane
    * - ``lane_clk0`` to ``lane_clk3``
-     - 1.0 ns
+     - 0.888 ns
      - serializer N, top pin under lane N, lane port ``lane_clk``
      - everything in lane N behind the FIFO read side
    * - ``scan_clk``
@@ -69,6 +69,32 @@ Two modes are signed off:
 Both modes are timed at SS (0.63 V, 100 C) with maximum RC and at FF with minimum RC, with 5% OCV on cells and nets.
 Uncertainty is 30 ps for setup and 10 ps for hold.
 Capture mode is not signed off.
+
+Grades
+~~~~~~
+
+The block comes in two grades with one function, one netlist interface and one outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Symbol rate
+     - core_clk and lane clocks
+     - Releases
+   * - 8 GBd
+     - 8 GBd per channel
+     - 1.0 GHz (1.0 ns)
+     - 2.0 to 2.2, built from commit 980da1a
+   * - 9 GBd
+     - 9 GBd per channel
+     - 1.125 GHz, held to 0.888 ns (0.8889 ns rounded down to the picosecond)
+     - 3.0, built again from the RTL
+
+Both grades move 8 symbols per lane cycle, keep the lane's latency of 10 lane cycles, and have the same ports, top-level pins and pin places, outline and spare plan, so that the chip takes either grade without change.
+scan_clk stays at 100 MHz in both.
+Every target that is stated in picoseconds keeps its figure (uncertainty, port budgets at the pins, the Gray pointer bound, insertion delay and skew, the schedule's tolerance), so at 0.888 ns these take a larger share of the period.
+The budgets that follow from the period are derived under Interface budgets, Clamp loop and Clock trees and skew schedule.
 
 Top
 ---
@@ -163,17 +189,20 @@ Interface budgets
 -----------------
 
 core_clk between top and lane
-  The top owns 550 ps (lane_feed register to lane pin, including the channel).
-  The lane owns 300 ps (pin to first register, and register to pin for outputs).
-  150 ps are kept for uncertainty (30 ps), clock OCV on about 600 ps of unshared tree (5% of each side, 60 ps) and skew between the levels.
+  At 1.0 ns the top owned 550 ps (lane_feed register to lane pin, including the channel), the lane 300 ps (pin to first register, and register to pin for outputs), and 150 ps were kept.
+  At 0.888 ns each share is scaled with the period: the top owns 488 ps, the lane 266 ps, and 134 ps are kept.
+  The kept part holds the 30 ps of uncertainty, clock OCV on about 600 ps of unshared tree (5% of each side, 60 ps, which the period does not move) and 44 ps of skew between the levels.
+  So the lane's inputs and outputs on this interface take delays of 622 ps from the mean core_clk arrival, and the top's repairs hold the feed wires to 488 ps.
   Flat timing across the hierarchy checks the sum.
 
 Configuration stream
   Input and output delays are 550 ps from the mean core_clk arrival, since the chip logic on the other side is on the same balanced tree.
+  That leaves 338 ps of the 0.888 ns period inside the top (450 ps at 1.0 ns), less 30 ps of uncertainty and the capturing register's setup.
 
 Serializer
   Data is valid 380 ps before and held 30 ps after lane_clk at the pin.
-  With 350 ps of insertion delay the output register launches at about 400 ps, so about 190 ps remain for the clock-to-output and the wire to the pin.
+  The output register must therefore launch its word and drive the pin within 888 - 380 - 30 = 478 ps of the clock edge at the pin (590 ps at 1.0 ns).
+  With the lane_clk tree at about 245 ps, as built, about 230 ps remain for the clock-to-output and the wire. At the 350 ps insertion limit only 128 ps would remain.
   The output registers may be pulled early by a declared offset.
 
 Gray pointers
