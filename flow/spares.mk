@@ -4,7 +4,7 @@
 # grid point, every input on the group's own tie net, driven by its own tie
 # cell, and every output open. The check also counts the spares, and no
 # placed logic cell may be farther than the plan's limit from a spare of
-# each kind.
+# each gate kind, nor any register from a spare flop.
 .PHONY: check-spares-lane check-spares-top check-spares-cases
 
 SPARES_DIR := build/spares
@@ -65,12 +65,15 @@ check-spares-cases:
 	done < $(SPARES_CASE_SOURCE)/cases.txt
 
 # SPARE FLOP REACH
-# For every spare flop of a level, the distance to the nearest driver of an
-# ungated and of a gated clock leaf of each domain, to the nearest stitched
-# flop of each scan chain and to the nearest scan_en buffer net, against
-# the plan's limit. The chain records of placement must agree with the
-# chains that the final netlist holds.
-.PHONY: spare-reach spare-reach-lane spare-reach-top spare-reach-cases
+# Every spare flop of a level must lie within the plan's limit of the
+# driver of an ungated clock leaf of the domain that the plan gives it, of
+# a stitched chain flop of that domain and of a scan_en buffer net, and
+# every register within the limit of a spare flop of its own domain. The
+# report also gives the distances to the leaves and chains of every domain.
+# The chain records of placement must agree with the chains that the final
+# netlist holds.
+.PHONY: check-spare-reach check-spare-reach-lane check-spare-reach-top spare-reach spare-reach-lane spare-reach-top \
+  spare-reach-cases
 
 SPARES_LANE_NETLIST ?= $(LANE_BUILD)/final/edc_lane.v
 SPARES_TOP_NETLIST ?= $(TOP_BUILD)/final/lowari_edc.v
@@ -81,45 +84,83 @@ SPARES_TOP_CHAINS ?= $(TOP_BUILD)/place/scan_chains.txt
 spare_reach = python3 scripts/spare_reach.py --def $(1) --netlist $(2) --plan $(3) $(addprefix --lef ,$(4)) \
   --chains $(5) --domains $(6) > $(7) 2>&1
 
+check-spare-reach: check-spare-reach-lane check-spare-reach-top
+
+check-spare-reach-lane:
+	mkdir -p $(SPARES_DIR)
+	@$(call spare_reach,$(SPARES_LANE_DEF),$(SPARES_LANE_NETLIST),flow/lane/spare_plan.txt,$(SPARES_LANE_LEFS),$(SPARES_LANE_CHAINS),core_clk lane_clk,$(SPARES_DIR)/reach_lane.txt); status=$$?; \
+	grep -E "^(PASS|FAIL) " $(SPARES_DIR)/reach_lane.txt || tail -n 5 $(SPARES_DIR)/reach_lane.txt; \
+	exit $$status
+
+check-spare-reach-top:
+	mkdir -p $(SPARES_DIR)
+	@$(call spare_reach,$(SPARES_TOP_DEF),$(SPARES_TOP_NETLIST),flow/top/spare_plan.txt,$(SPARES_TOP_LEFS),$(SPARES_TOP_CHAINS),core_clk,$(SPARES_DIR)/reach_top.txt); status=$$?; \
+	grep -E "^(PASS|FAIL) " $(SPARES_DIR)/reach_top.txt || tail -n 5 $(SPARES_DIR)/reach_top.txt; \
+	exit $$status
+
 spare-reach: spare-reach-lane spare-reach-top
 
-spare-reach-lane:
-	mkdir -p $(SPARES_DIR)
-	@$(call spare_reach,$(SPARES_LANE_DEF),$(SPARES_LANE_NETLIST),flow/lane/spare_plan.txt,$(SPARES_LANE_LEFS),$(SPARES_LANE_CHAINS),core_clk lane_clk,$(SPARES_DIR)/reach_lane.txt) || \
-	  { tail -n 5 $(SPARES_DIR)/reach_lane.txt; exit 1; }
-	@grep -v -E "^(INFO|FLOP) " $(SPARES_DIR)/reach_lane.txt
+spare-reach-lane: check-spare-reach-lane
+	@grep -v -E "^(INFO|FLOP|PASS|FAIL) " $(SPARES_DIR)/reach_lane.txt
 
-spare-reach-top:
-	mkdir -p $(SPARES_DIR)
-	@$(call spare_reach,$(SPARES_TOP_DEF),$(SPARES_TOP_NETLIST),flow/top/spare_plan.txt,$(SPARES_TOP_LEFS),$(SPARES_TOP_CHAINS),core_clk,$(SPARES_DIR)/reach_top.txt) || \
-	  { tail -n 5 $(SPARES_DIR)/reach_top.txt; exit 1; }
-	@grep -v -E "^(INFO|FLOP) " $(SPARES_DIR)/reach_top.txt
+spare-reach-top: check-spare-reach-top
+	@grep -v -E "^(INFO|FLOP|PASS|FAIL) " $(SPARES_DIR)/reach_top.txt
 
-# Each bad input must fail with its own message, and the lane's own inputs
-# must pass: a DEF that is missing, the placement DEF against the final
-# netlist, and the top's chain record against the lane's chains.
+# Each bad input must fail with its own message, and each level's own
+# inputs must pass: a DEF that is missing, the placement DEF against the
+# final netlist, the top's chain record against the lane's chains, a plan
+# that gives the lane's south row core_clk flops, a plan that leaves the
+# middle of the lane's north edge without a lane_clk flop, plans that give
+# flops no domain or one outside the level or name a group that does not
+# exist, and a spare flop of the top moved into the channel.
 SPARE_REACH_CASE_DIR := $(SPARES_DIR)/reach_cases
-spare_reach_lane_case = $(call spare_reach,$(1),$(2),flow/lane/spare_plan.txt,$(SPARES_LANE_LEFS),$(3),core_clk lane_clk,$(SPARE_REACH_CASE_DIR)/$(4).txt)
+spare_reach_lane_case = $(call spare_reach,$(1),$(2),$(4),$(SPARES_LANE_LEFS),$(3),core_clk lane_clk,$(SPARE_REACH_CASE_DIR)/$(5).txt)
+spare_reach_top_case = $(call spare_reach,$(1),$(SPARES_TOP_NETLIST),flow/top/spare_plan.txt,$(SPARES_TOP_LEFS),$(SPARES_TOP_CHAINS),core_clk,$(SPARE_REACH_CASE_DIR)/$(2).txt)
+SPARE_REACH_CASE_FLOP := spare_leg_column_0_2_flop_0
 
 spare-reach-cases:
 	rm -rf $(SPARE_REACH_CASE_DIR) && mkdir -p $(SPARE_REACH_CASE_DIR)
-	@$(call spare_reach_lane_case,$(SPARES_LANE_DEF),$(SPARES_LANE_NETLIST),$(SPARES_LANE_CHAINS),base) || \
-	  { echo "spare_reach fails the lane's own inputs"; tail -n 5 $(SPARE_REACH_CASE_DIR)/base.txt; exit 1; }; \
+	@$(call spare_reach_lane_case,$(SPARES_LANE_DEF),$(SPARES_LANE_NETLIST),$(SPARES_LANE_CHAINS),flow/lane/spare_plan.txt,base) || \
+	  { echo "spare_reach fails the lane's own inputs"; grep "^FAIL" $(SPARE_REACH_CASE_DIR)/base.txt || tail -n 5 $(SPARE_REACH_CASE_DIR)/base.txt; exit 1; }; \
 	echo "spare_reach passes the lane's own inputs"
-	@for case in missing_def placement_def foreign_chains; do \
+	@$(call spare_reach_top_case,$(SPARES_TOP_DEF),top_base) || \
+	  { echo "spare_reach fails the top's own inputs"; grep "^FAIL" $(SPARE_REACH_CASE_DIR)/top_base.txt || tail -n 5 $(SPARE_REACH_CASE_DIR)/top_base.txt; exit 1; }; \
+	echo "spare_reach passes the top's own inputs"
+	sed '/^flops \*/i flops core_*_0 core_clk core_clk' flow/lane/spare_plan.txt > $(SPARE_REACH_CASE_DIR)/south_core_clk.plan
+	sed 's/^flops core_\[123\]_2 .*/flops core_[123]_2 core_clk core_clk core_clk/' flow/lane/spare_plan.txt > $(SPARE_REACH_CASE_DIR)/north_without_lane_clk.plan
+	sed '/^flops \*/d' flow/lane/spare_plan.txt > $(SPARE_REACH_CASE_DIR)/no_domain.plan
+	sed 's/^flops \* .*/flops * lane_clk scan_clk/' flow/lane/spare_plan.txt > $(SPARE_REACH_CASE_DIR)/foreign_domain.plan
+	sed '/^flops \*/i flops core_9_9 core_clk' flow/lane/spare_plan.txt > $(SPARE_REACH_CASE_DIR)/stray_pattern.plan
+	@for plan in south_core_clk north_without_lane_clk no_domain foreign_domain stray_pattern; do \
+	  ! cmp -s flow/lane/spare_plan.txt $(SPARE_REACH_CASE_DIR)/$$plan.plan || exit 1; \
+	done
+	sed -E '/^ *- $(SPARE_REACH_CASE_FLOP) /s/\( -?[0-9]+ -?[0-9]+ \)/( 300000 79380 )/' $(SPARES_TOP_DEF) > $(SPARE_REACH_CASE_DIR)/channel_flop.def
+	! cmp -s $(SPARES_TOP_DEF) $(SPARE_REACH_CASE_DIR)/channel_flop.def
+	@for case in missing_def placement_def foreign_chains south_core_clk north_without_lane_clk no_domain foreign_domain \
+	  stray_pattern channel_flop; do \
+	  def=$(SPARES_LANE_DEF); netlist=$(SPARES_LANE_NETLIST); chains=$(SPARES_LANE_CHAINS); plan=flow/lane/spare_plan.txt; \
 	  case $$case in \
-	    missing_def) def=$(SPARE_REACH_CASE_DIR)/missing.def; netlist=$(SPARES_LANE_NETLIST); chains=$(SPARES_LANE_CHAINS); \
-	      message="cannot read $$def" ;; \
-	    placement_def) def=$(LANE_BUILD)/place/edc_lane.def; netlist=$(SPARES_LANE_NETLIST); chains=$(SPARES_LANE_CHAINS); \
-	      message="netlist instances have no placed DEF component" ;; \
-	    foreign_chains) def=$(SPARES_LANE_DEF); netlist=$(SPARES_LANE_NETLIST); chains=$(SPARES_TOP_CHAINS); \
-	      message="differ from the record" ;; \
+	    missing_def) def=$(SPARE_REACH_CASE_DIR)/missing.def; message="cannot read $$def" ;; \
+	    placement_def) def=$(LANE_BUILD)/place/edc_lane.def; message="netlist instances have no placed DEF component" ;; \
+	    foreign_chains) chains=$(SPARES_TOP_CHAINS); message="differ from the record" ;; \
+	    south_core_clk) plan=$(SPARE_REACH_CASE_DIR)/south_core_clk.plan; \
+	      message="spare_core_0_0_flop_0 of core_0_0, planned for core_clk, is farther than 30 um from an ungated core_clk leaf" ;; \
+	    north_without_lane_clk) plan=$(SPARE_REACH_CASE_DIR)/north_without_lane_clk.plan; \
+	      message="lane_clk registers are farther than 30 um from every lane_clk spare flop" ;; \
+	    no_domain) plan=$(SPARE_REACH_CASE_DIR)/no_domain.plan; message="spare flops have no clock domain" ;; \
+	    foreign_domain) plan=$(SPARE_REACH_CASE_DIR)/foreign_domain.plan; message="plans spare flops of scan_clk, which --domains does not name" ;; \
+	    stray_pattern) plan=$(SPARE_REACH_CASE_DIR)/stray_pattern.plan; message="flops pattern core_9_9 matches no group" ;; \
+	    channel_flop) message="$(SPARE_REACH_CASE_FLOP) of leg_column_0_2, planned for core_clk, is farther than 30 um from an ungated core_clk leaf" ;; \
 	  esac; \
-	  if $(call spare_reach_lane_case,$$def,$$netlist,$$chains,$$case); then \
-	    echo "spare_reach passed the bad case $$case"; exit 1; fi; \
+	  if [ $$case = channel_flop ]; then \
+	    $(call spare_reach_top_case,$(SPARE_REACH_CASE_DIR)/channel_flop.def,$$case); \
+	  else \
+	    $(call spare_reach_lane_case,$$def,$$netlist,$$chains,$$plan,$$case); \
+	  fi; \
+	  if [ $$? -eq 0 ]; then echo "spare_reach passed the bad case $$case"; exit 1; fi; \
 	  grep -q "^FAIL spare-reach: .*$$message" $(SPARE_REACH_CASE_DIR)/$$case.txt || \
-	    { echo "spare_reach failed $$case without '$$message'"; cat $(SPARE_REACH_CASE_DIR)/$$case.txt; exit 1; }; \
-	  echo "spare_reach failed $$case, as it must: $$(grep -m 1 '^FAIL' $(SPARE_REACH_CASE_DIR)/$$case.txt | cut -c 1-160)"; \
+	    { echo "spare_reach failed $$case without '$$message'"; grep "^FAIL" $(SPARE_REACH_CASE_DIR)/$$case.txt || tail -n 5 $(SPARE_REACH_CASE_DIR)/$$case.txt; exit 1; }; \
+	  echo "spare_reach failed $$case, as it must: $$(grep -m 1 "^FAIL.*$$message" $(SPARE_REACH_CASE_DIR)/$$case.txt | cut -c 1-200)"; \
 	done
 
 # SPARE PICTURE

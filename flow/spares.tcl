@@ -21,6 +21,13 @@ proc read_spare_plan {path} {
       tie { dict set plan tie [lindex $fields 1] }
       region { dict lappend plan regions [lrange $fields 1 5] }
       cell { dict lappend plan cells [lrange $fields 1 3] }
+      flops {
+        set domains [lrange $fields 2 end]
+        if {$domains eq "" || ("none" in $domains && [llength $domains] > 1)} {
+          error "spares: bad flops line in $path: $line"
+        }
+        dict lappend plan flops [list [lindex $fields 1] [lsearch -all -inline -not -exact $domains none]]
+      }
       default { error "spares: unknown line in $path: $line" }
     }
   }
@@ -49,6 +56,21 @@ proc spare_grid {region pitch} {
     }
   }
   return $points
+}
+
+# Clock domains of a group's spare flops, flop_0 first, from the first
+# flops line whose pattern matches the group. A group that no line matches
+# takes the flop kind's own count, with no domain.
+proc spare_flop_domains {plan group count} {
+  if {[dict exists $plan flops]} {
+    foreach line [dict get $plan flops] {
+      lassign $line pattern domains
+      if {[string match $pattern $group]} {
+        return $domains
+      }
+    }
+  }
+  return [lrepeat $count {}]
 }
 
 proc place_spare {inst x y} {
@@ -99,6 +121,9 @@ proc insert_spares {plan_file {kinds {}} {skip {}}} {
       set slot 0
       foreach cell [dict get $plan cells] {
         lassign $cell kind master_name number
+        if {$kind eq "flop"} {
+          set number [llength [spare_flop_domains $plan $group $number]]
+        }
         if {($kinds ne "" && $kind ni $kinds) || $kind in $skip} {
           incr slot $number
           continue

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import math
 import sys
 
@@ -10,6 +11,9 @@ PLACED = {"PLACED", "FIXED"}
 # Instances of these LEF classes are not logic: fillers and decaps are
 # CORE SPACER in the kit, taps CORE WELLTAP, and macros BLOCK.
 NON_LOGIC_CLASSES = ("BLOCK", "CORE SPACER", "CORE WELLTAP", "ENDCAP", "PAD", "COVER")
+
+# A clock gate of the kit is an ICG, which has a clock and a data pin too.
+GATE_PREFIXES = ("ICG",)
 
 NET_KEYWORDS = {"USE", "NONDEFAULTRULE", "SOURCE", "WEIGHT", "PROPERTY"}
 WIRING_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
@@ -35,7 +39,7 @@ def number(text, where):
 
 # PLAN
 def read_plan(path):
-    plan = {"regions": [], "cells": []}
+    plan = {"regions": [], "cells": [], "flops": []}
     with open_text(path) as handle:
         lines = handle.read().splitlines()
     for line_number, line in enumerate(lines, 1):
@@ -45,6 +49,12 @@ def read_plan(path):
         where = f"{path} line {line_number}"
         keyword, arguments = fields[0], fields[1:]
         shapes = {"pitch": 2, "reach": 1, "limit": 1, "tie": 1, "region": 5, "cell": 3}
+        if keyword == "flops" and len(arguments) >= 2:
+            domains = arguments[1:]
+            if "none" in domains and len(domains) > 1:
+                raise InputError(f"{where}: 'none' must stand alone")
+            plan["flops"].append((arguments[0], [domain for domain in domains if domain != "none"]))
+            continue
         if keyword not in shapes or len(arguments) != shapes[keyword]:
             raise InputError(f"{where} is not a plan line: '{line.strip()}'")
         if keyword == "pitch":
@@ -76,7 +86,24 @@ def read_plan(path):
     for key in ("pitch", "reach", "limit", "tie", "regions", "cells"):
         if not plan.get(key):
             raise InputError(f"{path} gives no {key}")
+    names = [group for group, _, _ in plan_groups(plan)]
+    for pattern, _ in plan["flops"]:
+        if not fnmatch.filter(names, pattern):
+            raise InputError(f"{path}: flops pattern {pattern} matches no group")
     return plan
+
+
+def flop_domains(plan, group, count):
+    """Clock domain of each spare flop of a group, flop_0 first, from the
+    first flops line whose pattern matches it; None where no line does."""
+    for pattern, domains in plan["flops"]:
+        if fnmatch.fnmatchcase(group, pattern):
+            return domains
+    return [None] * count
+
+
+def group_count(plan, group, kind, count):
+    return len(flop_domains(plan, group, count)) if kind == "flop" else count
 
 
 def plan_groups(plan):
@@ -122,6 +149,16 @@ def read_lef(path, macros):
             elif fields[0] == "SIZE" and len(fields) == 4 and fields[2] == "BY":
                 where = f"{path} line {line_number}"
                 macros[macro]["size"] = (number(fields[1], where), number(fields[3], where))
+
+
+def is_gate(master):
+    return master.startswith(GATE_PREFIXES)
+
+
+def is_register(macro, master):
+    pins = macro["pins"]
+    return (not is_gate(master) and "CLK" in pins and "D" in pins
+            and ("Q" in pins or "QN" in pins))
 
 
 def signal_pins(macro, direction):
@@ -443,7 +480,7 @@ def main():
     for group, x, y in groups:
         expected[f"spare_{group}_tie"] = (group, None, plan["tie"], x, y)
         for kind, master, count in plan["cells"]:
-            for index in range(count):
+            for index in range(group_count(plan, group, kind, count)):
                 expected[f"spare_{group}_{kind}_{index}"] = (group, kind, master, x, y)
     present = {name: design.components[name] for name in expected if name in design.components}
 
@@ -563,7 +600,12 @@ def main():
                                      f", farthest {distances[0][1]} at {distances[0][0]:.2f} um" if distances else ""))
 
     # COUNTS AND COVER
+    # A spare flop stands in for a register, so the flop kind is measured
+    # from the placed registers alone. Their clock domains are not known
+    # here, so spare_reach.py measures each register from the spare flops
+    # of its own domain.
     logic = []
+    registers = []
     for name, (master, status, x, y, orientation) in design.components.items():
         if status not in PLACED or name in expected or name.startswith("spare_"):
             continue
@@ -571,35 +613,42 @@ def main():
             continue
         centre_x, centre_y = centre(master, x, y, orientation)
         logic.append((name.replace("\\", ""), centre_x, centre_y))
+        if is_register(macros[master], master):
+            registers.append(logic[-1])
     total = 0
     worst = []
     uncovered = []
     for kind, master, count in plan["cells"]:
+        points, what = (registers, "register") if kind == "flop" else (logic, "logic cell")
         sites = [centre(cell[0], *cell[2:5]) for name, cell in present.items()
                  if expected[name][1] == kind and cell[1] in PLACED]
         total += len([name for name in present if expected[name][1] == kind])
-        if sites and logic:
-            distance, cell = farthest_from_nearest(logic, sites, straight)
-            wire, wire_cell = farthest_from_nearest(logic, sites, along_axes)
-            cover = (f"farthest logic cell {cell} at {distance:.2f} um from its nearest, "
+        if sites and points:
+            distance, cell = farthest_from_nearest(points, sites, straight)
+            wire, wire_cell = farthest_from_nearest(points, sites, along_axes)
+            cover = (f"farthest {what} {cell} at {distance:.2f} um from its nearest, "
                      f"{wire_cell} at {wire:.2f} um along x and y")
             worst.append((distance, kind, cell))
         else:
-            cover = "no placed spare of this kind" if logic else "no placed logic cell"
+            cover = "no placed spare of this kind" if points else f"no placed {what}"
             uncovered.append(kind)
-        print(f"INFO {kind}: {len(sites)} placed of {count * len(groups)} planned {master}, {cover}")
+        planned = sum(group_count(plan, group, kind, count) for group, _, _ in groups)
+        print(f"INFO {kind}: {len(sites)} placed of {planned} planned {master}, {cover}")
     # What a later change can still use: the spares left free, measured from
     # every placed logic cell, the used spares among them.
     if used:
-        now_logic = logic + [(name, *centre(cell[0], *cell[2:5])) for name, cell in present.items()
-                             if name in used and cell[1] in PLACED]
+        joined = [(name, *centre(cell[0], *cell[2:5])) for name, cell in present.items()
+                  if name in used and cell[1] in PLACED]
+        now_logic = logic + joined
+        now_registers = registers + [point for point in joined if expected[point[0]][1] == "flop"]
         for kind, master, count in plan["cells"]:
+            points, what = (now_registers, "register") if kind == "flop" else (now_logic, "logic cell")
             free = [centre(cell[0], *cell[2:5]) for name, cell in present.items()
                     if expected[name][1] == kind and cell[1] in PLACED and name not in used]
             taken = len([name for name in used if expected.get(name, (None, None))[1] == kind])
             if free:
-                distance, cell = farthest_from_nearest(now_logic, free, straight)
-                text = f"farthest logic cell {cell} at {distance:.2f} um from its nearest"
+                distance, cell = farthest_from_nearest(points, free, straight)
+                text = f"farthest {what} {cell} at {distance:.2f} um from its nearest"
             else:
                 text = "none left"
             print(f"INFO remaining {kind}: {len(free)} free, {taken} used, {text}")
@@ -609,22 +658,30 @@ def main():
 
     # DISTANCE
     # The limit holds the straight-line distance, the one that the grid
-    # geometry bounds, and is checked for every kind.
-    beyond = [f"{kind} from {cell} at {distance:.2f} um" for distance, kind, cell in sorted(worst, reverse=True)
-              if distance > plan["limit"] + 1e-6]
-    if not logic:
-        text = "no placed logic cell to measure from"
-    else:
-        text = (f"{len(worst) - len(beyond)} of {len(plan['cells'])} kinds have a spare within {plan['limit']:g} um "
-                "of every placed logic cell")
-        if uncovered:
-            text += f", no placed spare of kind {', '.join(uncovered)}"
-        if beyond:
-            text += f", beyond it {listing(beyond, 5)}"
-        if not uncovered and not beyond:
-            farthest = max(worst)
-            text += f", farthest {farthest[1]} from {farthest[2]} at {farthest[0]:.2f} um"
-    verdict("distance", bool(logic) and not uncovered and not beyond, text)
+    # geometry bounds, and is checked for every gate kind from the logic
+    # cells and for the flops from the registers.
+    for rule, kinds, what in (("distance", [cell for cell in plan["cells"] if cell[0] != "flop"], "logic cell"),
+                              ("flop-distance", [cell for cell in plan["cells"] if cell[0] == "flop"], "register")):
+        if not kinds:
+            continue
+        points = registers if rule == "flop-distance" else logic
+        judged = [item for item in worst if item[1] in {kind for kind, _, _ in kinds}]
+        missing = [kind for kind in uncovered if kind in {kind for kind, _, _ in kinds}]
+        beyond = [f"{kind} from {cell} at {distance:.2f} um" for distance, kind, cell in sorted(judged, reverse=True)
+                  if distance > plan["limit"] + 1e-6]
+        if not points:
+            text = f"no placed {what} to measure from"
+        else:
+            text = (f"{len(judged) - len(beyond)} of {len(kinds)} kinds have a spare within {plan['limit']:g} um "
+                    f"of every placed {what}")
+            if missing:
+                text += f", no placed spare of kind {', '.join(missing)}"
+            if beyond:
+                text += f", beyond it {listing(beyond, 5)}"
+            if not missing and not beyond:
+                farthest = max(judged)
+                text += f", farthest {farthest[1]} from {farthest[2]} at {farthest[0]:.2f} um"
+        verdict(rule, bool(points) and not missing and not beyond, text)
 
     failed = [rule for rule, passed in results if not passed]
     print(f"{'FAIL' if failed else 'PASS'} spares: " + (", ".join(failed) if failed else f"every rule on {arguments.def_file}"))

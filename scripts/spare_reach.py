@@ -6,11 +6,11 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_spares import TURNED, InputError, open_text, plan_groups, read_def, read_lef, read_plan  # noqa: E402
+from check_spares import (TURNED, InputError, flop_domains, is_gate, is_register, open_text, plan_groups,  # noqa: E402
+                          read_def, read_lef, read_plan)
 
 # Clock and scan structure is told from the cell names of the kit: a clock
 # gate is an ICG, a repeater a buffer, hold buffer or inverter.
-GATE_PREFIXES = ("ICG",)
 REPEATER_PREFIXES = ("BUF", "HB", "INV", "CKINV")
 INVERTER_PREFIXES = ("INV", "CKINV")
 FUNCTIONAL_CLOCKS = ("core_clk", "lane_clk")
@@ -116,18 +116,8 @@ def master_of(netlist, instance):
     return netlist.instances[instance][0]
 
 
-def is_gate(master):
-    return master.startswith(GATE_PREFIXES)
-
-
 def is_repeater(master):
     return master.startswith(REPEATER_PREFIXES)
-
-
-def is_register(macro, master):
-    pins = macro["pins"]
-    return (not is_gate(master) and "CLK" in pins and "D" in pins
-            and ("Q" in pins or "QN" in pins))
 
 
 def repeater_input(netlist, macros, instance):
@@ -447,12 +437,20 @@ def main():
     regions = [region[0] for region in plan["regions"]]
     flop_kinds = [(kind, count) for kind, master, count in plan["cells"] if kind == "flop"]
     planned = {}
+    planned_domain = {}
     for group, _, _ in plan_groups(plan):
         for kind, count in flop_kinds:
-            for index in range(count):
+            for index, domain in enumerate(flop_domains(plan, group, count)):
                 planned[f"spare_{group}_{kind}_{index}"] = group
+                planned_domain[f"spare_{group}_{kind}_{index}"] = domain
     if not planned:
         faults.append(f"{arguments.plan} plans no spare flop")
+    undecided = sorted(flop for flop, domain in planned_domain.items() if domain is None)
+    if undecided:
+        faults.append(f"{len(undecided)} spare flops have no clock domain in {arguments.plan}, first {undecided[0]}")
+    foreign = sorted({domain for domain in planned_domain.values() if domain is not None} - set(arguments.domains))
+    if foreign:
+        faults.append(f"{arguments.plan} plans spare flops of {', '.join(foreign)}, which --domains does not name")
     if sorted(planned) != spares:
         missing = sorted(set(planned) - set(spares))
         foreign = sorted(set(spares) - set(planned))
@@ -581,6 +579,68 @@ def main():
     print()
     print("Distance in um from a spare flop of the region to the nearest of each, least and largest.")
     print(table(farthest, farthest_rows))
+
+    # PLANNED DOMAINS
+    # Each spare flop is judged against the leaves and chain flops of the
+    # domain that the plan gives it, and each register against the spare
+    # flops planned for its own domain.
+    def own(flop):
+        domain = planned_domain[flop]
+        result = results[flop]
+        return [(f"an ungated {domain} leaf", result["leaf"][(domain, False)][0]),
+                (f"a {domain} chain flop", result["domain_chain"][domain][0]),
+                ("a scan_en buffer net", result["enable"][0])]
+
+    far = []
+    for flop in spares:
+        missed = [f"{what} ({shown(distance)} um)" for what, distance in own(flop) if not within(distance)]
+        if missed:
+            far.append(f"{flop} of {planned[flop]}, planned for {planned_domain[flop]}, is farther than {limit:g} um "
+                       f"from {' and '.join(missed)}")
+    uncovered = []
+    cover_text = []
+    for domain in arguments.domains:
+        sites = [(flop, *centres[flop]) for flop in spares if planned_domain[flop] == domain]
+        members = [name for name in registers if not name.startswith("spare_")
+                   and register_domain(netlist, macros, name, domain_cache) == domain]
+        if not members:
+            continue
+        distances = sorted(((nearest(centres[name], sites)[0], name) for name in members), reverse=True)
+        beyond = [name for distance, name in distances if not within(distance)]
+        if beyond:
+            uncovered.append(f"{len(beyond)} of {len(members)} {domain} registers are farther than {limit:g} um "
+                             f"from every {domain} spare flop, {distances[0][1]} at {shown(distances[0][0])} um")
+        cover_text.append(f"{domain} {len(members)} registers from {len(sites)} spare flops, "
+                          f"farthest {distances[0][1]} at {shown(distances[0][0])} um")
+
+    judged = ["region", "domain", "spare flops", "all three within reach", "ungated leaf", "chain flop of the domain",
+              "scan_en buffer"]
+    judged_rows = []
+    for region, members in parts:
+        for domain in arguments.domains:
+            flops = [flop for flop in members if planned_domain[flop] == domain]
+            if not flops:
+                continue
+            reaching = [flop for flop in flops if all(within(distance) for _, distance in own(flop))]
+            judged_rows.append([region, domain, len(flops), len(reaching)]
+                               + [spread([own(flop)[index][1] for flop in flops]) for index in range(3)])
+    empty = [region for region in regions if not any(planned[flop].rsplit("_", 2)[0] == region for flop in spares)]
+    print()
+    print("Spare flops by planned domain: distance in um to the nearest of each of that domain, least and largest.")
+    print(table(judged, judged_rows))
+    if empty:
+        print(f"Regions whose groups the plan gives no spare flop: {', '.join(empty)}")
+    print()
+    for text in far + uncovered:
+        print(f"FAIL spare-reach: {text}")
+    if far or uncovered:
+        return 1
+    farthest_own = [max((own(flop)[index][1], flop) for flop in spares) for index in range(3)]
+    print(f"PASS spare-reach: {len(spares)} of {len(spares)} spare flops lie within {limit:g} um of an ungated leaf "
+          "and a chain flop of their planned domain and of a scan_en buffer net, farthest "
+          + ", ".join(f"{what} {shown(distance)} um ({flop})"
+                      for what, (distance, flop) in zip(("leaf", "chain flop", "scan_en"), farthest_own))
+          + f"; every register within {limit:g} um of a spare flop of its domain: " + "; ".join(cover_text))
     return 0
 
 

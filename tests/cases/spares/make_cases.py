@@ -164,6 +164,10 @@ def main():
         stop(f"{spare} has no input on {low}")
     logic_net = base.logic_net()
     logic_cell = base.connections(logic_net)[0][0]
+    register = next((instance for _, instance, master in base.components()
+                     if not instance.startswith("spare_") and re.match(r"S?DF", master)), None)
+    if register is None:
+        stop(f"{source} holds no register")
 
     # SPARE INPUT ON THE NEXT GROUP'S TIE NET
     case = base.copy()
@@ -199,6 +203,11 @@ def main():
     case = base.copy()
     case.edit_component(logic_cell, r"(\+ (?:PLACED|FIXED) \( )(-?\d+)", r"\g<1>%d" % (max(die_xs) + 60 * base.units))
     case.write(folder, "logic_far")
+
+    # REGISTER FAR FROM EVERY GROUP
+    case = base.copy()
+    case.edit_component(register, r"(\+ (?:PLACED|FIXED) \( )(-?\d+)", r"\g<1>%d" % (max(die_xs) + 60 * base.units))
+    case.write(folder, "register_far")
 
     # SPARE DELETED
     case = base.copy()
