@@ -23,17 +23,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
 # CORE_CLK INTERFACE
-# The lane owns 266 ps of the 888 ps core_clk period at its north edge and
-# the top owns 488 ps, counted from the mean core_clk arrival. The -min budgets
+# The lane owns 260 ps of the 888 ps core_clk period at its north edge and
+# the top owns 478 ps, counted from the mean core_clk arrival. The -min budgets
 # credit the top with nothing at the inputs, and hold the outputs 20 ps past
 # the mean edge for the top's own capture registers.
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set write_inputs [get_ports {wr_rst_n wr_valid wr_symbols* wr_cfg_*}]
 set status_outputs [get_ports {wr_ready stat_*}]
-set_input_delay {*}$core_reference -max 622 $write_inputs
+set_input_delay {*}$core_reference -max 628 $write_inputs
 set_input_delay {*}$core_reference -min 0 $write_inputs
-set_output_delay {*}$core_reference -max 622 $status_outputs
+set_output_delay {*}$core_reference -max 628 $status_outputs
 set_output_delay {*}$core_reference -min -20 $status_outputs
 
 # SCAN PORTS
@@ -42,9 +42,9 @@ set_output_delay {*}$core_reference -min -20 $status_outputs
 # interface's budget so that every port is timed.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_reference -max 622 $scan_inputs
+set_input_delay {*}$core_reference -max 628 $scan_inputs
 set_input_delay {*}$core_reference -min 0 $scan_inputs
-set_output_delay {*}$core_reference -max 622 $scan_outputs
+set_output_delay {*}$core_reference -max 628 $scan_outputs
 set_output_delay {*}$core_reference -min -20 $scan_outputs
 # Each chain ends in a lockup latch that opens on the falling edge of its own
 # clock. In functional mode nothing reads scan_out, so its setup is not timed

@@ -441,6 +441,72 @@ foreach check {setup hold} {
   }
 }
 
+# TOP'S SHARE OF THE CORE_CLK INTERFACE
+# At SS in functional mode, the top's part of the worst path through each
+# wr_ pin of a lane is held to the top's share (lane_feed_budget in the
+# top's settings). The part runs from the launching register's clock pin to
+# the first cell pin inside the lane, the input buffer at the lane pin, since
+# a path lists leaf pins only. FLAT_FEED_SHARE stands in for the share in
+# the check's own cases.
+if {$mode eq "func" && $corner eq "SS"} {
+  if {[info exists ::env(FLAT_FEED_SHARE)]} {
+    set feed_share $::env(FLAT_FEED_SHARE)
+  } elseif {[info exists lane_feed_budget]} {
+    set feed_share $lane_feed_budget
+  } else {
+    stop "the top's settings give no lane_feed_budget"
+  }
+  set feed_worst {}
+  set feed_pins 0
+  set feed_untimed {}
+  foreach lane $lane_names {
+    set lane_worst {}
+    foreach pin [get_pins -quiet -filter "direction == input" $lane/wr_*] {
+      set pin_name [get_full_name $pin]
+      set path [lindex [find_timing_paths -path_delay max -through $pin -sort_by_slack] 0]
+      if {$path eq ""} {
+        lappend feed_untimed $pin_name
+        continue
+      }
+      set points [get_property $path points]
+      set start [get_cells -of_objects [get_property $path startpoint]]
+      set clock_pin [get_pins -quiet [get_full_name $start]/CLK]
+      if {$clock_pin eq ""} {
+        stop "the path through $pin_name starts at [get_full_name $start], which has no CLK pin"
+      }
+      set launch [get_property $clock_pin arrival_max_rise]
+      set part ""
+      foreach point $points {
+        if {[string first $lane/ [get_full_name [get_property $point pin]]] == 0} {
+          set part [expr {[get_property $point arrival] - $launch}]
+          break
+        }
+      }
+      if {$part eq ""} {
+        stop "the worst path through $pin_name has no pin inside $lane"
+      }
+      incr feed_pins
+      if {$lane_worst eq "" || $part > [lindex $lane_worst 0]} {
+        set lane_worst [list $part [get_full_name $clock_pin] $pin_name]
+      }
+    }
+    if {$lane_worst eq ""} {
+      stop "$lane has no wr_ input pin"
+    }
+    puts [format "INFO feed share %s: %6.1f ps  %s -> %s" $lane {*}$lane_worst]
+    if {$feed_worst eq "" || [lindex $lane_worst 0] > [lindex $feed_worst 0]} {
+      set feed_worst $lane_worst
+    }
+  }
+  # Pins that the lane leaves unread (wr_cfg_data[23:21]) start no path.
+  foreach pin_name $feed_untimed {
+    puts "INFO feed share: no timed path through $pin_name"
+  }
+  verdict feed_share [expr {[lindex $feed_worst 0] <= $feed_share}] \
+    [format "worst %.1f ps from a launching clock pin to the first cell at a lane's wr_ pin, over %d pins, %d pins with no timed path, share %.1f ps (%s -> %s)" \
+      [lindex $feed_worst 0] $feed_pins [llength $feed_untimed] $feed_share {*}[lrange $feed_worst 1 2]]
+}
+
 # LANE HOLD
 # For the record, the worst hold slack inside the lane copies against the
 # routed lane's own figure, which also holds its port budgets.

@@ -22,16 +22,16 @@ sdc = ["constraints/edc_lane.shift.sdc"]
 name = "fakeram7_64x21"
 model = ["tb/models/fakeram7_64x21.sv"]
 
-# Partition budgets of the core_clk interface: the lane owns 266 ps of the period
+# Partition budgets of the core_clk interface: the lane owns 260 ps of the period
 [[timing.port]]
 name = ["wr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.622]
+input_ns = [0.0, 0.628]
 
 [[timing.port]]
 name = ["wr_ready", "stat_*"]
 modes = ["func"]
-output_ns = [0.0, 0.622]
+output_ns = [0.0, 0.628]
 
 [[timing.port]]
 name = ["*"]
@@ -124,12 +124,12 @@ reason = "configuration data bits 23 to 21 name no lane setting, so they are not
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.622]
+input_ns = [0.0, 0.628]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.622]
+output_ns = [0.0, 0.628]
 
 [[crossing]]
 scheme = "other"

@@ -47,12 +47,13 @@ flat-timing: $(FLAT_INPUTS)
 	  rm -rf $(FLAT_DIR)/$$session && mkdir -p $(FLAT_DIR)/$$session; \
 	  echo "$$session"; \
 	  $(call flat_check,$$mode,$$corner,$(FLAT_DIR)/$$session,$(FLAT_DIR)/$$session/flat_timing.log) || status=1; \
-	  grep -E "^(PASS|FAIL)|^INFO (time|lane hold|port budget|(setup|hold) (worst|top_to_lane))" $(FLAT_DIR)/$$session/flat_timing.log; \
+	  grep -E "^(PASS|FAIL)|^INFO (time|lane hold|port budget|feed share|(setup|hold) (worst|top_to_lane))" $(FLAT_DIR)/$$session/flat_timing.log; \
 	done; exit $$status
 
-# The check must fail without the lane's parasitics, and on setup when
+# The check must fail without the lane's parasitics, on setup when
 # core_clk runs at 600 ps, a case that tests/cases/flat/make_cases.py writes
-# from the functional constraints. The unbroken inputs must pass setup.
+# from the functional constraints, and on the top's share when it is
+# 100 ps. The unbroken inputs must pass setup and the share.
 FLAT_CASE_SOURCE := tests/cases/flat
 FLAT_CASE_DIR := $(FLAT_DIR)/cases
 
@@ -75,3 +76,11 @@ flat-timing-cases: $(FLAT_INPUTS)
 	  { echo "flat_timing failed core_clk at 600 ps without failing setup"; tail -n 5 $(FLAT_CASE_DIR)/short_period.log; exit 1; }
 	@grep "^FAIL setup:" $(FLAT_CASE_DIR)/short_period.log
 	@echo "flat_timing failed core_clk at 600 ps on setup, as it must"
+	@grep -q "^PASS feed_share:" $(FLAT_CASE_DIR)/base.log || \
+	  { echo "the unbroken inputs fail the top's share too, so the short share shows nothing"; exit 1; }
+	@if FLAT_FEED_SHARE=100 $(call flat_check,func,SS,$(FLAT_CASE_DIR)/short_share,$(FLAT_CASE_DIR)/short_share.log); then \
+	  echo "flat_timing passed the top's share at 100 ps"; exit 1; fi
+	@grep -q "^FAIL feed_share:" $(FLAT_CASE_DIR)/short_share.log || \
+	  { echo "flat_timing failed a 100 ps share without failing feed_share"; tail -n 5 $(FLAT_CASE_DIR)/short_share.log; exit 1; }
+	@grep "^FAIL feed_share:" $(FLAT_CASE_DIR)/short_share.log
+	@echo "flat_timing failed the top's share at 100 ps, as it must"

@@ -204,7 +204,10 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 }
 set root_net [get_name [get_nets -of_objects [get_pins u_clock_mux.u_mux/Y]]]
 build_clock_trees $clock_buffers -clk_nets $gated_nets
-build_clock_trees $clock_buffers -clk_nets [list $root_net core_clk] -apply_ndr half
+# The builder's own bound is a tenth of the period, 89 ps at 0.888 ns,
+# which would leave the lanes' spread no room under the 100 ps of the
+# core_clk skew limit, so the register tree is held to 30 ps.
+build_clock_trees $clock_buffers -clk_nets [list $root_net core_clk] -apply_ndr half -max_skew 30
 report_cts -out_file $out_dir/cts.txt
 
 # The tree builder takes back only the latencies of pins on the nets that

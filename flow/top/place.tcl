@@ -12,28 +12,33 @@ set_dont_use $pnr_dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # PLACEMENT REGIONS
-# The corner register and the lane feeds stand at the inner corner, where
-# the wr_ nets leave for the channel. The box is filled to about 35% and
-# is 2.25 times as wide as tall, because the row data come down the spine
-# into its north edge and a square box crowded its west edge at global
-# route. Every other cell of the netlist stays in the rest of the west leg,
-# so the rows of the channel and of the edge strip are left to the
-# repeaters and port buffers that the repairs add.
+# The corner register stands at the inner corner, where the row data come
+# down the spine. Its box is filled to about 35% and is 2.25 times as wide
+# as tall, because the row data enter its north edge and a square box
+# crowded its west edge at global route. Each lane's feed registers stand
+# in a box of the channel between the corner and that lane's wr_ pins
+# (feed_boxes), which splits the wire to the far lanes between the top's
+# own cycle from the corner, the PRBS generators and the decoder, and the
+# top's share of the core_clk interface. Every
+# other cell of the netlist stays in the rest of the west leg, so the
+# other rows of the channel and of the edge strip are left to the repeaters
+# and port buffers that the repairs add.
 set block [ord::get_db_block]
-set corner_patterns {u_pattern.word* g_feed*.u_feed.*}
+set corner_pattern {u_pattern.word*}
 set corner_cells {}
 set leg_cells {}
 set corner_area 0.0
+foreach lane {0 1 2 3} {
+  set feed_cells($lane) {}
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed]} continue
-  set corner 0
-  foreach pattern $corner_patterns {
-    if {[string match $pattern [$inst getName]]} {
-      set corner 1
-    }
-  }
-  if {$corner} {
+  set name [$inst getName]
+  if {[regexp {^g_feed\\?\[([0-3])\\?\]\.u_feed\.} $name -> lane]} {
+    lappend feed_cells($lane) $inst
+    set feed_lane($name) $lane
+  } elseif {[string match $corner_pattern $name]} {
     lappend corner_cells $inst
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     set corner_area [expr {$corner_area + $area}]
@@ -42,7 +47,105 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $corner_cells] == 0} {
-  error "place: no cell matches $corner_patterns"
+  error "place: no cell matches $corner_pattern"
+}
+
+# A gate joins a lane's feed cells when its every driver is one, or when
+# its every load and at least one driver are, so that the feed's hold muxes
+# and the inverters after its registers stand beside them. The select of
+# the symbols stays at the corner, since the pattern and PRBS words would
+# take twice the wires through the neck of the channel. Synthesis names
+# these gates by number alone, so they are found by their nets.
+proc feed_lane_of_loads {inst} {
+  upvar feed_lane feed_lane
+  set found ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      set load_name [[$load getInst] getName]
+      if {![info exists feed_lane($load_name)]} {
+        return ""
+      }
+      if {$found eq ""} {
+        set found $feed_lane($load_name)
+      } elseif {$found ne $feed_lane($load_name)} {
+        return ""
+      }
+    }
+  }
+  return $found
+}
+
+proc feed_lane_of_drivers {inst} {
+  upvar feed_lane feed_lane
+  set found ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return ""
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set driver_name [[$driver getInst] getName]
+      if {![info exists feed_lane($driver_name)]} {
+        return ""
+      }
+      if {$found eq ""} {
+        set found $feed_lane($driver_name)
+      } elseif {$found ne $feed_lane($driver_name)} {
+        return ""
+      }
+    }
+  }
+  return $found
+}
+
+proc feed_driven {inst lane} {
+  upvar feed_lane feed_lane
+  if {$lane eq ""} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set driver_name [[$driver getInst] getName]
+        if {[info exists feed_lane($driver_name)] && $feed_lane($driver_name) eq $lane} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+for {set round 0} {$round < 8} {incr round} {
+  set remaining {}
+  set joined 0
+  foreach inst $leg_cells {
+    set lane [feed_lane_of_drivers $inst]
+    if {$lane eq "" && [feed_driven $inst [feed_lane_of_loads $inst]]} {
+      set lane [feed_lane_of_loads $inst]
+    }
+    if {$lane eq "" || [[$inst getMaster] isSequential]} {
+      lappend remaining $inst
+      continue
+    }
+    lappend feed_cells($lane) $inst
+    set feed_lane([$inst getName]) $lane
+    incr joined
+  }
+  set leg_cells $remaining
+  if {$joined == 0} break
 }
 
 set box_height [expr {sqrt($corner_area / 0.35 / 2.25)}]
@@ -71,6 +174,22 @@ set corner_region [make_region corner [list $corner_box] $corner_cells]
 set leg_region [make_region west_leg $leg_boxes $leg_cells]
 puts "corner region [format {%.1f %.1f %.1f %.1f} {*}$corner_box]: [llength $corner_cells] cells, [format %.1f $corner_area] um2"
 
+# Each feed box takes the south rows of the channel, next to the lane pins.
+# The north rows stay free for the clock trunks that the tree stage places
+# there and for the buffers that later repairs add to the feeds, since the
+# legalizer keeps cells of no region out of a region.
+set channel_south [expr {$edge_gap + $lane_height}]
+set channel_north [expr {$channel_south + $feed_height}]
+foreach lane {0 1 2 3} {
+  if {[llength $feed_cells($lane)] == 0} {
+    error "place: no feed cell of lane $lane"
+  }
+  lassign [dict get $feed_boxes $lane] feed_west feed_east
+  set feed_box($lane) [list $feed_west $channel_south $feed_east $channel_north]
+  set feed_region($lane) [make_region feed_$lane [list $feed_box($lane)] $feed_cells($lane)]
+  puts "feed region $lane [format {%.1f %.1f %.1f %.1f} {*}$feed_box($lane)]: [llength $feed_cells($lane)] cells"
+}
+
 # GLOBAL PLACEMENT
 # A first placement with the west pins left free shows where the decoder
 # and the other stream logic stand. The pins are then placed again beside
@@ -96,7 +215,7 @@ source $project_dir/flow/lane/scan_stitch.tcl
 write_db $build_dir/3_1_stitched.odb
 
 # REPAIRS
-# The top owns 550 ps of the core_clk interface, from the lane feed
+# The top owns 478 ps of the core_clk interface, from the lane feed
 # registers to the lane pins, channel and repeaters included. The view of a
 # placed lane asks far less at its pins, so the repairs are held to the
 # budget by a bound of the flow's own, which is taken back before the
@@ -135,6 +254,13 @@ foreach inst [$block getInsts] {
     $corner_region addInst $inst
     continue
   }
+  foreach lane {0 1 2 3} {
+    if {[inside $x $y $feed_box($lane)]} {
+      $feed_region($lane) addInst $inst
+      break
+    }
+  }
+  if {[$inst getRegion] ne "NULL"} continue
   foreach box $leg_boxes {
     if {[inside $x $y $box]} {
       $leg_region addInst $inst
@@ -144,6 +270,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement -verbose
+
 estimate_parasitics -placement
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def

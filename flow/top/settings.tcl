@@ -89,7 +89,21 @@ set min_layer M2
 set max_layer M7
 set clock_min_layer M4
 set place_density 0.60
-set lane_feed_budget 550
+# The top's share of the core_clk interface, from a lane feed register to
+# the lane pins. The feed registers of each lane stand in a box of the
+# channel, x from and to in um by lane. Lane 0's box lies over its wr_ pins.
+# The others lie 165 to 345 um east of the corner register, so that both
+# the way in from the PRBS generators (about 17 gates, 1.03 ps/um of
+# repeated wire) and the way out to the farthest wr_ pin of lane 3 keep
+# about 100 ps in hand.
+set lane_feed_budget 478
+set feed_height 4.05
+set feed_boxes {
+  0 {103.1 163.1}
+  1 {220.0 280.0}
+  2 {280.0 340.0}
+  3 {340.0 400.0}
+}
 set pnr_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
