@@ -282,3 +282,54 @@ The GDS comparison shows no change on V4 and above, on labels and pins, or on an
 In the window of the change no shape touches a shape of another net, every touched net is a tree with no dead end or loop, and the tie nets keep no stub.
 Both anchored branches land on a vertex of kept wire on a kept VIA34, and in the extracted SPEF each touched net is one connected network with all its pins.
 The timing table of the plan matches both releases' reports, core_clk skew is 95.6 ps over 6,043 registers, and chain 4 holds 351 flops.
+
+Release 3.0 plan
+----------------
+
+The plan of release 3.0 (run record "Release 3.0 plan", and the specification's Grades, Interface budgets, Clamp loop, Clock trees and skew schedule, Power and IR drop and Spare cells sections) was read against the requirements and the job of the 9 GBd grade by a reader with no part in it.
+The reading came after the first trial layouts (trial-3.0-a) and before the release run.
+The reader also read the constraints, the sign-off configurations and limits and both levels' settings, and read the trial's reports with text tools.
+No timer session, layout, simulation or sign-off was run by the reader.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The top's share of the core_clk interface is not kept. In trial-3.0-a the worst path from ``g_feed[3].u_feed.wr_cfg_data[6]`` to lane 3 takes 575.3 ps from the feed register's clock pin to the lane pin (60.5 ps of clock-to-output and 514.9 ps of repeated wire), over the top's share, and the flow's bound on the feed wires acts at placement alone, where the path arrives at 424.7 ps. Flat timing passes (+75.0 ps) only because the lane uses 158.6 ps of its share on this path; at its whole share the path would miss by 32.4 ps.
+     - high
+     - Each lane's feed registers, with their hold muxes and the inverters after them, stand in a box of the channel's south rows between the corner and the lane (lane 0's over its own pins, lanes 1 to 3 from 220 to 400 um), so that the wire from the corner runs between the top's own registers in a whole cycle and the top's part of the interface is a short wire. The top's register tree is built to 30 ps of skew, since with the feeds along the channel the builder's own bound of 89 ps left core_clk at 101.2 ps. Flat timing holds the top's part of the worst path through every ``wr_`` pin to the share (rule ``feed_share``). Tried first and dropped: boxes over the lanes' own pins with the feed registers alone (their muxes stayed in the west leg, -112.1 ps at placement), with the PRBS generators too (-186.0 ps), with the symbol select too (1,945 tracks of global-route overflow at the channel's neck), boxes over the whole channel height (trunk and hold buffers pushed out of the boxes: 117.4 ps of core_clk skew, 583 ps to lane 0's pins), the boxes taken away after placement (297 tracks of overflow), and the corner feeds with the share bounding the tree stage's repairs (617.6 ps).
+     - ``make flat-timing`` (``feed_share`` 395.7 ps in trial feed-c5, against 601.8 ps on trial-3.0-a's layout), ``make flat-timing-cases`` (a share of 100 ps fails), ``make clock-report-top`` (core_clk skew 89.5 ps)
+   * - T2
+     - The kept part of the interface was scaled with the period to 134 ps, which leaves 44 ps for skew between the levels, although its three terms are figures in picoseconds. In trial-3.0-a lane 3's FIFO registers are clocked 54.0 ps before the feed registers, so with both levels at their shares the path would miss by 10 ps.
+     - medium
+     - The kept part stays 150 ps (30 ps of uncertainty, 60 ps of clock OCV, 60 ps of skew between the levels), and the 112 ps come out of the two shares in their old ratio: the top owns 478 ps and the lane 260 ps (lane delays of 628 ps).
+     - The lane's sign-off port budgets; flat timing at SS and FF
+   * - T3
+     - The plan left out the job's spare-reach item, and the spare check does not measure a spare flop's reach. In trial-3.0-a ten spare flops in the lane's south row lie 52.7 to 72.6 um from a core_clk leaf, and 14 of 15 channel flops and every edge-strip flop reach no leaf.
+     - medium
+     - The spare plans give each group's flops a clock domain, and only groups that stand among registers of that domain hold flops. ``scripts/spare_reach.py`` fails a spare flop beyond 30 um of an ungated leaf, a chain flop or a scan_en buffer of its domain, and a register beyond 30 um of every spare flop of its domain. The specification gives each region's reason.
+     - ``make check-spare-reach-lane``, ``make check-spare-reach-top``, ``make spare-reach-cases`` (cases south_core_clk and channel_flop among them)
+   * - T4
+     - The plan estimated the top's IR drop at the new power but not the lane's. The lane's drop rose from 0.20 and 0.19% to 0.26 and 0.28% (VDD, VSS) for 12% more power, 93% of its 0.3% share.
+     - low
+     - No change, since both levels meet their shares (top 1.65% of 1.7% in the trial's sign-off). The drop of both levels is named among the figures that each release run records, and the record names the fallback, a denser M5 strap pitch in the lane.
+     - The ``ir`` check of each level's sign-off
+   * - T5
+     - The Clamp loop and Clock trees sections kept their 1.0 ns figures (about 200 ps into and out of the loop, over 150 ps of ``ser_data`` setup), and the schedule files' reasons cite 1.0 ns runs only.
+     - low
+     - Both sections and the schedule files' reasons give the figures at 0.888 ns beside those at 1.0 ns.
+     - The skew schedule report of the release run
+
+Found sound in the same reading.
+The 478, 260 and 150 ps of the core_clk interface sum to the period, and the lane's delays of 628 ps match its constraints and sign-off configuration.
+The serializer window is 888 - 380 - 30 = 478 ps, and ``ser_data`` kept +68.1 ps in the trial top's sign-off.
+The configuration stream leaves 338 ps inside the top, and its paths kept +20.8 ps in the same run.
+The 600 ps bounds of the Gray pointers and FIFO words stay under one period of either clock.
+The plan's 112 ps deficits and its estimate of the top's drop at the new power (1.65%) check out.
+The lane's latency is 10 lane cycles and equal in all lanes, the clamp range proof holds, core_clk insertion is 404.1 ps of 600, lane_clk 243.6 ps of 350 with 66.6 ps of skew, every scheduled sink lies within 10.9 ps at SS, the hold buffers are 2.31% and about 1.7% of the cell area and SLVT 10.27% and 6.0% of the cells, the macros' inputs keep 52.7 ps (tables) and 24.6 ps (banks) of hold at FF, and flat hold at FF is +9.0 ps (all in trial-3.0-a).

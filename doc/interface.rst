@@ -2,7 +2,7 @@ Lowari-EDC interface
 ====================
 
 This note gives what is seen at the ports and registers of both levels, fully enough to build a testbench from.
-Times are in cycles of the named clock. Every clock runs at 1.0 GHz in functional mode.
+Times are in cycles of the named clock. Every functional clock runs at 1.125 GHz (0.888 ns) in the 9 GBd grade and at 1.0 GHz in the 8 GBd grade, and everything here holds for both.
 
 Symbols and words
 -----------------
@@ -564,7 +564,7 @@ Inside the lane, each reset enters the other domain through a synchronizer on bo
 A reset of one domain alone resets both halves of the lane.
 A word that the write side accepted shortly before a reset is lost, and the top's lane_reset_seen bit tells the host of every such reset.
 
-The minimum reset length is 8 cycles of each clock that the reset reaches (8 ns at 1.0 GHz), for ``core_rst_n`` and each ``lane_rst_n``.
+The minimum reset length is 8 cycles of each clock that the reset reaches (7.1 ns at 1.125 GHz, 8 ns at 1.0 GHz), for ``core_rst_n`` and each ``lane_rst_n``.
 It covers a two-stage synchronizer in each domain that a reset crosses (3 cycles with the sampling edge), the register that carries ``wr_rst_n``, and the FIFO restart, with a cycle to spare.
 
 After a reset of lane N ends:

@@ -109,7 +109,7 @@ Top
 * ``prbs_gen`` (four) makes 16 bits of PRBS7 to PRBS31 per cycle.
 * ``lane_feed`` (four) selects the lane's source, adds the lane's configuration word and drives the lane's ``wr_`` interface from its output register.
 
-Playback pipeline: sequencer address register, banks, first bank-mux level with its register beside the banks, final mux into the corner register at the inner corner of the L, then the lane_feed registers next to it.
+Playback pipeline: sequencer address register, banks, first bank-mux level with its register beside the banks, final mux into the corner register at the inner corner of the L, then the lane_feed registers in the channel between the corner and each lane.
 The corner register is the one register that every bank's data must reach.
 
 Lane
@@ -130,6 +130,7 @@ The clamp ``e[p] = max(r[p], e[p-1] + W)`` is a chain of eight add and compare-s
 With ``M[p] = max over j <= p of (r[j] + (p - j) W)``, which is a feed-forward prefix, ``e[p] = max(M[p], e[-1] + (p + 1) W)``.
 The only loop left is ``e7(n) = max(M7(n), e7(n-1) + 8W - 2048)``: one add of a registered constant and one 14-bit compare-select in one cycle.
 Every ``r[p]`` lies in its code range and ``W <= 255``, so every ``e[p]`` stays in ``[256p - 128, 256p + 127]`` and no code needs a limit after the clamp.
+The loop's add and compare-select take the same cells at either grade, so at 0.888 ns the loop keeps the cycle that the architecture fixes for it: the loop registers kept at least 71.8 ps of setup at SS into and out of the loop in run trial-3.0-a.
 
 Pipeline
 ~~~~~~~~
@@ -190,10 +191,11 @@ Interface budgets
 
 core_clk between top and lane
   At 1.0 ns the top owned 550 ps (lane_feed register to lane pin, including the channel), the lane 300 ps (pin to first register, and register to pin for outputs), and 150 ps were kept.
-  At 0.888 ns each share is scaled with the period: the top owns 488 ps, the lane 266 ps, and 134 ps are kept.
-  The kept part holds the 30 ps of uncertainty, clock OCV on about 600 ps of unshared tree (5% of each side, 60 ps, which the period does not move) and 44 ps of skew between the levels.
-  So the lane's inputs and outputs on this interface take delays of 622 ps from the mean core_clk arrival, and the top's repairs hold the feed wires to 488 ps.
-  Flat timing across the hierarchy checks the sum.
+  The kept part holds the 30 ps of uncertainty, clock OCV on about 600 ps of unshared tree (5% of each side, 60 ps) and 60 ps of skew between the levels, all figures that the period does not move, so it stays 150 ps at 0.888 ns.
+  The 112 ps by which the period shrinks come out of the two shares in their old ratio: the top owns 478 ps and the lane 260 ps.
+  So the lane's inputs and outputs on this interface take delays of 628 ps from the mean core_clk arrival.
+  The top meets its share by placing each lane's feed registers in the channel between the corner and that lane (Floorplan), and its placement repairs hold the feed wires to 478 ps.
+  Flat timing across the hierarchy checks the sum, and reports the top's part of every path from a feed register against its share.
 
 Configuration stream
   Input and output delays are 550 ps from the mean core_clk arrival, since the chip logic on the other side is on the same balanced tree.
@@ -234,13 +236,17 @@ Lane
 
 South leg
   The four lanes stand in a row along the south edge, lane 0 next to the west leg, at most 12 um apart and about 2 um from the die edge, about 540 um long in all.
-  Above them a top channel about 8 um tall carries the ``wr_``, ``stat_``, scan and core_clk nets, with repeaters only.
-  Lane 3's ``wr_`` pins are about 480 um from the corner, inside the top's 550 ps with repeaters.
+  Above them a top channel about 8 um tall carries the ``wr_``, ``stat_``, scan and core_clk nets with their repeaters, and the lanes' feed registers.
+  Lane 3's ``wr_`` pins are about 480 um from the corner. In the 8 GBd grade the feed registers stood at the corner and the top's 550 ps took that wire with repeaters. At 0.888 ns the wire to lane 3 took 602 ps from the feed register's clock pin with its repeaters (run trial-3.0-a), over the top's 478 ps.
+  So each lane's feed registers, with their hold muxes and the inverters after them, stand in a 60 um box in the south rows of the channel: lane 0's over its own ``wr_`` pins (x = 103 to 163 um), lanes 1 to 3 side by side from x = 220 to 400 um, 165 to 345 um east of the corner register.
+  That splits the wire to the far lanes between the top's own cycle, from the corner register, the PRBS generators and the decoder (about 17 gates and up to 345 um of repeated wire at about 1 ps/um), and the top's share, up to 250 um to lane 3's farthest pin, with about 100 ps in hand on both sides.
+  The select between pattern, PRBS and idle symbols stays at the corner, since both words would otherwise run to the boxes and crowd the neck where the channel leaves the west leg.
+  The north rows of the channel stay free for the clock trunks and for the buffers that later repairs add beside the feeds.
 
 West leg
   About 60 um wide, from the south edge to the north edge (about 255 um).
   The eight pattern banks stand in two columns of four above the corner region, mirrored so that their pins face a central spine that holds the address fan-out and the first bank-mux level.
-  The corner region at the south end of the leg, beside lane 0, holds the decoder near the west edge where the stream enters, the sequencer, the PRBS generators, the corner register and the lane_feed registers at the inner corner.
+  The corner region at the south end of the leg, beside lane 0, holds the decoder near the west edge where the stream enters, the sequencer, the PRBS generators and the corner register at the inner corner.
   Top utilization (50%) is measured over the west leg. The channel, the lane gaps and the edge strip are routing regions outside the figure.
 
 Routing and power
@@ -257,12 +263,18 @@ Clock trees and skew schedule
 * core_clk: insertion delay 600 ps from the top pin to every core_clk sink in the top and the lanes, skew 100 ps.
 * Declared offsets are left out of the skew.
 
+The 100 ps of core_clk skew span the top's registers and the lanes', and each lane's own tree with the 5% OCV spreads its registers over about 85 ps of early and late edges.
+So the top's register tree is built to a skew of at most 30 ps, where the tree builder's own bound is a tenth of the period (89 ps at 0.888 ns).
+With the feed registers along the channel and the builder's bound, the top's registers spread from 289 to 390 ps and the skew came to 101.2 ps (trial feed-c4); with 30 ps it came to 89.5 ps (trial feed-c5).
+
 The schedule covers the table SRAM clock pins and the clamp loop registers in the lane, and the bank SRAM clock pins and the corner register at the top.
 The plan was to clock banks further up the leg earlier, so that their read data reach the corner register in time.
 The placed top showed otherwise: the row registers beside the banks take the read data with about 670 ps of slack, and the bank mux reaches the corner register with over 200 ps, while the banks' inputs missed the fakeram's 50 ps hold at FF by up to 11 ps with no offset.
 So every bank clock pin is pulled 50 ps early, which leaves at least 20 ps of input hold and 270 ps of input setup, and the corner register stays at 0.
-In the lane, the eight table clock pins are pulled 60 ps early, so that their address and write data keep the 50 ps hold at FF without delay cells, and the clamp loop registers stay at 0 with about 200 ps of slack into and out of the loop.
-The serializer output registers need no offset, since ``ser_data`` keeps over 150 ps of setup slack at the pin.
+In the lane, the eight table clock pins are pulled 60 ps early, so that their address and write data keep the 50 ps hold at FF without delay cells, and the clamp loop registers stay at 0, with about 200 ps of slack into and out of the loop at 1.0 ns and at least 71.8 ps at 0.888 ns (run trial-3.0-a).
+The serializer output registers need no offset, since ``ser_data`` kept over 150 ps of setup slack at the pin at 1.0 ns and keeps 68.1 ps at 0.888 ns (run trial-3.0-a, the top's sign-off timing).
+The offsets are set by the macros' hold at FF, which the period does not move, so they stay at -60 and -50 ps in the 9 GBd grade.
+Their cost in setup falls on the address and write data into the macros, which still have at least 240 ps at SS into the tables and 266 ps into the banks at 0.888 ns, and the read data out of them gain it (run trial-3.0-a, skew schedule report).
 Each level keeps its schedule in a committed file (sink, offset, reason), and the trees are built to it.
 Measured arrivals must lie within 15 ps of the schedule at SS, and are reported at FF.
 Every offset is a hold risk at FF. Hold buffers must stay under 10% of the standard-cell area, and the fakeram inputs need 50 ps of hold at every corner.
@@ -353,19 +365,19 @@ Inverters and buffers fix a polarity or drive a longer wire, and a scan flop hol
      - 1
    * - Scan flop
      - SDFHx1
-     - 2
-     - 1
+     - 2 or 3
+     - 1 or none
    * - In all
      -
-     - 17
-     - 9
+     - 17 or 18
+     - 9 or 8
 
 Every spare is RVT, the threshold of the flops and of the default cells, because it leaks least and a metal-only change cannot change it later.
 The groups stand on a regular grid over every standard-cell region of a level.
 A region of width W and height H at pitch P takes ceil(W / P) by ceil(H / P) groups, each centred in its equal share.
 
-* Lane: the whole core at a pitch of 30 um across and 24 um up, which gives 5 by 3 groups (27.4 by 23.8 um), those of the middle row between the tables, and 255 cells, 0.98% of its 25,899 placed logic cells in run release-2.0-final.
-* Top: at a pitch of 40 um, the west leg below the banks (2 by 2 groups), the spine between the bank columns (1 by 5), the channel above the lanes (15 by 1) and the edge strip below the lanes (15 by 1), which gives 39 groups and 351 cells, 2.4% of the top's 14,425 placed logic cells in run release-2.0-final.
+* Lane: the whole core at a pitch of 30 um across and 24 um up, which gives 5 by 3 groups (27.4 by 23.8 um), those of the middle row between the tables, and 258 cells, 1.00% of its 25,750 placed logic cells in run spare-reach-30.
+* Top: at a pitch of 40 um, the west leg below the banks (2 by 2 groups), the spine between the bank columns (1 by 5), the channel above the lanes (15 by 1) and the edge strip below the lanes (15 by 1), which gives 39 groups and 319 cells, 2.21% of the top's 14,415 placed logic cells in run spare-reach-30.
   The pitch, not the share, sets this count, since three of the four regions are long and thin.
   The channel and the edge strip are each 569 um long and take a group every 38 um.
 
@@ -374,9 +386,38 @@ It has four rows, from 0.54 to 1.62 um, because the lanes' halo takes the two ro
 A top group is 4.6 um of cells with its tie cell, and in the layout of run release-2.0 every grid point of the strip had at least 65 um of free sites within reach in these rows, which were 4.3% full.
 No other logic cell of the top lies outside the regions, since the rows of the lane gaps are shorter than the minimum row width and are dropped.
 
+Each spare flop is planned for one clock domain, and a group holds flops only where a register of that domain can be made from them (see Reach of the spare flops).
+The plan names the domain of each flop of a group, and so their number, in ``flops`` lines matched against the group names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare flops in each
+     - Domain
+   * - Lane
+     - The three middle groups of the north row (``core_1_2`` to ``core_3_2``)
+     - 3
+     - core_clk (2), lane_clk (1)
+   * - Lane
+     - The other 12
+     - 2
+     - lane_clk
+   * - Top
+     - The spine (5) and the north row of the west leg below the banks (2)
+     - 1
+     - core_clk
+   * - Top
+     - The south row of the west leg below the banks (2), the channel (15) and the edge strip (15)
+     - none
+     -
+
+The lane thus has 33 spare flops, 6 of core_clk and 27 of lane_clk, and the top has 7.
+
 A grid point is at most 25 um in a straight line from any point of its share.
 The largest share is the top's west leg below the banks, 29.9 by 39.4 um, whose corners lie 24.7 um from its grid point.
-The legalizer spreads a group over a few microns around its point (at most 5.9 um in the lane and 2.7 um at the top in run release-2.0), so the limit is 30 um on both levels.
+The legalizer spreads a group over a few microns around its point (at most 5.9 um in the lane and 2.7 um at the top in run release-2.0, 6.1 and 2.7 um in run spare-reach-30), so the limit is 30 um on both levels.
 The check measures it in a straight line between cell centres.
 Along x and y the same corner lies 34.7 um away, and no grid at a 40 um pitch brings that figure under 30 um, so it is reported without a limit.
 
@@ -388,15 +429,18 @@ Along x and y the same corner lies 34.7 um away, and no grid at a 40 um pitch br
      - Its corner from the grid point
      - Farthest logic cell, run release-2.0
      - Farthest logic cell, run release-2.0-final
+     - Farthest logic cell, run spare-reach-30
    * - Lane
      - 27.4 by 23.8 um
      - 18.1 um
      - 20.1 um (27.5 um along x and y)
      - 20.1 um
+     - 20.0 um
    * - Top
      - 29.9 by 39.4 um
      - 24.7 um
      - 81.2 um (97.9 um along x and y), in the edge strip, which had no groups then
+     - 25.9 um
      - 25.9 um
 
 The spares are placed after global placement and after the placement repairs, and legalized with the rest.
@@ -411,8 +455,10 @@ A spare flop joins the design in a metal-only change as follows.
 * Scan: the chain of that domain is cut between two neighbouring flops of the group's area. The spare's scan input takes the earlier flop's output, the later flop's scan input takes the spare's output and the scan enable joins the nearest scan_en buffer. SDFH has an inverting output only, so the chain inverts once more at that point, and the chain record must say so for the shift test.
 * Function: its data input leaves the tie net and takes the new logic.
 
-A spare check reads the final database of each level and fails when a spare is missing from its grid point, has an input that is not on its group's tie net, or drives anything, and when a placed logic cell is farther than 30 um from every spare of one kind.
-It reports the count by kind and, for each kind, the largest distance from a placed logic cell to the nearest spare, in a straight line and along x and y.
+A spare check reads the final database of each level and fails when a spare is missing from its grid point, has an input that is not on its group's tie net, or drives anything, when a placed logic cell is farther than 30 um from every spare of one gate kind, and when a placed register is farther than 30 um from every spare flop.
+It reports the count by kind and, for each kind, the largest distance from a placed logic cell (for the flops, from a register) to the nearest spare, in a straight line and along x and y.
+The check reads the layout alone and so does not know the clock domain of a register. The reach check below holds every register to the spare flops of its own domain.
+In run spare-reach-30 the farthest register lies 17.5 um from a spare flop in the lane and 24.6 um at the top.
 After a metal-only change the check also takes the list of spares that the change used: each of them must drive the design with no input left on its tie net, every other spare must still sit on its tie net and drive nothing, and the free spares of each kind are reported with the farthest logic cell from them.
 
 Reach of the spare flops
@@ -420,100 +466,77 @@ Reach of the spare flops
 
 A spare flop can become a register that changes in every cycle only where three nets lie within the 30 um limit: an ungated leaf of its clock domain, a chain flop of that domain to cut in beside and a scan_en buffer net.
 A leaf behind a clock gate gives a gated register only.
-We measured, on the release-2.0-final layouts (GDS SHA-256 lane b54326f34f648f49, top 973bbbd504a44f30), the straight-line distance between cell centres from every spare flop to the driver of the nearest ungated and gated leaf of each domain, to the nearest stitched flop of each chain and to the driver of the nearest scan_en buffer net.
-The chains were followed through the final netlists, and each holds exactly the flop count of its chain record from placement.
+The reach check (``make check-spare-reach-lane``, ``make check-spare-reach-top``) reads the final layout and netlist of a level and fails when a spare flop is farther than 30 um from any of the three nets of the domain that the plan gives it, or when a register is farther than 30 um from every spare flop of its own domain.
+It measures the straight-line distance between cell centres, to the driver of the nearest ungated leaf, to the nearest stitched flop of the domain and to the driver of the nearest scan_en buffer net.
+The chains are followed through the final netlist, and each must hold exactly the flop count of its chain record from placement.
 Every lane chain runs through both domains (about 103 core_clk and 891 lane_clk flops), so a chain flop counts only for a spare flop of its own domain.
+``make spare-reach`` adds the distances to the leaves and chains of every domain.
+``make spare-reach-cases`` shows the check failing on a missing DEF, on the placement DEF, on the top's chain record, on a plan that gives the lane's south row core_clk flops, on a plan that leaves the middle of the lane's north row without a lane_clk flop, on plans that give flops no domain or a domain that the level lacks or name a group that does not exist, and on a spare flop of the top moved into the channel.
+
+The plan places the flops by this rule.
+In release 2.0 every group held flops of no stated domain, and only 9 of the lane's 30 could become a core_clk register, 1 of the 15 in the top's channel and none of the 15 in its edge strip (run release-2.0-final).
+
+* Lane: every core_clk register lies between x = 45 and 92 um and within 17 um of the north edge, and the 91 sinks of the ungated core_clk leaves within 7 um of it, between x = 47 and 88 um (run spare-reach-30).
+  Only the three middle groups of the north row reach them, so these hold the 6 core_clk flops.
+  The spare flops of the west and east groups of that row lie 35 to 42 um from the nearest ungated core_clk leaf.
+  Each of the three middle groups keeps a lane_clk flop as well, because lane_clk registers fill the north edge too, and without it 12 of them lie up to 35.2 um from every lane_clk spare flop.
+* Top: every register stands in the west leg.
+  The channel and the edge strip hold only repeaters and port buffers, with no register, clock leaf or chain, so their groups hold gates only.
+  The core_clk trunk to the lanes crosses the channel, but it is not a leaf. It branches off ahead of the clock mux, so it carries no scan_clk in shift mode, and a flop on it would load the lanes' balanced trunk.
+  The south row of the west leg below the banks holds no register either. Built from the release 3.0 sources with release 2.0's plan, its two spare flops lay 33.7 and 34.3 um from the nearest ungated leaf (run spare-reach-30, first build), so its groups hold gates only too.
+  A change that needs a new state bit near the channel or the edge strip must take a spare flop of the west leg and route to it.
+
+Run spare-reach-30 built both levels from the release 3.0 sources with this plan, in a worktree of its own at THREADS=4, and the reach check passed on both:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Region
-     - Spare flops
+     - Groups
      - Domain
-     - Within 30 um of an ungated leaf
-     - Within 30 um of a leaf, a chain flop and scan_en
+     - Spare flops
+     - Within 30 um of all three nets
      - Nearest ungated leaf
      - Nearest chain flop of the domain
+     - Nearest scan_en buffer
    * - Lane
-     - core, every row
-     - 30
+     - North row, three middle groups
+     - core_clk
+     - 6
+     - 6
+     - 6.8 to 16.5 um
+     - 0.3 to 7.3 um
+     - 0.8 to 3.2 um
+   * - Lane
+     - Every row
      - lane_clk
-     - 30
-     - 30
-     - 0.5 to 6.5 um
-     - 0.3 to 2.7 um
-   * - Lane
-     - core, north row
-     - 10
-     - core_clk
-     - 7
-     - 7
-     - 4.5 to 45.1 um
-     - 0.6 to 39.0 um
-   * - Lane
-     - core, middle row
-     - 10
+     - 27
+     - 27
+     - 1.2 to 6.3 um
+     - 0.3 to 4.2 um
+     - 0.3 to 6.1 um
+   * - Top
+     - West leg below the banks, north row
      - core_clk
      - 2
      - 2
-     - 27.9 to 55.0 um
-     - 20.4 to 46.9 um
-   * - Lane
-     - core, south row
-     - 10
-     - core_clk
-     - 0
-     - 0
-     - 52.7 to 72.6 um
-     - 45.1 to 62.4 um
+     - 5.9 to 7.8 um
+     - 0.6 to 1.4 um
+     - 1.0 to 2.8 um
    * - Top
-     - west leg below the banks
-     - 4
-     - core_clk
-     - 4
-     - 4
-     - 7.3 to 29.1 um
-     - 0.4 to 22.6 um
-   * - Top
-     - spine
-     - 5
+     - Spine
      - core_clk
      - 5
      - 5
-     - 2.4 to 16.1 um
-     - 0.5 to 12.5 um
-   * - Top
-     - channel
-     - 15
-     - core_clk
-     - 1
-     - 1
-     - 24.5 to 554.5 um
-     - 20.1 to 551.5 um
-   * - Top
-     - edge strip
-     - 15
-     - core_clk
-     - 0
-     - 0
-     - 62.4 to 558.8 um
-     - 59.4 to 555.3 um
+     - 2.4 to 12.7 um
+     - 0.3 to 10.7 um
+     - 0.6 to 17.2 um
 
-Every spare flop of the lane can become a lane_clk register, with an ungated leaf, a chain flop and a scan_en buffer within 6.5 um.
-Only 9 of the 30 can become a core_clk register without a long wire, 7 in the north row and 2 in the middle row, because every core_clk register of the lane, and so every core_clk leaf, lies within about 15 um of the north edge.
-The spare flops of the south row lie 52.7 to 72.6 um from the nearest ungated core_clk leaf.
-
-At the top, every spare flop of the west leg below the banks and of the spine reaches a leaf, a chain and scan_en, the farthest at 29.1 um.
-The spare flops of the channel and of the edge strip cannot make a state change without a long wire, except the westmost one of the channel.
-Every register of the top stands in the west leg, so the other 14 spare flops of the channel lie 61.5 um or more from an ungated leaf, and those of the edge strip 62.4 um or more, with the nearest chain flop and scan_en buffer at least 58 um away.
-The westmost spare flop of the channel reaches the leaf of the lane_feed registers at the inner corner at 24.5 um.
-The core_clk trunk to the lanes passes within 30 um of 7 spare flops of the channel, but it is not a leaf.
-It branches off ahead of the clock mux, so it carries no scan_clk in shift mode, and a flop on it would load the lanes' balanced trunk.
-A change that needs a new state bit near the channel or the edge strip must take a spare flop of the west leg and route to it.
+Every register lies within 30 um of a spare flop of its domain, the farthest of the lane's 827 core_clk registers at 16.6 um, of its 7,138 lane_clk registers at 18.0 um and of the top's 2,807 registers at 24.6 um.
 
 The distance is taken to the buffer that drives a leaf, not to its nearest wire or sink, and a leaf that also clocks a scheduled sink is not told apart, so the change must still check the arrival against the schedule.
 The chain figure is the distance to the nearest chain flop of the domain, not to both neighbours of a cut.
+Both figures come from one layout, so a rebuild that moves the core_clk registers of the lane can move a flop out of reach, and the check then fails.
 
 Release 2.1 used five spares of the spine's groups leg_column_0_0 and leg_column_0_1: the flop, an inverter, an AOI21 and two OAI21 (run record of release 2.1).
 Measured from the free spares alone, the farthest logic cell then lies 54.2 um from a free OAI21, 37.5 um from a free AOI21, 36.8 um from a free flop and 36.4 um from a free inverter, so for these kinds the 30 um limit no longer holds in the spine.
