@@ -360,7 +360,7 @@ check-drc-table-pins-cases:
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
   flat-timing check-outline check-latency check-bench-assertions equiv-lane-final check-drc-table-pins \
   check-clamp-range schedule-report check-spares-lane check-spares-top check-spares-cases \
-  check-spare-reach-lane check-spare-reach-top
+  check-spare-reach-lane check-spare-reach-top spare-reach-cases flat-timing-cases
 SIGNOFF_LEVELS := edc_lane lowari_edc
 
 .PHONY: signoff

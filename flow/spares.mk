@@ -134,7 +134,7 @@ spare-reach-cases:
 	@for plan in south_core_clk north_without_lane_clk no_domain foreign_domain stray_pattern; do \
 	  ! cmp -s flow/lane/spare_plan.txt $(SPARE_REACH_CASE_DIR)/$$plan.plan || exit 1; \
 	done
-	sed -E '/^ *- $(SPARE_REACH_CASE_FLOP) /s/\( -?[0-9]+ -?[0-9]+ \)/( 300000 79380 )/' $(SPARES_TOP_DEF) > $(SPARE_REACH_CASE_DIR)/channel_flop.def
+	sed -E '/^ *- $(SPARE_REACH_CASE_FLOP) /s/\( -?[0-9]+ -?[0-9]+ \)/( 600000 79380 )/' $(SPARES_TOP_DEF) > $(SPARE_REACH_CASE_DIR)/channel_flop.def
 	! cmp -s $(SPARES_TOP_DEF) $(SPARE_REACH_CASE_DIR)/channel_flop.def
 	@for case in missing_def placement_def foreign_chains south_core_clk north_without_lane_clk no_domain foreign_domain \
 	  stray_pattern channel_flop; do \
