@@ -117,5 +117,45 @@ Run trial-3.0-a built both levels from the RTL at 0.888 ns (commit 9e09aca, 8 th
      - 46.6 mW
 
 Synthesis and repair at the new period closed every class at placement, well inside 5% of the period, with the stage boundaries that the bench and the clamp proof name (``term_s3`` to ``code_s9``, ``level2_s7``, ``prefix_s8``, ``valid_s8``, ``u_fifo.out_data``) and the lane's latency of 10 lane cycles.
-So no RTL change is made, and the other fixes of the list were not needed.
-The lane's whole sign-off of this trial (run lane-t1) passed every check but ``record``, whose recorded figures were release 2.0's (period 1 ns, power 41.5 mW).
+So no RTL change is made.
+The lane's whole sign-off of this trial (run lane-t1) passed every check but ``record``, whose recorded figures were release 2.0's (period 1 ns, power 41.5 mW), and the top's (run top-t1) every check but ``record`` and ``levels`` (the lane run was elsewhere), with DRC open on its tool row.
+
+After the review
+----------------
+
+The review (design review, Release 3.0 plan) showed that trial-3.0-a met the interface only in flat timing: the top's part of the worst feed path was 575 ps from the feed register's clock pin to lane 3's pin, over any share that leaves the lane its own worst input path (224 ps, ``wr_rst_n``) and the 150 ps kept for uncertainty, clock OCV and skew between the levels.
+We kept the kept part at 150 ps, split the rest 478 ps to the top and 260 ps to the lane, and made flat timing hold the top's part of every path into a ``wr_`` pin to its share (``feed_share``), which trial-3.0-a's layout fails at 601.8 ps.
+The floorplan and clock fixes of the list were then needed after all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - feed-a
+     - feed registers in a box of the channel over each lane's ``wr_`` pins
+     - -112.1 ps at placement: synthesis names the feeds' muxes by number, so they stayed in the west leg, and each register's hold loop ran 1,054 um to the corner and back
+   * - feed-b
+     - the PRBS generators and every gate whose loads are all feed cells of one lane in the boxes too
+     - -186.0 ps at placement: the PRBS next-state logic shares gates with the corner
+   * - feed-c1
+     - boxes between the corner and the lanes (lane 0 at 103 to 163 um, lanes 1 to 3 from 220 to 400 um), gates joined by their loads and by their drivers
+     - +47.9 ps at placement, but 1,945 tracks of global-route overflow at the neck where the channel leaves the west leg, since the symbol select moved to the boxes and both the pattern and the PRBS words ran to them
+   * - feed-c2
+     - the symbol select at the corner: a gate joins by its loads only when a feed cell also drives it (the hold muxes)
+     - routed, +22.8 ps (flow), but core_clk skew 117.4 ps and 583 ps to lane 0's pins: the tree's trunk buffers and the hold buffers were pushed out of the boxes, which filled the channel's height
+   * - feed-c3
+     - the boxes taken away after placement
+     - 297 tracks of overflow and -28.7 ps of hold at FF after the tree stage
+   * - bound-cts
+     - corner feeds, and the share bounding the tree stage's repairs as well as placement's
+     - routed, but 617.6 ps to lane 2's pins: the repairs did not shorten the repeated wire
+   * - feed-c4
+     - feed-c2 with the boxes in the channel's south rows, which leaves the north rows to the trunks and the later buffers
+     - routed, ``feed_share`` 384.9 ps, flat setup +56.5 ps, but core_clk skew 101.2 ps: the feed registers spread from 291 ps (lane 0's box) to 390 ps (lanes 2 and 3) at SS, under the tree builder's own skew bound of a tenth of the period (89 ps)
+   * - feed-c5
+     - feed-c4 with the top's register tree built to 30 ps of skew
+     - routed, ``feed_share`` 395.7 ps, flat setup +56.5 ps and hold +8.1 ps, core_clk skew 89.5 ps, every own check passing
+
+Feed-c5 is release 3.0's layout (commits e816e70 and after).

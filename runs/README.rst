@@ -908,6 +908,106 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - 0
      - 1,044 on each top (M4.W.3, tool row)
      - 2,391
+   * - plan-3.0
+     - release 2.0 lane, release 2.2 top
+     - 719b5e3 with the 0.888 ns constraints
+     - sign-off slack and electrical checks and flat timing on release-2.2's layouts
+     - -55.1 (lane), -78.7 (top), -73.6 (flat)
+     - -6,266 (lane), -2,499 (top)
+     - +9.5, +12.0 (FF)
+     - -
+     - -
+     - -
+   * - trial-3.0-a
+     - lane, top
+     - 9e09aca
+     - GDS, the lane's whole sign-off (lane-t1) and the top's (top-t1)
+     - +41.8 (lane), +20.8 (top), sign-off
+     - 0
+     - +9.0, +11.8 (FF)
+     - 0
+     - 1,044 on the top (M4.W.3, tool row)
+     - 5,163 lane, 2,394 top
+   * - feed-a
+     - top
+     - before a0f512c, feed registers over each lane's pins
+     - placement
+     - -112.1
+     - -1,305
+     - -6.4 (FF, ideal clocks)
+     - -
+     - -
+     - 2,281
+   * - feed-b
+     - top
+     - before a0f512c, feeds and PRBS generators with the gates that only they load
+     - placement
+     - -186.0
+     - -5,306
+     - -5.2 (FF, ideal clocks)
+     - -
+     - -
+     - 2,345
+   * - feed-c1
+     - top
+     - before a0f512c, boxes between the corner and the lanes, symbol select in the boxes
+     - global route
+     - +3.3 (tree)
+     - 0
+     - +10.1 (FF)
+     - 1,945
+     - -
+     - 2,337
+   * - feed-c2
+     - top
+     - before a0f512c, symbol select at the corner
+     - GDS
+     - +22.8 (flow)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - -
+     - 2,439
+   * - feed-c3
+     - top
+     - before a0f512c, the boxes taken away after placement
+     - global route
+     - +0.8 (tree)
+     - 0
+     - -28.7 (FF, tree)
+     - 297
+     - -
+     - -
+   * - bound-cts
+     - top
+     - before a0f512c, corner feeds, the share bounding the tree stage's repairs
+     - GDS
+     - +20.4 (flow)
+     - 0
+     - +12.1 (FF)
+     - 0
+     - -
+     - -
+   * - feed-c4
+     - top
+     - before a0f512c, boxes in the channel's south rows
+     - GDS
+     - +18.4 (flow)
+     - 0
+     - +12.2 (FF)
+     - 0
+     - -
+     - -
+   * - feed-c5
+     - top
+     - e816e70, register tree built to 30 ps of skew
+     - GDS and the top's whole sign-off (top-c5)
+     - +18.6 (sign-off)
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 1,089 (M4.W.3, tool row)
+     - 2,350
 
 Records, in the order of the runs:
 
@@ -931,3 +1031,4 @@ Records, in the order of the runs:
 * Release 2.0, the release run
 * Release 2.1: sticky end-of-playback flag in the metal layers
 * Release 2.2: release 2.1's change on the fewest masks
+* Release 3.0 plan: the 9 GBd grade at 0.888 ns
