@@ -12,12 +12,12 @@ Release 2.2
 -----------
 
 Release 2.2 is release 2.1's function, ``STATUS[24]`` seq_done (interface note, Top registers), made again on release 2.0's routed top so that only the masks that its new wires need change (run record of release 2.2).
-It becomes the hand-off, and release 2.1 stays buildable (``make eco2``).
+It became the 8 GBd hand-off, and releases 2.0 to 2.2 are built from commit 980da1a.
 For the chip, six masks of the top are made again: V1, M2, V2, M3, V3 and M4.
-Every other mask is release 2.0's: M1 (every via pad of the change lies inside a cell pin, so the merged M1 layer is unchanged), V4 to V9, M5 to M9, Pad and every cell layer (``make check-eco3-masks``).
+Every other mask is release 2.0's: M1 (every via pad of the change lies inside a cell pin, so the merged M1 layer is unchanged), V4 to V9, M5 to M9, Pad and every cell layer (the mask comparison of release 2.2's run, at 980da1a).
 Nothing changes at the pins, the outline or the lanes, whose GDS (b54326f34f648f49), netlist and views are release 2.0's.
 The top's abstract has release 2.0's pins, shapes, obstructions and size; only the order of its pins differs (VDD and VSS come first, as the database read from the change's DEF lists them), so its SHA-256 is new.
-``make views`` builds release 2.2's top views from the database of ``make eco3``; run views-2.2 built them from release 2.2's layout (GDS SHA-256 1d97161687b37345), and the abstract and keep-out checks passed.
+At 980da1a, ``make views`` built release 2.2's top views from the database of its metal-only change; run views-2.2 built them from release 2.2's layout (GDS SHA-256 1d97161687b37345), and the abstract and keep-out checks passed.
 
 .. list-table:: Release 2.2 top views (run views-2.2, MB and SHA-256)
    :header-rows: 1
@@ -43,7 +43,7 @@ Release 2.1
 Release 2.1 adds ``STATUS[24]`` seq_done (interface note, Top registers) to release 2.0's routed top in the metal and via layers alone, from spare cells of the top (run record of release 2.1).
 Nothing changes for the chip at the pins or the outline, and the lanes are release 2.0's, with their GDS (b54326f34f648f49), netlist and views.
 The top's GDS, netlists, Liberty views, SPEF and stand-alone constraints are new; its abstract is not, since the change moves no pin and its wires lie under the abstract's obstructions (the LEF's SHA-256 is cff3f44c816f59e3 in both releases).
-``make views`` builds release 2.1's top views from the database of ``make eco2``, and the lane's as before. Run views-2.1 built the top's from release 2.1's layout (GDS SHA-256 5a6979950d5b3a6e), and the abstract and keep-out checks passed.
+At 980da1a, ``make views`` built release 2.1's top views from the database of its change, and the lane's as before. Run views-2.1 built the top's from release 2.1's layout (GDS SHA-256 5a6979950d5b3a6e), and the abstract and keep-out checks passed.
 
 .. list-table:: Release 2.1 top views (run views-2.1, MB and SHA-256)
    :header-rows: 1

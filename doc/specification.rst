@@ -301,6 +301,10 @@ The lane's share was 0.5% until the freeze. The lane measured 0.21% in its whole
 Macro power is taken as 0.5 mW per 64x21 table and 2 mW per 256x64 bank, at SS where the targets are stated.
 The fakeram macros have a typical view only, so every figure that rests on them is an estimate.
 
+Power rises with the clock. At 1.125 GHz the lane's sign-off power is 47.8 mW (41.5 mW at 1.0 GHz) and its worst drop 0.29% of its 0.3% share; the top's is 238.8 mW with its four lanes (209.7 mW) and 1.69% of its 1.7% (runs record-3.0-lane and top-c5).
+The rise is switching power, which follows the clock: the four lanes add 25.3 mW and the top's own cells and banks 3.7 mW (43.7 to 47.4 mW).
+Both drops sit close to their shares, so an upsizing or a denser grid is the first step if a later change adds current: in the lane, M5 straps at a shorter pitch; at the top, the bump feed points, which set most of its drop.
+
 Scan
 ----
 
@@ -538,35 +542,8 @@ The distance is taken to the buffer that drives a leaf, not to its nearest wire 
 The chain figure is the distance to the nearest chain flop of the domain, not to both neighbours of a cut.
 Both figures come from one layout, so a rebuild that moves the core_clk registers of the lane can move a flop out of reach, and the check then fails.
 
-Release 2.1 used five spares of the spine's groups leg_column_0_0 and leg_column_0_1: the flop, an inverter, an AOI21 and two OAI21 (run record of release 2.1).
-Measured from the free spares alone, the farthest logic cell then lies 54.2 um from a free OAI21, 37.5 um from a free AOI21, 36.8 um from a free flop and 36.4 um from a free inverter, so for these kinds the 30 um limit no longer holds in the spine.
-The spare check still judges the limit over every spare, used ones included, and reports the free spares of each kind on lines of their own.
-
-Release 2.2 makes release 2.1's change again on release 2.0's routed top with the same five spares, so the cover of the free spares is release 2.1's (run release-2.2, ``make check-spares-eco3``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kind
-     - Free spares at the top
-     - Farthest logic cell from a free spare
-   * - OAI21
-     - 37 of 39
-     - 54.2 um (``clkbuf_1_0__f__03360_``)
-   * - AOI21
-     - 38 of 39
-     - 37.5 um
-   * - Scan flop
-     - 38 of 39
-     - 36.8 um
-   * - Inverter
-     - 38 of 39
-     - 36.4 um
-   * - Buffer, NAND2, NOR2, XNOR2, mux
-     - 39 of 39 each
-     - 24.7 to 25.9 um
-
-So a next change that needs an OAI21, an AOI21, a flop or an inverter in the spine between y = 90 and 140 um must take it from a group farther off than 30 um.
+Releases 2.1 and 2.2 used five spares of the 8 GBd top's spine (groups leg_column_0_0 and leg_column_0_1), which left the farthest logic cell up to 54.2 um from a free OAI21 there (run record of release 2.1).
+Release 3.0 is built again from the RTL, so every one of its spares is free.
 
 Procedure for a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

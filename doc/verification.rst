@@ -162,7 +162,7 @@ Release 2.1: end-of-playback flag
 ---------------------------------
 
 Release 2.1 adds the sticky bit seq_done, ``STATUS[24]`` (Top registers, in the interface note).
-Its model and bench changes are patches in ``eco/`` beside the RTL change, and ``make eco2-src`` applies all of them to a copy of release 2.0's sources, which stay as they are in ``rtl/``, ``model/`` and ``tb/``.
+In releases 2.1 and 2.2 its RTL, model and bench changes were patches in ``eco/`` of release 2.0's sources (commit 980da1a). Release 3.0 holds them in ``rtl/``, ``model/`` and ``tb/`` themselves, and its bench is the locked one.
 
 The model places the end edge E of every start without wrap whose segments all end: E = A + 2 + words, where A takes the ``SEQ_CTRL`` data word.
 Each request is then judged at its own edge.
@@ -203,7 +203,7 @@ The cases add 4,988 core cycles to the sequencer run (293,455 against 288,467, 1
 At the sequencer run's speed, about 11 us of simulated time a second, that is about 0.5 s.
 Timed back to back on one machine, the sequencer run took 25.6 to 28.8 s with the cases and 25.6 to 26.4 s without, so repeats spread more than the cases add.
 
-Three copies of the patched RTL, each changed by hand (``tests/mutants/seq_done``), ran the whole run list in the project's simulator (run seq-done-mutants):
+Three copies of the RTL with the flag, each changed by hand (``tests/mutants/seq_done``), ran the whole run list in the project's simulator (run seq-done-mutants, on release 2.1's sources):
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +224,7 @@ Three copies of the patched RTL, each changed by hand (``tests/mutants/seq_done`
 ``make check-seq-done-mutants`` repeats the sequencer run on each copy and fails unless the unchanged copy passes and each changed copy fails with a first error on a read of ``STATUS`` whose bit 24 differs from the model's.
 It failed, as it must, on a copy whose patch changes only a comment.
 
-In run eco2-fn (``signoff run signoff/lowari_edc_eco2.toml --only design,bench,coverage,mutants``) all twelve runs passed, coverage was 100% of 674 lines and of 253 branches, and the mutants 30 of 30 (one set aside by rule) and 20 of 20 (one proved equivalent, one set aside by rule).
+In run eco2-fn (the sign-off's design, bench, coverage and mutant checks of release 2.1's configuration, at 980da1a) all twelve runs passed, coverage was 100% of 674 lines and of 253 branches, and the mutants 30 of 30 (one set aside by rule) and 20 of 20 (one proved equivalent, one set aside by rule).
 No mutant of that draw falls on the flag's own logic. The one nearest, ``~finish`` stuck at 0 in the sequencer's running register, is caught by the latency run.
 Release 2.0's own checks are unchanged (run fn-2.0, ``--only design,bench,coverage`` on ``signoff/lowari_edc.toml``: twelve runs passed, 100% of 669 lines and of 251 branches).
 
