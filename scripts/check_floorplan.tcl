@@ -67,6 +67,7 @@ set tolerance 0.001
 set unplaced {}
 set outside {}
 set cell_area 0.0
+set spare_cells 0
 set table_area 0.0
 set tables {}
 foreach inst [$block getInsts] {
@@ -82,6 +83,8 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq $table_macro} {
     lappend tables $inst
     set table_area [expr {$table_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr spare_cells
   } elseif {![$master isBlock]} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -91,13 +94,15 @@ verdict placement [expr {![llength $unplaced] && ![llength $outside]}] \
 
 # UTILIZATION
 # Standard cells, taps and tables over the core, held to the target that
-# sized the outline. The figure over the whole outline is given too.
+# sized the outline. The figure over the whole outline is given too. Spare
+# cells and their ties are ECO capacity and stay out of the figure, as the
+# specification counts it.
 set utilization [expr {($cell_area + $table_area) / $core_area}]
 set outline_utilization [expr {($cell_area + $table_area) / ($die_width * $die_height)}]
 verdict utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.2f%% of the core, %.2f%% of the outline, target %.0f%% within %.0f points" \
+  [format "%.2f%% of the core, %.2f%% of the outline, target %.0f%% within %.0f points, %d spare cells left out" \
     [expr {100 * $utilization}] [expr {100 * $outline_utilization}] \
-    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}] $spare_cells]
 
 # TABLES
 # Eight tables, all R0 so that their pins face west into their own
