@@ -67,6 +67,26 @@ if {$faults > 0} {
   error "finish: the wiring check found $faults faults"
 }
 
+# CLOCK PIN ACCESS
+# The route stage's two M5 obstructions beside core_clk have kept the other
+# nets clear of the pin's opening. They are taken away here, since the
+# abstract would draw them into the opening.
+set block [ord::get_db_block]
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set reach [ord::microns_to_dbu 1.0]
+set pin_obstructions 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M5" && [$box xMax] <= [$clock_pin xMax] + $reach
+      && [$box xMin] >= [$clock_pin xMin] - $reach && [$box yMax] >= [$clock_pin yMin]} {
+    odb::dbObstruction_destroy $obstruction
+    incr pin_obstructions
+  }
+}
+if {$pin_obstructions != 2} {
+  error "finish: $pin_obstructions M5 obstructions found beside core_clk, 2 expected"
+}
+
 # FINAL VIEWS
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

@@ -37,6 +37,24 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_dont_use $pnr_dont_use
 
+# CLOCK PIN ACCESS
+# The chip's clock wire reaches core_clk through an opening in the
+# abstract's M5 obstruction, from the notch edge to the pin. Other nets'
+# M5 wires are kept 1 um clear of the pin on both sides up to the edge, so
+# that the abstract finds the opening free. The finish stage takes the
+# obstructions away again.
+source $build_dir/floorplan/geometry.tcl
+set block [ord::get_db_block]
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set clearance [ord::microns_to_dbu 1.0]
+set gap [ord::microns_to_dbu 0.1]
+set m5 [[ord::get_db_tech] findLayer M5]
+set notch_y [ord::microns_to_dbu $south_height]
+foreach {x1 x2} [list [expr {[$clock_pin xMin] - $clearance}] [expr {[$clock_pin xMin] - $gap}] \
+    [expr {[$clock_pin xMax] + $gap}] [expr {[$clock_pin xMax] + $clearance}]] {
+  odb::dbObstruction_create $block $m5 $x1 [expr {[$clock_pin yMin] - $clearance}] $x2 $notch_y
+}
+
 # GLOBAL ROUTE
 # The route must end without overflow, so any overflow stops the run.
 # The spine between the bank columns carries every bank's address, write
