@@ -21,17 +21,17 @@ lowari_edc,bench_latency_lane3_cycles,27
 lowari_edc,bench_symbols_per_lane_cycle,8
 lowari_edc,bench_workload_end_ns,6150
 lowari_edc,bench_workload_start_ns,2598
-lowari_edc,cell_area_um2,2349.7
+lowari_edc,cell_area_um2,2349.29
 lowari_edc,core_area_um2,158946
 lowari_edc,die_area_um2,161749
 lowari_edc,excepted_endpoints,90
 lowari_edc,exceptions,17
-lowari_edc,hold_slack_ns,0.011328
+lowari_edc,hold_slack_ns,0.011642
 lowari_edc,max_delays_ns,0.6
 lowari_edc,multicycles,3
 lowari_edc,period_ns,0.888
-lowari_edc,power_mw,238.777
+lowari_edc,power_mw,238.776
 lowari_edc,setup_slack_ns,0.018563
 lowari_edc,synth_cells,9359
 lowari_edc,timed_endpoints,13754
-lowari_edc,wire_length_um,181648
+lowari_edc,wire_length_um,181637
