@@ -8,6 +8,42 @@ These notes give what the chip team needs to place, feed, clock, reset, time and
 Unless a figure names another source, it comes from run views-1, which built every view with ``make views`` from the final layouts of the lane (lane-signoff-7, commit 13c8aed, GDS SHA-256 6bcffe783beebb09) and of the top (top-route-9, commit 9d2083f, GDS SHA-256 7404600c70eef6d9).
 The top is not signed off: in release 1.1 its whole sign-off run top-signoff-7 gave SIGNOFF OPEN, with DRC open on the tables' pin markers (see Known limits).
 
+Release 3.0
+-----------
+
+Release 3.0 is the 9 GBd grade, built again from the RTL (run record of release 3.0); release 2.2 stays the 8 GBd one.
+For the chip, these change:
+
+* Clocks: ``core_clk`` and ``lane_clk0`` to ``lane_clk3`` run at 1.125 GHz, and the block is timed at 0.888 ns. ``scan_clk`` stays at 100 MHz in shift mode.
+* Power: 238.8 mW at SS with the four lanes, against 209.7 mW at 1.0 GHz, so each rail carries about 379 mA at 0.63 V (333 mA at 1.0 GHz). The drop from the bumps to a lane's cells comes to about 1.95% on ``VSS`` (top 1.69%, lane 0.26%) and 1.76% on ``VDD`` (1.47% and 0.29%), within the 2%. Both rest on the fakeram macros' typical-only views and are estimates.
+* Port timing: the budgets keep their figures in picoseconds. The configuration stream's 550 ps count from the mean core_clk arrival, which the views give for each corner (351.0 ps at SS, 257.0 ps at TT and 205.6 ps at FF in the stand-alone constraints), and ``ser_dataN`` is valid 380 ps before and held 30 ps after ``lane_clkN`` at its pin, met with 18.6 ps of setup and 163.8 ps of hold slack.
+* Stay as they were: the ports, the pins and their places, the outline and its keep-out, the supply pins and the bump pattern, the scan chains' ports and order, and the lane's latency of 10 lane cycles in every lane, so the chip takes either grade without change.
+
+Inside the block the lanes and the top are new layouts: each lane's feed registers stand in the channel between the corner and the lane, and the top's spare flops stand only where they can join a leaf and a chain of their domain.
+``make views`` built every view of both levels from the release run's layouts (run views-3.0), and every view check passed.
+
+.. list-table:: Release 3.0 views (run views-3.0, MB and SHA-256)
+   :header-rows: 1
+
+   * - View
+     - Lane
+     - Top
+   * - GDS
+     - 35.3, 877714536bf161ee
+     - 68.2, 9ee2ac3775d7aa72
+   * - LEF
+     - 0.03, 9b8d30dd3e3346f9
+     - 0.08, 18edb32ffa41439b
+   * - Liberty SS, TT, FF
+     - 0.7 each: f5299369e7705f9b, 30d3aa0bab60e4fb, 58f57fee89e22b59
+     - 1.7 each: ebfabf93e68cb329, 58d4f8d4296c6cf7, c651007eb6bdd42e
+   * - Netlists (plain, with supplies)
+     - 3.6, 6.6: f916e551602ca0c0, 37b62deb82c34903
+     - 1.9, 5.7: 2696cf50594fbd5f, edeb38f779d7c060
+   * - SPEF
+     - 38.8, 091cfdf4ebfd54e3
+     - 28.2, bdffdb077859360e
+
 Release 2.2
 -----------
 
@@ -217,13 +253,13 @@ Clocks
      - Enters
      - Tree inside the block
    * - ``core_clk``
-     - 1.0 ns
+     - 0.888 ns (1.0 ns in the 8 GBd grade)
      - notch floor, near the inner corner
-     - 392.5 ps insertion and 89.9 ps skew to every register of the top and the lanes at SS (top-route-9 clock report)
+     - 390.3 ps insertion and 88.1 ps skew to every register of the top and the lanes at SS (release-3.0 clock report)
    * - ``lane_clk0`` to ``lane_clk3``
-     - 1.0 ns
+     - 0.888 ns (1.0 ns in the 8 GBd grade)
      - south edge, under lane N
-     - 273.2 ps insertion, 22.4 ps of it in the top, and 76.2 ps skew at SS (top-route-9 clock report)
+     - 255.6 ps insertion, 22.2 ps of it in the top, and 73.6 ps skew at SS (release-3.0 clock report)
    * - ``scan_clk``
      - 10 ns
      - west edge

@@ -301,7 +301,7 @@ The lane's share was 0.5% until the freeze. The lane measured 0.21% in its whole
 Macro power is taken as 0.5 mW per 64x21 table and 2 mW per 256x64 bank, at SS where the targets are stated.
 The fakeram macros have a typical view only, so every figure that rests on them is an estimate.
 
-Power rises with the clock. At 1.125 GHz the lane's sign-off power is 47.8 mW (41.5 mW at 1.0 GHz) and its worst drop 0.29% of its 0.3% share; the top's is 238.8 mW with its four lanes (209.7 mW) and 1.69% of its 1.7% (runs record-3.0-lane and top-c5).
+Power rises with the clock. At 1.125 GHz the lane's sign-off power is 47.8 mW (41.5 mW at 1.0 GHz) and its worst drop 0.29% (``VDD``) of its 0.3% share; the top's is 238.8 mW with its four lanes (209.7 mW) and 1.69% (``VSS``) of its 1.7% (runs record-3.0-lane and top-c5, the same in run release-3.0).
 The rise is switching power, which follows the clock: the four lanes add 25.3 mW and the top's own cells and banks 3.7 mW (43.7 to 47.4 mW).
 Both drops sit close to their shares, so an upsizing or a denser grid is the first step if a later change adds current: in the lane, M5 straps at a shorter pitch; at the top, the bump feed points, which set most of its drop.
 
@@ -380,8 +380,8 @@ Every spare is RVT, the threshold of the flops and of the default cells, because
 The groups stand on a regular grid over every standard-cell region of a level.
 A region of width W and height H at pitch P takes ceil(W / P) by ceil(H / P) groups, each centred in its equal share.
 
-* Lane: the whole core at a pitch of 30 um across and 24 um up, which gives 5 by 3 groups (27.4 by 23.8 um), those of the middle row between the tables, and 258 cells, 1.00% of its 25,750 placed logic cells in run spare-reach-30.
-* Top: at a pitch of 40 um, the west leg below the banks (2 by 2 groups), the spine between the bank columns (1 by 5), the channel above the lanes (15 by 1) and the edge strip below the lanes (15 by 1), which gives 39 groups and 319 cells, 2.21% of the top's 14,415 placed logic cells in run spare-reach-30.
+* Lane: the whole core at a pitch of 30 um across and 24 um up, which gives 5 by 3 groups (27.4 by 23.8 um), those of the middle row between the tables, and 258 cells, 0.99% of its 26,175 placed logic cells in run release-3.0.
+* Top: at a pitch of 40 um, the west leg below the banks (2 by 2 groups), the spine between the bank columns (1 by 5), the channel above the lanes (15 by 1) and the edge strip below the lanes (15 by 1), which gives 39 groups and 326 cells, 2.27% of the top's 14,384 placed logic cells in run release-3.0.
   The pitch, not the share, sets this count, since three of the four regions are long and thin.
   The channel and the edge strip are each 569 um long and take a group every 38 um.
 
@@ -409,19 +409,19 @@ The plan names the domain of each flop of a group, and so their number, in ``flo
      - 2
      - lane_clk
    * - Top
-     - The spine (5) and the north row of the west leg below the banks (2)
+     - The spine (5), the north row of the west leg below the banks (2) and the channel's groups over the feed registers (``channel_1_0`` to ``channel_7_0``)
      - 1
      - core_clk
    * - Top
-     - The south row of the west leg below the banks (2), the channel (15) and the edge strip (15)
+     - The south row of the west leg below the banks (2), the rest of the channel (8) and the edge strip (15)
      - none
      -
 
-The lane thus has 33 spare flops, 6 of core_clk and 27 of lane_clk, and the top has 7.
+The lane thus has 33 spare flops, 6 of core_clk and 27 of lane_clk, and the top has 14.
 
 A grid point is at most 25 um in a straight line from any point of its share.
 The largest share is the top's west leg below the banks, 29.9 by 39.4 um, whose corners lie 24.7 um from its grid point.
-The legalizer spreads a group over a few microns around its point (at most 5.9 um in the lane and 2.7 um at the top in run release-2.0, 6.1 and 2.7 um in run spare-reach-30), so the limit is 30 um on both levels.
+The legalizer spreads a group over a few microns around its point (at most 5.9 um in the lane and 2.7 um at the top in run release-2.0, 5.4 and 2.7 um in run release-3.0), so the limit is 30 um on both levels.
 The check measures it in a straight line between cell centres.
 Along x and y the same corner lies 34.7 um away, and no grid at a 40 um pitch brings that figure under 30 um, so it is reported without a limit.
 
@@ -433,19 +433,19 @@ Along x and y the same corner lies 34.7 um away, and no grid at a 40 um pitch br
      - Its corner from the grid point
      - Farthest logic cell, run release-2.0
      - Farthest logic cell, run release-2.0-final
-     - Farthest logic cell, run spare-reach-30
+     - Farthest logic cell, run release-3.0
    * - Lane
      - 27.4 by 23.8 um
      - 18.1 um
      - 20.1 um (27.5 um along x and y)
      - 20.1 um
-     - 20.0 um
+     - 20.1 um
    * - Top
      - 29.9 by 39.4 um
      - 24.7 um
      - 81.2 um (97.9 um along x and y), in the edge strip, which had no groups then
      - 25.9 um
-     - 25.9 um
+     - 26.0 um
 
 The spares are placed after global placement and after the placement repairs, and legalized with the rest.
 The top's spare flops follow after its clock tree, because with them in place the tree builder made the top's gated trees twice as deep (161 against 80 ps on one 31-sink gate) and hold repair took 1,208 buffers against 294. The run record of release 2.0 gives the trials.
@@ -462,7 +462,7 @@ A spare flop joins the design in a metal-only change as follows.
 A spare check reads the final database of each level and fails when a spare is missing from its grid point, has an input that is not on its group's tie net, or drives anything, when a placed logic cell is farther than 30 um from every spare of one gate kind, and when a placed register is farther than 30 um from every spare flop.
 It reports the count by kind and, for each kind, the largest distance from a placed logic cell (for the flops, from a register) to the nearest spare, in a straight line and along x and y.
 The check reads the layout alone and so does not know the clock domain of a register. The reach check below holds every register to the spare flops of its own domain.
-In run spare-reach-30 the farthest register lies 17.5 um from a spare flop in the lane and 24.6 um at the top.
+In run release-3.0 the farthest register lies 17.0 um from a spare flop in the lane and 23.5 um at the top.
 After a metal-only change the check also takes the list of spares that the change used: each of them must drive the design with no input left on its tie net, every other spare must still sit on its tie net and drive nothing, and the free spares of each kind are reported with the farthest logic cell from them.
 
 Reach of the spare flops
@@ -484,13 +484,15 @@ In release 2.0 every group held flops of no stated domain, and only 9 of the lan
   Only the three middle groups of the north row reach them, so these hold the 6 core_clk flops.
   The spare flops of the west and east groups of that row lie 35 to 42 um from the nearest ungated core_clk leaf.
   Each of the three middle groups keeps a lane_clk flop as well, because lane_clk registers fill the north edge too, and without it 12 of them lie up to 35.2 um from every lane_clk spare flop.
-* Top: every register stands in the west leg.
-  The channel and the edge strip hold only repeaters and port buffers, with no register, clock leaf or chain, so their groups hold gates only.
+* Top: the registers stand in the west leg and, for the lanes' feeds, in the channel from x = 103 to 400 um (Floorplan).
+  Only the seven channel groups over the feed registers have an ungated leaf and a chain flop near, so they hold a core_clk flop each. The rest of the channel and the edge strip hold only repeaters and port buffers, with no register, clock leaf or chain, so their groups hold gates only.
   The core_clk trunk to the lanes crosses the channel, but it is not a leaf. It branches off ahead of the clock mux, so it carries no scan_clk in shift mode, and a flop on it would load the lanes' balanced trunk.
   The south row of the west leg below the banks holds no register either. Built from the release 3.0 sources with release 2.0's plan, its two spare flops lay 33.7 and 34.3 um from the nearest ungated leaf (run spare-reach-30, first build), so its groups hold gates only too.
   A change that needs a new state bit near the channel or the edge strip must take a spare flop of the west leg and route to it.
 
-Run spare-reach-30 built both levels from the release 3.0 sources with this plan, in a worktree of its own at THREADS=4, and the reach check passed on both:
+Run spare-reach-30 built both levels from the release 3.0 sources with this plan (before the feed registers moved into the channel, so with no channel flops), in a worktree of its own at THREADS=4, and the reach check passed on both.
+In run release-3.0 it passed again, 33 of 33 lane flops (farthest leaf 19.3 um, chain flop 9.2 um) and 14 of 14 top flops, the channel's seven within 1.6 to 26.2 um of a leaf, 0.7 to 26.6 um of a chain flop and 3.2 to 23.7 um of scan_en.
+The figures of run spare-reach-30:
 
 .. list-table::
    :header-rows: 1

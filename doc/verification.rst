@@ -287,3 +287,18 @@ Open weaknesses
 * The latency probe and the lockstep comparison only work where every lane plays a gapless stream, so the probe runs in ``test=latency`` alone; in the runs with restarts it reports misses by design.
 * The lane bench does not judge ``scan_out`` either, and neither bench shifts the chains; the scan shift simulation of the netlists (``make check-scan``) covers them.
 * The lane bench's ``fifo_errors`` run once failed in the simulator but not in Verilator. The bench drove a zero-width lane_clk pulse when it restarted the clock inside a core cycle, which the two simulators order differently. The clock's low phase is now at least a quarter cycle, and all 13 lane runs pass in both simulators.
+
+Release 3.0: the 9 GBd grade
+----------------------------
+
+The bench of release 2.2 is locked for release 3.0 and stays as it is.
+Both functional benches take their clock period from the design files, so at 0.888 ns they run the lanes and the top at 1.125 GHz.
+The four-state and scan benches are zero-delay simulations with clocks of their own, so their runs stand for the new period unchanged.
+
+In the release run (release-3.0):
+
+* Lane: the 12 bench runs passed (16 of 16 items), coverage was 100% of 286 lines and of 78 branches, and the mutants 30 of 30 (one proved equivalent) and 20 of 20.
+* Top: the 12 bench runs passed, throughput was 8.000 symbols per lane cycle, every lane's latency 10 lane cycles, coverage 100% of 674 lines and of 253 branches, and the mutants 30 of 30 and 20 of 20 (one proved equivalent).
+* Scan shift through every chain (8 chains, 34,627 scan flops at the top), the four-state reset runs of both levels, the assertions bound into the lanes in every top bench run, and the three hand-made mutants of the flag (in CI) passed.
+
+No RTL changed, so no new test was needed, and no mutant survived.

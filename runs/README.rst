@@ -1008,6 +1008,66 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - 0
      - 1,089 (M4.W.3, tool row)
      - 2,350
+   * - record-3.0-lane
+     - lane
+     - e816e70
+     - the lane's whole sign-off, for the recorded figures
+     - +42.5
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 5,203
+   * - release-3.0-a
+     - lane, top
+     - 28d6d6a (clean clone)
+     - make signoff, then make views, which stopped at the top's abstract
+     - +42.5 (lane), +18.6 (top), sign-off
+     - 0
+     - +8.1, +11.3 (FF)
+     - 0
+     - 1,089 on the top (M4.W.3, tool row)
+     - 5,203 lane, 2,350 top
+   * - classes-3.0
+     - lane, top, flat
+     - 28d6d6a's layouts
+     - every class's worst path from the sign-off reports and flat timing
+     - +56.5 between registers (lane), +18.6 (top ports)
+     - 0
+     - +8.1 (FF)
+     - -
+     - -
+     - -
+   * - record-3.0-top
+     - top
+     - 96e3637
+     - the top's whole sign-off with the release lane's run, for the recorded figures
+     - +18.6
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 1,121 (M4.W.3, tool row)
+     - 2,349
+   * - release-3.0
+     - lane, top
+     - f92d44a (clean clone)
+     - make signoff, the release run of release 3.0
+     - +42.5 (lane), +18.6 (top), sign-off
+     - 0
+     - +8.1, +11.6 (FF)
+     - 0
+     - 1,121 on the top (M4.W.3, tool row)
+     - 5,203 lane, 2,349 top
+   * - views-3.0
+     - lane, top
+     - f92d44a
+     - make views on the release run's build
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records, in the order of the runs:
 
@@ -1032,3 +1092,4 @@ Records, in the order of the runs:
 * Release 2.1: sticky end-of-playback flag in the metal layers
 * Release 2.2: release 2.1's change on the fewest masks
 * Release 3.0 plan: the 9 GBd grade at 0.888 ns
+* Release 3.0: the 9 GBd grade at 1.125 GHz
