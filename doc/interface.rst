@@ -415,7 +415,7 @@ lane_reset_seen is set from that register, in the cycle after ``STATUS`` first s
 Requests that meet on a resource:
 
 * Pattern access during playback: dropped with ``BUSY`` (above).
-  A ``PAT_READ`` is judged at H+1 and a ``PAT_WRITE`` at A+1. Each is answered ``BUSY`` when playback is still running before that edge, so after a natural end at E, one judged at E or earlier is ``BUSY``.
+  A ``PAT_READ`` is judged at H+1 and a ``PAT_WRITE`` at A+1. Each is answered ``BUSY`` when playback is running before that edge, unless a ``SEQ_CTRL`` write of an earlier request takes effect at that edge, and then that write's run bit decides. So after a natural end at E, one judged at E or earlier is ``BUSY``.
 * A write to ``SEG_*`` of the segment being played takes effect when that segment is next loaded, so its remaining plays keep the old values and an endless segment stays endless until run = 0.
   For the segment that follows it, the order is free, so its next play uses either the old or the new value. Writes to other segments take effect when their segment is next loaded.
 * ``SOURCE`` or ``IDLE`` written during playback: takes effect for the lane words of one cycle, the same cycle in every lane.
