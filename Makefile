@@ -2,6 +2,32 @@ THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 export THREADS FLOW_HOME
 
+# GRADES
+# One layout serves both grades. It is built with the 9 GBd grade's
+# constraints, and GRADE=8gbd signs the same layout off at 1.0 ns with the
+# 8 GBd grade's sign-off configurations, functional constraints and share
+# of the core_clk interface (make signoff GRADE=8gbd, make views
+# GRADE=8gbd). The checks that read the period then write to folders of
+# their own; the others read the layout alone and run the same in both.
+GRADE ?= 9gbd
+ifeq ($(GRADE),9gbd)
+GRADE_SUFFIX :=
+GRADE_FEED_SHARE :=
+else ifeq ($(GRADE),8gbd)
+GRADE_SUFFIX := _8gbd
+# The top's share of the core_clk interface at 1.0 ns (specification,
+# Interface budgets); the top's settings give the 9 GBd grade's.
+GRADE_FEED_SHARE := 550
+else
+$(error GRADE is 9gbd or 8gbd, not $(GRADE))
+endif
+GRADE_LANE_FUNC_SDC := constraints/edc_lane$(GRADE_SUFFIX).func.sdc
+GRADE_TOP_FUNC_SDC := constraints/lowari_edc$(GRADE_SUFFIX).func.sdc
+# In a recipe, the grade's constraints of level $(1) in mode $(2), which may
+# be a shell variable: shift mode runs on scan_clk alone, the same in both
+# grades.
+grade_sdc = constraints/$(1)$$(test $(2) = func && echo '$(GRADE_SUFFIX)').$(2).sdc
+
 include tools/tools.mk
 include tools/fourstate.mk
 include tools/latency.mk
@@ -179,9 +205,9 @@ endef
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed lane, in every mode and corner.
-EARLY_LANE_OUT ?= build/signoff/edc_lane.early
+EARLY_LANE_OUT ?= build/signoff/edc_lane$(GRADE_SUFFIX).early
 early-lane: $(LANE_BUILD)/place/edc_lane.odb
-	$(call signoff_run,signoff/edc_lane.toml --early $(LANE_BUILD)/place/edc_lane.def,$(EARLY_LANE_OUT))
+	$(call signoff_run,signoff/edc_lane$(GRADE_SUFFIX).toml --early $(LANE_BUILD)/place/edc_lane.def,$(EARLY_LANE_OUT))
 
 # LANE CLOCK TREE, ROUTING AND FINAL VIEWS
 include flow/lane/route.mk
@@ -206,15 +232,16 @@ include flow/top/outline.mk
 # each input by its SHA-256 and is written under build/, so that a release
 # run leaves the checkout as it is. make schedule-report-copy makes it again
 # and copies it to runs/, where it is committed.
-SCHEDULE_DIR := build/schedule
+SCHEDULE_DIR := build/schedule$(GRADE_SUFFIX)
 SCHEDULE_REPORT := $(SCHEDULE_DIR)/schedule-report.rst
-SCHEDULE_RECORD := runs/schedule-report.rst
+SCHEDULE_RECORD := runs/schedule-report$(GRADE_SUFFIX).rst
 SCHEDULE_SOURCES := $(LANE_SCHEDULE) $(TOP_SCHEDULE) scripts/schedule_report.tcl scripts/schedule_document.py \
   scripts/clock_report.tcl scripts/clock_report_top.tcl tools/layout_hooks.tcl flow/openrcx.tcl flow/rcx.tcl $(LANE_SETTINGS) $(TOP_SETTINGS) \
-  $(LANE_FUNC_SDC) constraints/lowari_edc.func.sdc
+  $(GRADE_LANE_FUNC_SDC) $(GRADE_TOP_FUNC_SDC)
 
 # $(call schedule_session,LEVEL,CORNER,DEF,SCHEDULE,TABLE,LOG)
 schedule_session = SCHEDULE_LEVEL=$(1) SCHEDULE_CORNER=$(2) SCHEDULE_DEF=$(3) SCHEDULE_CSV=$(4) SCHEDULE_OUT=$(5) \
+  SCHEDULE_SDC=$(if $(filter lane,$(1)),$(GRADE_LANE_FUNC_SDC),$(GRADE_TOP_FUNC_SDC)) \
   SCHEDULE_SETTINGS=$(if $(filter lane,$(1)),$(LANE_SETTINGS),$(TOP_SETTINGS)) \
   SCHEDULE_LANE_ARRIVALS=$(LANE_BUILD)/views/edc_lane_clocks_$$(echo $(2) | tr A-Z a-z).txt \
   THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_FF=$(TOP_LANE_LIB_FF) \
@@ -318,9 +345,9 @@ include flow/views/views.mk
 # outside every table pin, and on a run of another layout.
 .PHONY: check-drc-table-pins check-drc-table-pins-cases
 
-TOP_DRC_DIR ?= build/signoff/lowari_edc/drc
+TOP_DRC_DIR ?= build/signoff/lowari_edc$(GRADE_SUFFIX)/drc
 TABLE_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x21.lef
-TABLE_PINS_DIR := build/drc_table_pins
+TABLE_PINS_DIR := build/drc_table_pins$(GRADE_SUFFIX)
 TABLE_PINS_TOP_FINAL := $(TOP_BUILD)/final
 TABLE_PINS_RUN_INPUTS := $(LANE_BUILD)/final/edc_lane.gds
 table_pins_check = python3 scripts/check_table_pin_markers.py --drc $(1) \
@@ -355,33 +382,87 @@ check-drc-table-pins-cases:
 	  echo "check_table_pin_markers failed $$case on $$rule, as it must"; \
 	done < $(TABLE_PINS_CASE_SOURCE)/cases.txt
 
+# THE 8 GBD GRADE'S CONSTRAINTS AND DESIGN DESCRIPTIONS
+# scripts/grade_constraints.py writes the 8 GBd functional constraints of
+# each level from the 9 GBd ones, and they are committed. The check writes
+# them again and fails unless the committed files are the same, and it must
+# fail on a 9 GBd file in which one lane budget no longer reads 628 ps and
+# on an 8 GBd file edited by hand. Each level's 8 GBd design description
+# must be its 9 GBd one with the clocks at 1.0 ns and the 8 GBd
+# constraints (scripts/check_grade_design.py), and the check must fail on
+# one that drops an RTL file.
+GRADE_CONSTRAINTS_DIR := build/grade_constraints
+GRADE_CONSTRAINT_LEVELS := edc_lane lowari_edc
+grade_constraints = python3 scripts/grade_constraints.py --level $(1) --source $(2) --out $(3)
+
+.PHONY: grade-constraints check-grade-files
+grade-constraints:
+	for level in $(GRADE_CONSTRAINT_LEVELS); do \
+	  $(call grade_constraints,$$level,constraints/$$level.func.sdc,constraints/$${level}_8gbd.func.sdc) || exit 1; \
+	done
+
+check-grade-files:
+	rm -rf $(GRADE_CONSTRAINTS_DIR) && mkdir -p $(GRADE_CONSTRAINTS_DIR)
+	@for level in $(GRADE_CONSTRAINT_LEVELS); do \
+	  $(call grade_constraints,$$level,constraints/$$level.func.sdc,$(GRADE_CONSTRAINTS_DIR)/$${level}_8gbd.func.sdc) || exit 1; \
+	  cmp constraints/$${level}_8gbd.func.sdc $(GRADE_CONSTRAINTS_DIR)/$${level}_8gbd.func.sdc || \
+	    { echo "constraints/$${level}_8gbd.func.sdc is not what make grade-constraints writes"; exit 1; }; \
+	  echo "constraints/$${level}_8gbd.func.sdc is what make grade-constraints writes"; \
+	done
+	sed '0,/-max 628 /s//-max 640 /' constraints/edc_lane.func.sdc > $(GRADE_CONSTRAINTS_DIR)/budget_640.sdc
+	@if $(call grade_constraints,edc_lane,$(GRADE_CONSTRAINTS_DIR)/budget_640.sdc,$(GRADE_CONSTRAINTS_DIR)/budget_640_8gbd.sdc) \
+	  2> $(GRADE_CONSTRAINTS_DIR)/budget_640.log; then echo "grade_constraints passed a lane budget of 640 ps"; exit 1; fi
+	@grep -q "matched 3 times, not 4" $(GRADE_CONSTRAINTS_DIR)/budget_640.log || \
+	  { echo "grade_constraints failed the 640 ps budget for another reason"; cat $(GRADE_CONSTRAINTS_DIR)/budget_640.log; exit 1; }
+	@cat $(GRADE_CONSTRAINTS_DIR)/budget_640.log
+	@echo "grade_constraints failed a lane budget of 640 ps, as it must"
+	sed 's/-period 1000 \[get_ports core_clk\]/-period 999 [get_ports core_clk]/' constraints/lowari_edc_8gbd.func.sdc > $(GRADE_CONSTRAINTS_DIR)/edited_8gbd.sdc
+	@if cmp -s $(GRADE_CONSTRAINTS_DIR)/edited_8gbd.sdc $(GRADE_CONSTRAINTS_DIR)/lowari_edc_8gbd.func.sdc; then \
+	  echo "the check takes an 8 GBd file with core_clk at 999 ps for what make grade-constraints writes"; exit 1; fi
+	@echo "the check fails an 8 GBd file with core_clk at 999 ps, as it must"
+	@for level in $(GRADE_CONSTRAINT_LEVELS); do \
+	  python3 scripts/check_grade_design.py --level $$level designs/$$level.json designs/$${level}_8gbd.json || exit 1; \
+	done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"].pop(); json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	  designs/edc_lane_8gbd.json $(GRADE_CONSTRAINTS_DIR)/dropped_file.json
+	@if python3 scripts/check_grade_design.py --level edc_lane designs/edc_lane.json $(GRADE_CONSTRAINTS_DIR)/dropped_file.json \
+	  > $(GRADE_CONSTRAINTS_DIR)/dropped_file.log; then echo "check_grade_design passed a description without an RTL file"; exit 1; fi
+	@grep -q "^FAIL grade: .* in 'files'" $(GRADE_CONSTRAINTS_DIR)/dropped_file.log || \
+	  { echo "check_grade_design failed the dropped file for another reason"; cat $(GRADE_CONSTRAINTS_DIR)/dropped_file.log; exit 1; }
+	@cat $(GRADE_CONSTRAINTS_DIR)/dropped_file.log
+	@echo "check_grade_design failed a description without an RTL file, as it must"
+
 # SIGN-OFF
 # Both levels from the RTL to their GDS, the sign-off command on the lane
-# and then on the top, whose levels check reads the lane's run in its
-# default folder, and then the project's own checks. Every step runs, and
-# the target fails at the end if any of them failed or if any level is not
-# SIGNOFF PASS.
+# and then on the top, whose levels check reads the lane's run of the same
+# grade, and then the project's own checks. Every step runs, and the target
+# fails at the end if any of them failed or if any level is not SIGNOFF
+# PASS. GRADE=8gbd signs the same layouts off with the 8 GBd grade's
+# configurations, and keeps its logs in a folder of their own.
 SIGNOFF_OWN_CHECKS := clock-report-lane clock-report-top check-scan check-fourstate \
   flat-timing check-outline check-latency check-bench-assertions equiv-lane-final check-drc-table-pins \
   check-clamp-range schedule-report check-spares-lane check-spares-top check-spares-cases \
-  check-spare-reach-lane check-spare-reach-top spare-reach-cases flat-timing-cases check-fifo-restart
+  check-spare-reach-lane check-spare-reach-top spare-reach-cases flat-timing-cases check-fifo-restart \
+  check-grade-files
 SIGNOFF_LEVELS := edc_lane lowari_edc
+SIGNOFF_LOGS := build/signoff$(if $(GRADE_SUFFIX),/grade$(GRADE_SUFFIX))
 
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-views-final final-top
-	@mkdir -p build/signoff; failed=""; \
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml > build/signoff/$$level.log 2>&1; \
-	  verdict=$$(tail -n 1 build/signoff/$$level.log); echo "$$level: $$verdict"; \
+	  level=$${level}$(GRADE_SUFFIX); \
+	  signoff run signoff/$$level.toml > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log); echo "$$level: $$verdict"; \
 	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 && echo "$$check: passed" || \
-	    { echo "$$check: FAILED, see build/signoff/$$check.log"; failed="$$failed $$check"; }; \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1 && echo "$$check: passed" || \
+	    { echo "$$check: FAILED, see $(SIGNOFF_LOGS)/$$check.log"; failed="$$failed $$check"; }; \
 	done; \
 	if [ -n "$$failed" ]; then echo "not signed off:$$failed"; exit 1; fi; \
-	echo "every level is SIGNOFF PASS and every own check passed"
+	echo "every level is SIGNOFF PASS and every own check passed ($(GRADE))"
 
 # PICTURES OF THE GDS
 # KLayout draws the signal metals of each final GDS; the pictures are
@@ -400,19 +481,21 @@ runs/img/lowari_edc_gds.png: flow/gds_picture.py build/lowari_edc/final/lowari_e
 # IR DROP MAPS
 # The top's drop on each rail, drawn from the voltage files of the last
 # sign-off run of the top. The die is the frozen L's bounding box.
-IR_DIR ?= build/signoff/lowari_edc/ir
-IR_MAPS := runs/img/lowari_edc_ir_vdd.png runs/img/lowari_edc_ir_vss.png
+# GRADE=8gbd draws the 8 GBd run's maps beside the 9 GBd ones.
+IR_DIR ?= build/signoff/lowari_edc$(GRADE_SUFFIX)/ir
+IR_MAPS := runs/img/lowari_edc$(GRADE_SUFFIX)_ir_vdd.png runs/img/lowari_edc$(GRADE_SUFFIX)_ir_vss.png
 .PHONY: ir-maps
 ir-maps:
 	python3 scripts/ir_map.py --voltage $(IR_DIR)/VDD.voltage.csv --net VDD --limit 1.7 \
-	  --width 634.608 --height 254.88 --out runs/img/lowari_edc_ir_vdd.png
+	  --width 634.608 --height 254.88 --out runs/img/lowari_edc$(GRADE_SUFFIX)_ir_vdd.png
 	python3 scripts/ir_map.py --voltage $(IR_DIR)/VSS.voltage.csv --net VSS --limit 1.7 \
-	  --width 634.608 --height 254.88 --out runs/img/lowari_edc_ir_vss.png
+	  --width 634.608 --height 254.88 --out runs/img/lowari_edc$(GRADE_SUFFIX)_ir_vss.png
 
 # CONTINUOUS INTEGRATION
 # Two streams side by side. One checks function: the lane and the top, each
-# with its mutants. The other takes the lane through placement with its
-# checks and its equivalence proof, then both levels' early sign-off, the
+# with its mutants, and reads the 8 GBd configurations. The other takes the
+# lane through placement with its checks and its equivalence proof, checks
+# the 8 GBd constraints, runs both levels' early sign-off at each grade, the
 # four-state reset check, the assertions bound into the lanes, the clamp
 # proof, the FIFO restart check with its bad case, the top bench's release
 # 3.1 runs on the RTL before its mends and the sequencer's hand-made
@@ -427,6 +510,8 @@ ci:
 ci-function:
 	$(call signoff_run,signoff/edc_lane.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/edc_lane.function)
 	$(call signoff_run,signoff/lowari_edc.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/lowari_edc.function)
+	$(call signoff_run,signoff/edc_lane_8gbd.toml --only lock,$(CI_DIR)/edc_lane_8gbd.lock)
+	$(call signoff_run,signoff/lowari_edc_8gbd.toml --only lock,$(CI_DIR)/lowari_edc_8gbd.lock)
 
 ci-layout:
 	$(MAKE) place-lane
@@ -435,8 +520,11 @@ ci-layout:
 	$(MAKE) equiv-lane-place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-cases
+	$(MAKE) check-grade-files
 	$(MAKE) early-lane EARLY_LANE_OUT=$(CI_DIR)/edc_lane.early
 	$(MAKE) early-top EARLY_TOP_OUT=$(CI_DIR)/lowari_edc.early
+	$(MAKE) early-lane GRADE=8gbd EARLY_LANE_OUT=$(CI_DIR)/edc_lane_8gbd.early
+	$(MAKE) early-top GRADE=8gbd EARLY_TOP_OUT=$(CI_DIR)/lowari_edc_8gbd.early
 	$(MAKE) check-fourstate
 	$(MAKE) check-fourstate-bad
 	$(MAKE) check-bench-assertions

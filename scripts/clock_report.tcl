@@ -27,7 +27,8 @@ set slvt_share_limit 35.0
 
 # INPUTS
 # CLOCK_CORNER is SS, which is judged, or FF, which is only reported.
-foreach name {CLOCK_DEF CLOCK_SETTINGS CLOCK_SCHEDULE LAYOUT_HOOKS} {
+# CLOCK_SDC is the functional constraints of the grade at hand.
+foreach name {CLOCK_DEF CLOCK_SETTINGS CLOCK_SCHEDULE CLOCK_SDC LAYOUT_HOOKS} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     stop "$name is not set or names no file"
   }
@@ -78,7 +79,7 @@ if {[catch {
   }
   read_def $::env(CLOCK_DEF)
   set ::clock_tree_built 1
-  read_sdc $func_sdc
+  read_sdc $::env(CLOCK_SDC)
   set_propagated_clock [all_clocks]
   source $rc_script
   # The sign-off's extraction, into a scratch file.
@@ -89,7 +90,7 @@ if {[catch {
 } message]} {
   stop $message
 }
-puts "INFO corner: $report_corner, layout [file normalize $::env(CLOCK_DEF)]"
+puts "INFO corner: $report_corner, layout [file normalize $::env(CLOCK_DEF)], constraints $::env(CLOCK_SDC)"
 
 # ARRIVALS
 # The arrival of a sink is taken midway between its early and late edge, as

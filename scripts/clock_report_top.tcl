@@ -33,7 +33,8 @@ set slvt_share_limit 35.0
 # CLOCK_LANE_ARRIVALS is the routed lane's own table, at the same corner,
 # of the earliest, mean and latest arrival from each clock pin at the
 # registers off the lane's schedule, and of the latest at any of its sinks.
-foreach name {CLOCK_DEF CLOCK_SETTINGS CLOCK_SCHEDULE CLOCK_LANE_ARRIVALS LAYOUT_HOOKS} {
+# CLOCK_SDC is the functional constraints of the grade at hand.
+foreach name {CLOCK_DEF CLOCK_SETTINGS CLOCK_SCHEDULE CLOCK_SDC CLOCK_LANE_ARRIVALS LAYOUT_HOOKS} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     stop "$name is not set or names no file"
   }
@@ -100,7 +101,7 @@ if {[catch {
   }
   read_def $::env(CLOCK_DEF)
   set ::clock_tree_built 1
-  read_sdc $func_sdc
+  read_sdc $::env(CLOCK_SDC)
   set_propagated_clock [all_clocks]
   source $rc_script
   # The sign-off's extraction, into a scratch file.
@@ -111,7 +112,7 @@ if {[catch {
 } message]} {
   stop $message
 }
-puts "INFO corner: $report_corner, layout [file normalize $::env(CLOCK_DEF)]"
+puts "INFO corner: $report_corner, layout [file normalize $::env(CLOCK_DEF)], constraints $::env(CLOCK_SDC)"
 
 # ARRIVALS
 # The arrival of a sink is taken midway between its early and late edge, as

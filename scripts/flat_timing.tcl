@@ -446,11 +446,14 @@ foreach check {setup hold} {
 # wr_ pin of a lane is held to the top's share (lane_feed_budget in the
 # top's settings). The part runs from the launching register's clock pin to
 # the first cell pin inside the lane, the input buffer at the lane pin, since
-# a path lists leaf pins only. FLAT_FEED_SHARE stands in for the share in
-# the check's own cases.
+# a path lists leaf pins only. FLAT_GRADE_SHARE gives the share of the
+# 8 GBd grade, whose layout is built with the 9 GBd grade's settings, and
+# FLAT_FEED_SHARE stands in for either in the check's own cases.
 if {$mode eq "func" && $corner eq "SS"} {
   if {[info exists ::env(FLAT_FEED_SHARE)]} {
     set feed_share $::env(FLAT_FEED_SHARE)
+  } elseif {[info exists ::env(FLAT_GRADE_SHARE)]} {
+    set feed_share $::env(FLAT_GRADE_SHARE)
   } elseif {[info exists lane_feed_budget]} {
     set feed_share $lane_feed_budget
   } else {

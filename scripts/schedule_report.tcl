@@ -32,8 +32,9 @@ set scan_pins {SI SE}
 # SCHEDULE_LEVEL is lane or top and SCHEDULE_CORNER is SS, which is judged,
 # or FF, which is only reported, one pair a session. SCHEDULE_OUT receives
 # the session's table. At the top, SCHEDULE_LANE_ARRIVALS is the routed
-# lane's own table of arrivals at the same corner.
-foreach name {SCHEDULE_DEF SCHEDULE_SETTINGS SCHEDULE_CSV LAYOUT_HOOKS} {
+# lane's own table of arrivals at the same corner. SCHEDULE_SDC is the
+# functional constraints of the grade at hand.
+foreach name {SCHEDULE_DEF SCHEDULE_SETTINGS SCHEDULE_CSV SCHEDULE_SDC LAYOUT_HOOKS} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     stop "$name is not set or names no file"
   }
@@ -132,7 +133,7 @@ if {[catch {
   }
   read_def $::env(SCHEDULE_DEF)
   set ::clock_tree_built 1
-  read_sdc $func_sdc
+  read_sdc $::env(SCHEDULE_SDC)
   set_propagated_clock [all_clocks]
   source $rc_script
   # The sign-off's extraction, into a scratch file.
@@ -143,7 +144,7 @@ if {[catch {
 } message]} {
   stop $message
 }
-puts "INFO corner: $report_corner, $level layout [file normalize $::env(SCHEDULE_DEF)]"
+puts "INFO corner: $report_corner, $level layout [file normalize $::env(SCHEDULE_DEF)], constraints $::env(SCHEDULE_SDC)"
 
 # ARRIVALS
 # The arrival of a pin is taken midway between its early and late edge,

@@ -3,10 +3,11 @@
 # uses. Each level is extracted from its final database, and the top is
 # timed with the lane netlist and the lane's parasitics under every lane
 # instance, one mode and corner a session. An ECO of the top gives its own
-# final folder in FLAT_TOP_FINAL.
+# final folder in FLAT_TOP_FINAL. The 8 GBd grade times the same layouts
+# with its own functional constraints and share, in a folder of its own.
 .PHONY: spef-lane spef-top flat-timing flat-timing-cases
 
-FLAT_DIR ?= build/flat
+FLAT_DIR ?= build/flat$(GRADE_SUFFIX)
 FLAT_TOP_FINAL := $(TOP_BUILD)/final
 FLAT_LANE_SPEF := $(FLAT_DIR)/spef/edc_lane.spef
 FLAT_TOP_SPEF := $(FLAT_DIR)/spef/lowari_edc.spef
@@ -33,7 +34,8 @@ flat_check = $(FLAT_TOP_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
   FLAT_SETTINGS=$(TOP_SETTINGS) FLAT_LANE_SETTINGS=$(LANE_SETTINGS) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_FINAL)/lowari_edc.v FLAT_LANE_NETLIST=$(LANE_BUILD)/final/edc_lane.v \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$(if $(6),$(6),$(FLAT_LANE_SPEF)) \
-  FLAT_SDC=$(if $(5),$(5),constraints/lowari_edc.$(1).sdc) FLAT_LANE_SDC=constraints/edc_lane.$(1).sdc \
+  FLAT_SDC=$(if $(5),$(5),$(call grade_sdc,lowari_edc,$(1))) FLAT_LANE_SDC=$(call grade_sdc,edc_lane,$(1)) \
+  $(if $(GRADE_FEED_SHARE),FLAT_GRADE_SHARE=$(GRADE_FEED_SHARE)) \
   FLAT_LANE_SUMMARY=$(LANE_BUILD)/final/summary.txt \
   $(PNR_SCRIPT_RUN) scripts/flat_timing.tcl > $(4) 2>&1
 
@@ -52,14 +54,14 @@ flat-timing: $(FLAT_INPUTS)
 
 # The check must fail without the lane's parasitics, on setup when
 # core_clk runs at 600 ps, a case that tests/cases/flat/make_cases.py writes
-# from the functional constraints, and on the top's share when it is
+# from the grade's functional constraints, and on the top's share when it is
 # 100 ps. The unbroken inputs must pass setup and the share.
 FLAT_CASE_SOURCE := tests/cases/flat
 FLAT_CASE_DIR := $(FLAT_DIR)/cases
 
 flat-timing-cases: $(FLAT_INPUTS)
 	rm -rf $(FLAT_CASE_DIR) && mkdir -p $(FLAT_CASE_DIR)
-	python3 $(FLAT_CASE_SOURCE)/make_cases.py constraints/lowari_edc.func.sdc $(FLAT_CASE_DIR)
+	python3 $(FLAT_CASE_SOURCE)/make_cases.py $(GRADE_TOP_FUNC_SDC) $(FLAT_CASE_DIR)
 	@if $(call flat_check,func,SS,$(FLAT_CASE_DIR)/no_lane_spef,$(FLAT_CASE_DIR)/no_lane_spef.log,,$(FLAT_CASE_DIR)/missing.spef); then \
 	  echo "flat_timing passed without the lane's parasitics"; exit 1; fi
 	@grep -q "^FAIL inputs:" $(FLAT_CASE_DIR)/no_lane_spef.log || \

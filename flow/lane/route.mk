@@ -62,15 +62,19 @@ equiv-lane-final: $(LANE_BUILD)/final/edc_lane.gds
 # CLOCK REPORT
 # Insertion delay, skew, the scheduled sinks, hold buffers and SLVT cells
 # of the final layout. SS is judged and FF is reported.
-lane_clock_report = CLOCK_DEF=$(1) CLOCK_SETTINGS=$(LANE_SETTINGS) CLOCK_SCHEDULE=$(2) CLOCK_CORNER=$(3) \
+lane_clock_report = CLOCK_DEF=$(1) CLOCK_SETTINGS=$(LANE_SETTINGS) CLOCK_SCHEDULE=$(2) CLOCK_CORNER=$(3) CLOCK_SDC=$(GRADE_LANE_FUNC_SDC) \
   $(PNR_SCRIPT_RUN) scripts/clock_report.tcl > $(4) 2>&1
 
+# The 8 GBd grade's reports go to a folder of their own.
+CLOCK_LANE_OUT := $(if $(GRADE_SUFFIX),$(LANE_BUILD)/grade$(GRADE_SUFFIX),$(LANE_BUILD)/final)
+
 clock-report-lane: $(LANE_BUILD)/final/edc_lane.gds
-	@$(call lane_clock_report,$(LANE_BUILD)/final/edc_lane.def,$(LANE_SCHEDULE),FF,$(LANE_BUILD)/final/clock_report_ff.txt) || \
-	  { tail -n 20 $(LANE_BUILD)/final/clock_report_ff.txt; exit 1; }
-	@grep -E "^(INFO|clock report)" $(LANE_BUILD)/final/clock_report_ff.txt
-	@$(call lane_clock_report,$(LANE_BUILD)/final/edc_lane.def,$(LANE_SCHEDULE),SS,$(LANE_BUILD)/final/clock_report_ss.txt); \
-	  status=$$?; grep -E "^(PASS|FAIL|INFO|clock report)" $(LANE_BUILD)/final/clock_report_ss.txt; exit $$status
+	@mkdir -p $(CLOCK_LANE_OUT)
+	@$(call lane_clock_report,$(LANE_BUILD)/final/edc_lane.def,$(LANE_SCHEDULE),FF,$(CLOCK_LANE_OUT)/clock_report_ff.txt) || \
+	  { tail -n 20 $(CLOCK_LANE_OUT)/clock_report_ff.txt; exit 1; }
+	@grep -E "^(INFO|clock report)" $(CLOCK_LANE_OUT)/clock_report_ff.txt
+	@$(call lane_clock_report,$(LANE_BUILD)/final/edc_lane.def,$(LANE_SCHEDULE),SS,$(CLOCK_LANE_OUT)/clock_report_ss.txt); \
+	  status=$$?; grep -E "^(PASS|FAIL|INFO|clock report)" $(CLOCK_LANE_OUT)/clock_report_ss.txt; exit $$status
 
 # The report must fail without its layout, and on a schedule that the
 # layout misses by 40 ps at every sink.

@@ -73,15 +73,16 @@ $(TOP_BUILD)/final/lowari_edc.def $(TOP_BUILD)/final/lowari_edc.v: $(TOP_BUILD)/
 # reported. The lanes' registers are placed by the routed lane's own table
 # of arrivals behind each clock pin.
 # $(call top_clock_report,DEF,SCHEDULE,CORNER,LOG[,LANE ARRIVALS])
-top_clock_report = CLOCK_DEF=$(1) CLOCK_SETTINGS=$(TOP_SETTINGS) CLOCK_SCHEDULE=$(2) CLOCK_CORNER=$(3) \
+top_clock_report = CLOCK_DEF=$(1) CLOCK_SETTINGS=$(TOP_SETTINGS) CLOCK_SCHEDULE=$(2) CLOCK_CORNER=$(3) CLOCK_SDC=$(GRADE_TOP_FUNC_SDC) \
   CLOCK_LANE_ARRIVALS=$(if $(5),$(5),$(LANE_BUILD)/views/edc_lane_clocks_$(if $(filter SS,$(3)),ss,ff).txt) \
   THREADS=$(THREADS) TOP_BUILD=$(TOP_BUILD) LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_FF=$(TOP_LANE_LIB_FF) \
   $(PNR_SCRIPT_RUN) scripts/clock_report_top.tcl > $(4) 2>&1
 
 # An ECO of the top gives its own final folder, and a folder for the
-# reports that is not the release's.
+# reports that is not the release's. The 8 GBd grade's reports go to a
+# folder of their own.
 CLOCK_TOP_FINAL := $(TOP_BUILD)/final
-CLOCK_TOP_OUT := $(TOP_BUILD)/final
+CLOCK_TOP_OUT := $(if $(GRADE_SUFFIX),$(TOP_BUILD)/grade$(GRADE_SUFFIX),$(TOP_BUILD)/final)
 
 clock-report-top: $(CLOCK_TOP_FINAL)/lowari_edc.gds
 	@mkdir -p $(CLOCK_TOP_OUT)

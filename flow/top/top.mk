@@ -68,7 +68,7 @@ $(TOP_BUILD)/2_pdn.odb: $(TOP_PDN_STAMP) $(TOP_BUILD)/1_floorplan.odb
 # rewritten here whenever the grid changes. The rewritten file is committed.
 .PHONY: power-sources
 power-sources: $(TOP_BUILD)/2_pdn.odb
-	python3 scripts/power_sources.py $(TOP_BUILD)/pdn/bump_sources.txt signoff/lowari_edc.toml
+	python3 scripts/power_sources.py $(TOP_BUILD)/pdn/bump_sources.txt signoff/lowari_edc.common.toml
 
 $(TOP_BUILD)/3_place.odb: $(TOP_PLACE_STAMP) $(TOP_BUILD)/2_pdn.odb
 	$(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place/place.log)
@@ -87,6 +87,6 @@ $(TOP_PICTURE): $(TOP_PICTURE_STAMP) $(TOP_BUILD)/3_place.odb
 # EARLY SIGN-OFF
 # Constraints and taps of the placed top, in every mode and corner. The
 # sign-off times the lanes by the views that the top was placed with.
-EARLY_TOP_OUT ?= build/signoff/lowari_edc.early
+EARLY_TOP_OUT ?= build/signoff/lowari_edc$(GRADE_SUFFIX).early
 early-top: $(TOP_BUILD)/3_place.odb $(TOP_LANE_VIEWS)
-	$(call signoff_run,signoff/lowari_edc.toml --early $(TOP_BUILD)/3_place.def,$(EARLY_TOP_OUT))
+	$(call signoff_run,signoff/lowari_edc$(GRADE_SUFFIX).toml --early $(TOP_BUILD)/3_place.def,$(EARLY_TOP_OUT))

@@ -5,7 +5,9 @@
 # its own.
 .PHONY: views views-lane views-top check-views-lef-cases check-views-gds-cases
 
-VIEWS_DIR ?= build/handoff
+# The 8 GBd grade's views come from the same layouts with its own
+# functional constraints, in a folder of their own.
+VIEWS_DIR ?= build/handoff$(GRADE_SUFFIX)
 VIEW_TOP_FINAL := $(TOP_BUILD)/final
 VIEW_THREADS ?= 4
 VIEW_CORNERS := SS TT FF
@@ -16,9 +18,9 @@ VIEW_SCRIPTS := $(VIEW_FLOW)/views.tcl $(VIEW_FLOW)/libraries.tcl $(VIEW_FLOW)/a
   scripts/check_gds_keepout.py flow/openrcx.tcl flow/rcx.tcl
 VIEW_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-VIEW_LANE_ENV := THREADS=$(VIEW_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) VIEW_SETTINGS=$(LANE_SETTINGS) \
+VIEW_LANE_ENV := THREADS=$(VIEW_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) VIEW_SETTINGS=$(LANE_SETTINGS) VIEW_FUNC_SDC=$(GRADE_LANE_FUNC_SDC) \
   VIEW_FINAL=$(LANE_BUILD)/final VIEW_OUT=$(VIEWS_DIR)/edc_lane
-VIEW_TOP_ENV := THREADS=$(VIEW_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) VIEW_SETTINGS=$(TOP_SETTINGS) \
+VIEW_TOP_ENV := THREADS=$(VIEW_THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) VIEW_SETTINGS=$(TOP_SETTINGS) VIEW_FUNC_SDC=$(GRADE_TOP_FUNC_SDC) \
   VIEW_FINAL=$(VIEW_TOP_FINAL) VIEW_OUT=$(VIEWS_DIR)/lowari_edc TOP_BUILD=$(TOP_BUILD) \
   LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SS=$(TOP_LANE_LIB_SS) LANE_LIB_TT=$(LANE_BUILD)/views/edc_lane_tt.lib \
   LANE_LIB_FF=$(TOP_LANE_LIB_FF)
@@ -51,9 +53,9 @@ cmp $(3)/$(1).v $(VIEWS_DIR)/$(1)/$(1).v
 for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
   arrivals=$(VIEWS_DIR)/$(1)/work/arrivals_$${mode}_$$corner.txt; \
   log=$(VIEWS_DIR)/$(1)/work/arrivals_$${mode}_$$corner.log; \
-  $(2) VIEW_CORNER=$$corner VIEW_SDC=constraints/$(1).$$mode.sdc VIEW_ARRIVALS=$$arrivals \
+  $(2) VIEW_CORNER=$$corner VIEW_SDC=$(call grade_sdc,$(1),$$mode) VIEW_ARRIVALS=$$arrivals \
     $(PNR_SCRIPT_RUN) $(VIEW_FLOW)/arrival.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
-  python3 $(VIEW_FLOW)/handoff_sdc.py --sdc constraints/$(1).$$mode.sdc --arrivals $$arrivals --corner $$corner \
+  python3 $(VIEW_FLOW)/handoff_sdc.py --sdc $(call grade_sdc,$(1),$$mode) --arrivals $$arrivals --corner $$corner \
     --layout $(3)/$(1).odb --out $(VIEWS_DIR)/$(1)/$(1).$$mode.$$(echo $$corner | tr A-Z a-z).sdc || exit 1; \
 done; done
 cat $(VIEWS_DIR)/$(1)/work/arrivals_*.txt
@@ -72,10 +74,10 @@ rm $(VIEWS_DIR)/$(1)/MANIFEST.part
 cat $(VIEWS_DIR)/$(1)/MANIFEST
 endef
 
-$(VIEWS_DIR)/edc_lane/MANIFEST: $(VIEW_SCRIPTS) $(LANE_SETTINGS) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) $(LANE_BUILD)/final/edc_lane.gds
+$(VIEWS_DIR)/edc_lane/MANIFEST: $(VIEW_SCRIPTS) $(LANE_SETTINGS) $(GRADE_LANE_FUNC_SDC) $(LANE_SHIFT_SDC) $(LANE_BUILD)/final/edc_lane.gds
 	$(call level_views,edc_lane,$(VIEW_LANE_ENV),$(LANE_BUILD)/final,$(VIEW_LANE_TOP_LAYER))
 
-$(VIEWS_DIR)/lowari_edc/MANIFEST: $(VIEW_SCRIPTS) $(TOP_SETTINGS) $(TOP_SDC) $(VIEW_TOP_FINAL)/lowari_edc.gds $(TOP_LANE_VIEWS)
+$(VIEWS_DIR)/lowari_edc/MANIFEST: $(VIEW_SCRIPTS) $(TOP_SETTINGS) $(TOP_SDC) $(GRADE_TOP_FUNC_SDC) $(VIEW_TOP_FINAL)/lowari_edc.gds $(TOP_LANE_VIEWS)
 	$(call level_views,lowari_edc,$(VIEW_TOP_ENV),$(VIEW_TOP_FINAL),$(VIEW_TOP_TOP_LAYER))
 
 # ABSTRACT CHECK
@@ -135,7 +137,7 @@ check-views-gds-cases: $(VIEWS_DIR)/lowari_edc/MANIFEST
 # keep its budget within the spread that the mean arrival allows.
 # $(call handoff_sdc_check,LEVEL,ENVIRONMENT,MODE,CORNER,HAND-OFF SDC,LOG)
 handoff_sdc_check = \
-  $(2) CHECK_CORNER=$(4) CHECK_SIDE=reference CHECK_SDC=constraints/$(1).$(3).sdc \
+  $(2) CHECK_CORNER=$(4) CHECK_SIDE=reference CHECK_SDC=$(call grade_sdc,$(1),$(3)) \
     CHECK_DB=$(VIEW_FINAL_$(1))/$(1).odb CHECK_SPEF=$(VIEWS_DIR)/$(1)/$(1).spef CHECK_SLACKS=$(6).slacks \
     $(PNR_SCRIPT_RUN) scripts/check_handoff_sdc.tcl > $(6).reference 2>&1 && \
   $(2) CHECK_CORNER=$(4) CHECK_SIDE=handoff CHECK_SDC=$(5) CHECK_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v \
@@ -172,7 +174,7 @@ lane_sdc_case = $(call handoff_sdc_check,edc_lane,$(VIEW_CHECK_ENV_edc_lane),fun
 check-views-sdc-cases: $(VIEWS_DIR)/edc_lane/MANIFEST
 	rm -rf $(SDC_CASE_DIR) && mkdir -p $(SDC_CASE_DIR)
 	python3 $(SDC_CASE_SOURCE)/make_cases.py $(VIEWS_DIR)/edc_lane/edc_lane.func.ss.sdc $(SDC_CASE_DIR)
-	cp $(LANE_FUNC_SDC) $(SDC_CASE_DIR)/signoff.sdc
+	cp $(GRADE_LANE_FUNC_SDC) $(SDC_CASE_DIR)/signoff.sdc
 	cp $(VIEWS_DIR)/edc_lane/edc_lane.func.ff.sdc $(SDC_CASE_DIR)/fast_arrival.sdc
 	@$(call lane_sdc_case,$(VIEWS_DIR)/edc_lane/edc_lane.func.ss.sdc,$(SDC_CASE_DIR)/base.log) || \
 	  { echo "check_handoff_sdc fails the unbroken constraints"; cat $(SDC_CASE_DIR)/base.log; exit 1; }

@@ -15,10 +15,10 @@ read_corner_views $corner
 read_db $final_dir/$design_top.odb
 
 # CONSTRAINTS
-# The functional constraints without their input driving cells, which the
-# model would count into every arc. The trees are built, so the port budgets
-# count from the mean arrival.
-set source [open $func_sdc]
+# The functional constraints of the grade at hand (VIEW_FUNC_SDC) without
+# their input driving cells, which the model would count into every arc. The
+# trees are built, so the port budgets count from the mean arrival.
+set source [open $::env(VIEW_FUNC_SDC)]
 set constraints [read $source]
 close $source
 set model_sdc $work_dir/${design_top}_model_$suffix.sdc

@@ -6,7 +6,8 @@ import pathlib
 import re
 import sys
 
-CORE_CLOCK = re.compile(r"^(create_clock -name core_clk -period )888( .*)$", re.MULTILINE)
+# core_clk at either grade's period: 888 ps (9 GBd) or 1000 ps (8 GBd)
+CORE_CLOCK = re.compile(r"^(create_clock -name core_clk -period )(?:888|1000)( .*)$", re.MULTILINE)
 
 
 def main():
@@ -18,7 +19,7 @@ def main():
     text = args.sdc.read_text()
     short, count = CORE_CLOCK.subn(r"\g<1>600\g<2>", text)
     if count != 1:
-        sys.exit(f"{args.sdc} defines core_clk at 888 ps {count} times, not once")
+        sys.exit(f"{args.sdc} defines core_clk at a grade's period {count} times, not once")
 
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "short_period.func.sdc").write_text(short)
