@@ -5,20 +5,24 @@ Lowari-EDC is delivered as one hard block, ``lowari_edc``, which holds the lane 
 The block is an L wrapped around the transmit PLL, which the chip places in the block's northeast notch, and the four serializers sit under its south edge, one under each lane.
 These notes give what the chip team needs to place, feed, clock, reset, time and test the block, and what each hand-off view holds.
 
-The figures below the release sections are those of release 3.1, and each names the run that made it.
-The top is not signed off, because its DRC stays open on the tables' pin markers (see Known limits).
+Release 3.1 is the hand-off of both grades: one layout of each level, signed off at 0.888 ns for 9 GBd (run release-3.1) and at 1.0 ns for 8 GBd (run release-3.1-8gbd).
+Each figure below names the run that made it, and where the grades differ both are given.
+The top is not signed off at either grade, because its DRC stays open on the tables' pin markers (see Known limits).
 
 Release 3.1
 -----------
 
-Release 3.1 is the 9 GBd grade, built again from the RTL (run record of release 3.1); release 2.2 stays the 8 GBd one.
+Release 3.1 is built again from the RTL (run record of release 3.1) and serves both grades: the 9 GBd grade signs its layouts off at 0.888 ns, and the 8 GBd grade signs the same layouts off at 1.0 ns (run record of release 3.1 at 8 GBd).
 Its function mends three faults of release 3.0 (interface note): a ``SEQ_LAST`` or wrap write during playback takes effect at fixed edges and never replays segment 0, a PRBS order change never leaves the generator at 0, and a FIFO restart no longer raises a false second error.
-For the chip, these change against the 8 GBd grade:
+Between the grades, only the clock and what follows from it differ:
 
-* Clocks: ``core_clk`` and ``lane_clk0`` to ``lane_clk3`` run at 1.125 GHz, and the block is timed at 0.888 ns. ``scan_clk`` stays at 100 MHz in shift mode.
-* Power: 233.7 mW at SS with the four lanes (run release-3.1), against 209.7 mW at 1.0 GHz (run release-2.2), so each rail carries about 371 mA at 0.63 V (333 mA at 1.0 GHz). The power rests on the fakeram macros' typical-only views and is an estimate, and the static IR drop that it causes stays within the 2% (Power).
-* Port timing: the budgets keep their figures in picoseconds, and the windows and slacks at 0.888 ns are under Configuration stream timing.
-* Stay as they were: the ports, the pins and their places, the outline and its keep-out, the supply pins and the bump pattern, the scan chains' ports and order, and the lane's latency of 10 lane cycles in every lane, so the chip takes either grade without change.
+* Clocks: ``core_clk`` and ``lane_clk0`` to ``lane_clk3`` run at 1.125 GHz and are timed at 0.888 ns in the 9 GBd grade, and at 1.0 GHz (1.0 ns) in the 8 GBd grade. ``scan_clk`` stays at 100 MHz in shift mode.
+* Power at SS with the four lanes: 233.7 mW at 9 GBd (run release-3.1) and 211.8 mW at 8 GBd (run release-3.1-8gbd), so each rail carries about 371 mA or 336 mA at 0.63 V. The power rests on the fakeram macros' typical-only views and is an estimate, and the static IR drop that it causes stays within the 2% in both grades (Power).
+* Port timing: the budgets keep their figures in picoseconds, and the windows and slacks of each grade are under Configuration stream timing.
+* Views: the GDS, the abstracts, the netlists and the SPEF are the same files in both grades. The Liberty models and the stand-alone constraints are written for each grade from its own constraints (Hand-off views).
+* The same in both grades: the ports, the pins and their places, the outline and its keep-out, the supply pins and the bump pattern, the scan chains' ports and order, and the lane's latency of 10 lane cycles in every lane, so the chip takes either grade without change.
+
+Against releases 2.0 to 2.2, the former 8 GBd hand-off, the lanes and the top are new layouts, so every view is new.
 
 Inside the block the lanes and the top are new layouts: each lane's feed registers stand in the channel between the corner and the lane, the top's spare flops stand only where they can join a leaf and a chain of their domain, and the lane keeps its cells off the rail ends beside its tables.
 ``make views`` built every view of both levels from the release run's layouts (run views-3.1), and every view check passed.
@@ -47,95 +51,16 @@ Inside the block the lanes and the top are new layouts: each lane's feed registe
 
 Each SPEF carries the time of its writing in its ``*DATE`` line, so its SHA-256 changes each time the views are made; every other view came out the same bit for bit when made again from the same layouts.
 
-Release 2.2
------------
+``make views GRADE=8gbd`` built the 8 GBd grade's views from the same layouts with the 8 GBd functional constraints (run views-3.1-8gbd, at commit ef4be2d), and every view check passed.
+The GDS, LEF, netlists and SPEF are the files above (the SPEF but for its ``*DATE`` line), and so are the top's Liberty models and the lane's SS model.
+The lane's TT and FF models differ only in the ``minimum_period`` figure of ``core_clk``, in the fifth decimal of a picosecond (TT 539.10400 against 539.10388 ps): lane TT faacbaa706895178, lane FF 1bbd6edca911310d.
+The stand-alone constraints of each grade carry its own period (Stand-alone constraints).
 
-Release 2.2 is release 2.1's function, ``STATUS[24]`` seq_done (interface note, Top registers), made again on release 2.0's routed top so that only the masks that its new wires need change (run record of release 2.2).
-It became the 8 GBd hand-off, and releases 2.0 to 2.2 are built from commit 980da1a.
-For the chip, six masks of the top are made again: V1, M2, V2, M3, V3 and M4.
-Every other mask is release 2.0's: M1 (every via pad of the change lies inside a cell pin, so the merged M1 layer is unchanged), V4 to V9, M5 to M9, Pad and every cell layer (the mask comparison of release 2.2's run, at 980da1a).
-Nothing changes at the pins, the outline or the lanes, whose GDS (b54326f34f648f49), netlist and views are release 2.0's.
-The top's abstract has release 2.0's pins, shapes, obstructions and size; only the order of its pins differs (VDD and VSS come first, as the database read from the change's DEF lists them), so its SHA-256 is new.
-At 980da1a, ``make views`` built release 2.2's top views from the database of its metal-only change; run views-2.2 built them from release 2.2's layout (GDS SHA-256 1d97161687b37345), and the abstract and keep-out checks passed.
+Earlier releases
+----------------
 
-.. list-table:: Release 2.2 top views (run views-2.2, MB and SHA-256)
-   :header-rows: 1
-
-   * - View
-     - Top
-   * - GDS
-     - 68.3, 1d97161687b37345
-   * - LEF
-     - 0.08, 07592ac76cb24c00 (release 2.0's content, pins in another order)
-   * - Liberty SS, TT, FF
-     - 1.5 each: 87adbd5933ea5816, 63145797f7944c1a, 3d69eb0eedf442b2
-   * - Netlists (plain, with supplies)
-     - 1.9, 5.8: d3e85b01aece7c55, b0bc8ba747efb092
-   * - SPEF
-     - 28.8, 69792e243a6f42dc
-
-As in release 2.1, the spare flop is in top scan chain 4 (351 flops in the top's segment), and five spare cells drive logic.
-
-Release 2.1
------------
-
-Release 2.1 adds ``STATUS[24]`` seq_done (interface note, Top registers) to release 2.0's routed top in the metal and via layers alone, from spare cells of the top (run record of release 2.1).
-Nothing changes for the chip at the pins or the outline, and the lanes are release 2.0's, with their GDS (b54326f34f648f49), netlist and views.
-The top's GDS, netlists, Liberty views, SPEF and stand-alone constraints are new; its abstract is not, since the change moves no pin and its wires lie under the abstract's obstructions (the LEF's SHA-256 is cff3f44c816f59e3 in both releases).
-At 980da1a, ``make views`` built release 2.1's top views from the database of its change, and the lane's as before. Run views-2.1 built the top's from release 2.1's layout (GDS SHA-256 5a6979950d5b3a6e), and the abstract and keep-out checks passed.
-
-.. list-table:: Release 2.1 top views (run views-2.1, MB and SHA-256)
-   :header-rows: 1
-
-   * - View
-     - Top
-   * - GDS
-     - 68.3, 5a6979950d5b3a6e
-   * - LEF
-     - 0.08, cff3f44c816f59e3 (release 2.0's)
-   * - Liberty SS, TT, FF
-     - 1.5 each: 00cabb64c0ed1eaf, a8063c855c5e67f1, 6358ee1bd1cdbad1
-   * - Netlists (plain, with supplies)
-     - 1.9, 5.8: 5500216bfe31fa83, 4ff1171e4902ced5
-   * - SPEF
-     - 28.8, 1914cedae369e11a
-
-The change joins one spare flop to top scan chain 4, so that chain holds one flop more than in release 2.0 (351 in the top's segment), and five spare cells now drive logic, so a netlist comparison at the chip finds them connected.
-
-Release 2.0
------------
-
-Release 2.0 builds both levels again from the RTL, which now holds release 1.2's endless segment loop, and adds spare cells to both levels for metal-only changes (specification, Spare cells).
-Nothing changes for the chip at the pins: the outline, the pins and their places, the clocks, resets, supplies and scan chains are those of release 1.1 and 1.2.
-The GDS, the abstracts, the Liberty views and the netlists of both levels are new, and ``make views`` builds them from the final layouts of the lane and the top.
-Run views-2.0 built them from the final layouts of commit d5a60f8 (lane GDS SHA-256 b54326f34f648f49, top 973bbbd504a44f30, the same files as the release run's), in about 4 minutes; the abstract, keep-out and stand-alone constraint checks passed on both levels (``make check-views-sdc``, ``make check-views-lef-cases``, ``make check-views-gds-cases``).
-From release 2.0 on, the timing models and the SPEF of both levels rest on OpenRCX parasitics, extracted as the sign-off extracts them, where release 1.x used the layout tool's own extraction (run record of release 2.0, The flow's timing against the sign-off's).
-
-.. list-table:: Release 2.0 views (run views-2.0, MB and SHA-256)
-   :header-rows: 1
-
-   * - View
-     - Lane
-     - Top
-   * - GDS
-     - 34.8, b54326f34f648f49
-     - 68.2, 973bbbd504a44f30
-   * - LEF
-     - 0.03, 9b8d30dd3e3346f9
-     - 0.08, cff3f44c816f59e3
-   * - Liberty SS, TT, FF
-     - 0.7 each: fb22235b22caf659, 2227e27d27c344d3, dd52514c879198d8
-     - 1.5 each: 71ba05b8ffa00cae, 1e2dc687bc7ee9fd, 9fb38d83c1ff3955
-   * - Netlists (plain, with supplies)
-     - 3.6, 6.6: 57a7f526aabb1c42, fcc8bab79262a19a
-     - 1.9, 5.8: cb26222301c8f945, db6f2da2b3ad7d63
-   * - SPEF
-     - 38.7, 5f1a1975b48cecd9
-     - 28.7, ddef87832a945901
-
-The stand-alone constraints of release 2.0 kept every port slack within 38.6 ps (lane) and 53.0 ps (top) of the project's own constraints in ``make check-views-sdc``; the largest single differences are 24.1 ps on the lane's ``lane_rst_n`` in shift mode at SS and 27.7 ps on the top's ``cfg_in_data[11]`` in functional mode at SS.
-The spare cells are in the netlists, with their inputs on tie-low cells and their outputs open, so a netlist comparison or an LVS at the chip sees them as cells that drive nothing.
-Release 1.2 (the ECO'd top of release 1.1) is built from its own commit, 06b0d79, as the README says.
+Releases 2.0 to 2.2 (8 GBd, commit 980da1a) and the releases before them are no longer a hand-off: they keep the three faults that release 3.1 mends.
+Their views and what changed for the chip in each are in their run records.
 
 Outline and the PLL keep-out
 ----------------------------
@@ -319,8 +244,9 @@ Configuration stream timing
 The stream's 550 ps input and output delays count from the mean core_clk arrival at the block's registers, because the chip logic on the other side hangs on the same balanced tree.
 Counted from a rising edge of ``core_clk`` at the block's pin, that gives the windows below, from the mean arrivals of the top's ``core_clk`` (Stand-alone constraints).
 Inputs may change as early as the mean arrival and must settle within 550 ps of it, and outputs change no earlier than 20 ps after the mean arrival and are valid 550 ps before the next one.
+The mean arrivals are the same in both grades, so only the time by which the outputs are valid moves with the period.
 
-.. list-table:: Configuration stream windows at 0.888 ns (run views-3.1)
+.. list-table:: Configuration stream windows at 0.888 ns, 9 GBd (run views-3.1)
    :header-rows: 1
 
    * - Corner
@@ -344,9 +270,33 @@ Inputs may change as early as the mean arrival and must settle within 550 ps of 
      - 215.1 ps
      - 533.1 ps
 
+.. list-table:: Configuration stream windows at 1.0 ns, 8 GBd (run views-3.1-8gbd)
+   :header-rows: 1
+
+   * - Corner
+     - Inputs held until
+     - Inputs settled by
+     - Outputs held until
+     - Outputs valid by
+   * - SS
+     - 338.6 ps
+     - 888.6 ps
+     - 358.6 ps
+     - 788.6 ps
+   * - TT
+     - 245.9 ps
+     - 795.9 ps
+     - 265.9 ps
+     - 695.9 ps
+   * - FF
+     - 195.1 ps
+     - 745.1 ps
+     - 215.1 ps
+     - 645.1 ps
+
 The mean counts the 2,809 rising-edge registers of the top on core_clk, each at the midpoint of its early and late arrival, with extracted wires and propagated clocks.
-The sign-off timed every port of the stream against these budgets in run release-3.1 and found them met.
-``ser_dataN`` is valid 380 ps before and held 30 ps after the rising edge of ``lane_clkN`` at its pin, and met that with 31.8 ps of setup slack at SS and 156.8 ps of hold slack at FF in run release-3.1.
+The sign-off timed every port of the stream against these budgets in runs release-3.1 and release-3.1-8gbd and found them met; the worst stream port kept 129.8 ps of setup (``cfg_out_ready``, 17.8 ps at 0.888 ns) at 1.0 ns.
+``ser_dataN`` is valid 380 ps before and held 30 ps after the rising edge of ``lane_clkN`` at its pin, and met that with 31.8 ps of setup slack at SS and 156.8 ps of hold slack at FF in run release-3.1, and with 143.8 ps of setup slack at SS and 156.8 ps of hold slack at FF in run release-3.1-8gbd.
 The sign-off constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 3 fF.
 
 Power
@@ -365,15 +315,18 @@ Static IR drop is limited to 2% per rail in all, shared between the levels becau
 
    * - Level
      - Share
-     - Measured at SS (run release-3.1)
+     - 9 GBd, at SS (run release-3.1)
+     - 8 GBd, at SS (run release-3.1-8gbd)
    * - lane
      - 0.3%
      - 0.20% on ``VDD``, 0.19% on ``VSS``
+     - 0.18% on ``VDD``, 0.17% on ``VSS``
    * - top, bumps to the lanes' pins
      - 1.7%
      - 1.43% on ``VDD``, 1.64% on ``VSS``
+     - 1.29% on ``VDD``, 1.48% on ``VSS``
 
-The drop from the bumps to a lane's cells therefore comes to 1.63% on ``VDD`` and 1.83% on ``VSS``, within the 2%.
+The drop from the bumps to a lane's cells therefore comes to 1.63% on ``VDD`` and 1.83% on ``VSS`` at 9 GBd and 1.47% and 1.65% at 8 GBd, within the 2%.
 Both measured figures rest on the fakeram macros' typical-only Liberty and are estimates.
 
 Scan
@@ -392,8 +345,7 @@ The shift constraints give the tester 3 ns at each end of the 10 ns cycle, count
 Hand-off views
 --------------
 
-``make views`` writes both levels' views under ``build/handoff/edc_lane`` and ``build/handoff/lowari_edc`` (``make views-lane`` and ``make views-top`` write one level), each with a ``MANIFEST`` that names the database they came from and each file's size and SHA-256.
-From release 1.2 on, the top's views are written from the ECO's database, as above, and from release 2.1 on from the database of release 2.1's metal-only change.
+``make views`` writes both levels' views under ``build/handoff/edc_lane`` and ``build/handoff/lowari_edc`` (``make views-lane`` and ``make views-top`` write one level), each with a ``MANIFEST`` that names the database they came from and each file's size and SHA-256. ``GRADE=8gbd`` writes the 8 GBd grade's views under ``build/handoff_8gbd``.
 Every view comes from the final databases alone. The top's timing reads each lane through the routed lane's own models, which come from the lane's final database.
 The liberty, abstract and netlist are written by the layout tool, one corner a session; from release 2.0 on, the parasitics, and the timing models written on them, come from OpenRCX, extracted as the sign-off extracts them.
 
@@ -411,7 +363,7 @@ The liberty, abstract and netlist are written by the layout tool, one corner a s
      - the outline as above, the pins on their edges and layers, obstructions closed over the outline on every layer up to the top routing layer, and the top's M8 and M9 straps as their own shapes. Drawn by ``flow/views/outline_lef.py`` from the layout tool's blocked abstract (pins) and detailed abstract (the layers above the routing layers)
    * - Liberty
      - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - one cell with its port checks, arcs and clock tree delays, from the routed timing with extracted wires, each corner in a session of its own so that each keeps its own clock-to-output, from the functional constraints without their input driving cells
+     - one cell with its port checks, arcs and clock tree delays, from the routed timing with extracted wires, each corner in a session of its own so that each keeps its own clock-to-output, from the grade's functional constraints without their input driving cells
    * - Netlist
      - ``LEVEL.v``, ``LEVEL_supply.v``
      - the final netlist without cells that have no signal pin, the same file byte for byte as the flow's, and the netlist with ``VDD`` and ``VSS`` on every cell, taps, fillers and decaps included
@@ -420,7 +372,7 @@ The liberty, abstract and netlist are written by the layout tool, one corner a s
      - the extracted wires of the final layout. ASAP7's extraction rules hold a single corner, so one file serves SS, TT and FF
    * - SDC
      - ``LEVEL.MODE.CORNER.sdc``, MODE ``func`` or ``shift``, CORNER ``ss``, ``tt`` or ``ff``
-     - the mode's constraints standing alone, written by ``flow/views/handoff_sdc.py``, whose first line says so
+     - the mode's constraints of the grade standing alone, written by ``flow/views/handoff_sdc.py``, whose first line says so
 
 The Liberty models serve both modes: ``scan_mode`` is left free, so the clock muxes pass ``scan_clk`` beside the functional clocks, in a group exclusive of them.
 ``scan_en`` stays at 0, because a clock gate held open passes no edge in the timer.
@@ -436,7 +388,7 @@ We chose a file per corner so that each file reads without variables or corner s
 The mean is measured on the routed database at each corner in the way the helper measures it, and the measuring script stops when its figure differs from the helper's own by more than 0.05 ps.
 Each file also states the mean of the early and of the late arrivals beside it.
 
-.. list-table:: Mean arrivals that the budgets count from (ps, run views-3.1)
+.. list-table:: Mean arrivals that the budgets count from (ps, runs views-3.1 and views-3.1-8gbd, the same in both)
    :header-rows: 1
 
    * - Level and clock
@@ -469,7 +421,7 @@ Each file also states the mean of the early and of the late arrivals beside it.
 It fails unless every port is timed in both or neither and every port slack stays within the spread between the early and late mean arrivals, and 1 ps, of its sign-off figure.
 The moves come from the sign-off form, which takes the reference register's late arrival for input setup and its early arrival for output setup and credits the common part of the trees, where the hand-off form takes the mean of early and late.
 The hand-off form can therefore read more slack than the sign-off.
-In run views-3.1 every port was timed in both or neither, and the largest moves were 23.4 ps in the lane (shift, SS, setup at ``wr_symbols[9]``) and 30.5 ps in the top (func, SS, setup at ``cfg_in_data[15]``), each within its spread.
+In run views-3.1 every port was timed in both or neither, and the largest moves were 23.4 ps in the lane (shift, SS, setup at ``wr_symbols[9]``) and 30.5 ps in the top (func, SS, setup at ``cfg_in_data[15]``), each within its spread; in run views-3.1-8gbd they were 23.4 ps in the lane (the same port) and 30.5 ps in the top (func, SS, at ``cfg_in_data[14]``).
 ``make check-views-sdc-cases`` shows the check failing the sign-off constraints themselves, which still need the helper, the FF file read at SS, budgets without the arrival, and lost output delays.
 
 Channel alignment
@@ -481,7 +433,7 @@ The FIFO read side starts when it sees 6 entries, so the alignment of the four c
 Known limits
 ------------
 
-* The top is not signed off. Its DRC finds 1,209 markers of M4.W.3 at the lanes' table pins (run release-3.1), which the sign-off command checks without the tables' LEF pins and the lane's own check passes.
+* The top is not signed off at either grade. Its DRC finds 1,209 markers of M4.W.3 at the lanes' table pins (runs release-3.1 and release-3.1-8gbd, the same GDS), which the sign-off command checks without the tables' LEF pins and the lane's own check passes.
 * ``core_clk`` lies 0.1 um inside its edge and is reached through an opening in the abstract's M5 obstruction.
 * The hand-off constraints take the mean of the early and late arrivals where the sign-off's take one of them, so their port slacks can differ from the sign-off's, and can read more setup slack at the worst port.
 * The abstracts carry no antenna figures.

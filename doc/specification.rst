@@ -74,6 +74,7 @@ Grades
 ~~~~~~
 
 The block comes in two grades with one function, one netlist interface and one outline.
+From release 3.1 both grades take one layout of each level, built at 0.888 ns and signed off at each grade's period with that grade's sign-off configurations and functional constraints.
 
 .. list-table::
    :header-rows: 1
@@ -85,11 +86,11 @@ The block comes in two grades with one function, one netlist interface and one o
    * - 8 GBd
      - 8 GBd per channel
      - 1.0 GHz (1.0 ns)
-     - 2.0 to 2.2, built from commit 980da1a
+     - 3.1, release 3.1's layouts signed off at 1.0 ns (run release-3.1-8gbd). Releases 2.0 to 2.2 (commit 980da1a) keep the three faults that 3.1 mends and are no longer a hand-off
    * - 9 GBd
      - 9 GBd per channel
      - 1.125 GHz, held to 0.888 ns (0.8889 ns rounded down to the picosecond)
-     - 3.0 and 3.1, each built again from the RTL
+     - 3.1, built again from the RTL and signed off at 0.888 ns (run release-3.1); 3.0 before it
 
 Both grades move 8 symbols per lane cycle, keep the lane's latency of 10 lane cycles, and have the same ports, top-level pins and pin places, outline and spare plan, so that the chip takes either grade without change.
 scan_clk stays at 100 MHz in both.
@@ -190,12 +191,12 @@ Interface budgets
 -----------------
 
 core_clk between top and lane
-  At 1.0 ns the top owned 550 ps (lane_feed register to lane pin, including the channel), the lane 300 ps (pin to first register, and register to pin for outputs), and 150 ps were kept.
+  At 1.0 ns (8 GBd) the top owns 550 ps (lane_feed register to lane pin, including the channel), the lane 300 ps (pin to first register, and register to pin for outputs), and 150 ps are kept.
   The kept part holds the 30 ps of uncertainty, clock OCV on about 600 ps of unshared tree (5% of each side, 60 ps) and 60 ps of skew between the levels, all figures that the period does not move, so it stays 150 ps at 0.888 ns.
-  The 112 ps by which the period shrinks come out of the two shares in their old ratio: the top owns 478 ps and the lane 260 ps.
-  So the lane's inputs and outputs on this interface take delays of 628 ps from the mean core_clk arrival.
-  The top meets its share by placing each lane's feed registers in the channel between the corner and that lane (Floorplan), and its placement repairs hold the feed wires to 478 ps.
-  Flat timing across the hierarchy checks the sum, and reports the top's part of every path from a feed register against its share.
+  The 112 ps by which the period shrinks at 9 GBd come out of the two shares in their old ratio: the top owns 478 ps and the lane 260 ps.
+  So the lane's inputs and outputs on this interface take delays of 628 ps from the mean core_clk arrival at 0.888 ns, and 700 ps at 1.0 ns.
+  The top meets its share by placing each lane's feed registers in the channel between the corner and that lane (Floorplan), and its placement repairs hold the feed wires to 478 ps, which serves both grades.
+  Flat timing across the hierarchy checks the sum, and reports the top's part of every path from a feed register against the grade's share.
 
 Configuration stream
   Input and output delays are 550 ps from the mean core_clk arrival, since the chip logic on the other side is on the same balanced tree.
@@ -237,7 +238,7 @@ Lane
 South leg
   The four lanes stand in a row along the south edge, lane 0 next to the west leg, at most 12 um apart and about 2 um from the die edge, about 540 um long in all.
   Above them a top channel about 8 um tall carries the ``wr_``, ``stat_``, scan and core_clk nets with their repeaters, and the lanes' feed registers.
-  Lane 3's ``wr_`` pins are about 480 um from the corner. In the 8 GBd grade the feed registers stood at the corner and the top's 550 ps took that wire with repeaters. At 0.888 ns the wire to lane 3 took 602 ps from the feed register's clock pin with its repeaters (run trial-3.0-a), over the top's 478 ps.
+  Lane 3's ``wr_`` pins are about 480 um from the corner. Up to release 2.2, at 1.0 ns, the feed registers stood at the corner and the top's 550 ps took that wire with repeaters. At 0.888 ns the wire to lane 3 took 602 ps from the feed register's clock pin with its repeaters (run trial-3.0-a), over the top's 478 ps.
   So each lane's feed registers, with their hold muxes and the inverters after them, stand in a 60 um box in the south rows of the channel: lane 0's over its own ``wr_`` pins (x = 103 to 163 um), lanes 1 to 3 side by side from x = 220 to 400 um, 165 to 345 um east of the corner register.
   That splits the wire to the far lanes between the top's own cycle, from the corner register, the PRBS generators and the decoder (about 17 gates and up to 345 um of repeated wire at about 1 ps/um), and the top's share, up to 250 um to lane 3's farthest pin, with about 100 ps in hand on both sides.
   The select between pattern, PRBS and idle symbols stays at the corner, since both words would otherwise run to the boxes and crowd the neck where the channel leaves the west leg.
@@ -272,8 +273,8 @@ The schedule covers the table SRAM clock pins and the clamp loop registers in th
 The plan was to clock banks further up the leg earlier, so that their read data reach the corner register in time.
 The placed top showed otherwise: the row registers beside the banks take the read data with about 670 ps of slack, and the bank mux reaches the corner register with over 200 ps, while the banks' inputs missed the fakeram's 50 ps hold at FF by up to 11 ps with no offset.
 So every bank clock pin is pulled 50 ps early, which leaves at least 20 ps of input hold and 270 ps of input setup, and the corner register stays at 0.
-In the lane, the eight table clock pins are pulled 60 ps early, so that their address and write data keep the 50 ps hold at FF without delay cells, and the clamp loop registers stay at 0, with about 200 ps of slack into and out of the loop at 1.0 ns and at least 71.8 ps at 0.888 ns (run trial-3.0-a).
-The serializer output registers need no offset, since ``ser_data`` kept over 150 ps of setup slack at the pin at 1.0 ns and keeps 68.1 ps at 0.888 ns (run trial-3.0-a, the top's sign-off timing).
+In the lane, the eight table clock pins are pulled 60 ps early, so that their address and write data keep the 50 ps hold at FF without delay cells, and the clamp loop registers stay at 0, with at least 71.8 ps of slack into and out of the loop at 0.888 ns (run trial-3.0-a), which the 8 GBd grade's 1.0 ns widens by 112 ps.
+The serializer output registers need no offset, since ``ser_data`` keeps 31.8 ps of setup slack at the pin at 0.888 ns (run release-3.1) and 143.8 ps at 1.0 ns (run release-3.1-8gbd), in the top's sign-off timing.
 The offsets are set by the macros' hold at FF, which the period does not move, so they stay at -60 and -50 ps in the 9 GBd grade.
 Their cost in setup falls on the address and write data into the macros, which still have at least 240 ps at SS into the tables and 266 ps into the banks at 0.888 ns, and the read data out of them gain it (run trial-3.0-a, skew schedule report).
 Each level keeps its schedule in a committed file (sink, offset, reason), and the trees are built to it.
@@ -302,7 +303,7 @@ The lane's share was 0.5% until the freeze. The lane measured 0.21% in its whole
 Macro power is taken as 0.5 mW per 64x21 table and 2 mW per 256x64 bank, at SS where the targets are stated.
 The fakeram macros have a typical view only, so every figure that rests on them is an estimate.
 
-Power rises with the clock. At 1.125 GHz the lane's sign-off power is 46.5 mW (41.5 mW at 1.0 GHz in run release-2.2) and its worst drop 0.20% (``VDD``) of its 0.3% share; the top's is 233.7 mW with its four lanes (209.7 mW) and 1.64% (``VSS``) of its 1.7% (run release-3.1).
+Power rises with the clock. At 1.125 GHz the lane's sign-off power is 46.5 mW and its worst drop 0.20% (``VDD``) of its 0.3% share, and the top's is 233.7 mW with its four lanes and 1.64% (``VSS``) of its 1.7% (run release-3.1). The same layouts at 1.0 GHz draw 41.9 mW (lane) and 211.8 mW (top), with worst drops of 0.18% (lane, ``VDD``) and 1.48% (top, ``VSS``) (run release-3.1-8gbd).
 The rise is switching power, which follows the clock.
 The lane's drop rests on the rule for the rail ends beside its tables (Routing and power).
 The top's drop sits close to its share, so an upsizing or a denser grid is the first step if a later change adds current: at the top, the bump feed points, which set most of its drop; in the lane, M5 straps at a shorter pitch.
@@ -546,7 +547,7 @@ The distance is taken to the buffer that drives a leaf, not to its nearest wire 
 The chain figure is the distance to the nearest chain flop of the domain, not to both neighbours of a cut.
 Both figures come from one layout, so a rebuild that moves the core_clk registers of the lane can move a flop out of reach, and the check then fails.
 
-Releases 2.1 and 2.2 used five spares of the 8 GBd top's spine (groups leg_column_0_0 and leg_column_0_1), which left the farthest logic cell up to 54.2 um from a free OAI21 there (run record of release 2.1).
+Releases 2.1 and 2.2 used five spares of release 2.0's top's spine (groups leg_column_0_0 and leg_column_0_1), which left the farthest logic cell up to 54.2 um from a free OAI21 there (run record of release 2.1).
 Releases 3.0 and 3.1 are built again from the RTL, so every one of their spares is free.
 
 Procedure for a metal-only change

@@ -268,8 +268,37 @@ The flow's own finish summary, which loads both corners in one session, reads th
 Hand-off views
 --------------
 
-Run views-2.0 built the views of both levels with ``make views`` from layouts with the release run's GDS hashes, in about 4 minutes, and ``make check-views-sdc``, ``make check-views-lef-cases`` and ``make check-views-gds-cases`` passed.
-The integration notes (Release 2.0) list the files with their sizes and hashes.
+Release 2.0 builds both levels again from the RTL, which now holds release 1.2's endless segment loop, and adds spare cells to both levels for metal-only changes (specification, Spare cells).
+Nothing changes for the chip at the pins: the outline, the pins and their places, the clocks, resets, supplies and scan chains are those of release 1.1 and 1.2.
+The GDS, the abstracts, the Liberty views and the netlists of both levels are new, and ``make views`` builds them from the final layouts of the lane and the top.
+Run views-2.0 built them from the final layouts of commit d5a60f8 (lane GDS SHA-256 b54326f34f648f49, top 973bbbd504a44f30, the same files as the release run's), in about 4 minutes; the abstract, keep-out and stand-alone constraint checks passed on both levels (``make check-views-sdc``, ``make check-views-lef-cases``, ``make check-views-gds-cases``).
+From release 2.0 on, the timing models and the SPEF of both levels rest on OpenRCX parasitics, extracted as the sign-off extracts them, where release 1.x used the layout tool's own extraction (run record of release 2.0, The flow's timing against the sign-off's).
+
+.. list-table:: Release 2.0 views (run views-2.0, MB and SHA-256)
+   :header-rows: 1
+
+   * - View
+     - Lane
+     - Top
+   * - GDS
+     - 34.8, b54326f34f648f49
+     - 68.2, 973bbbd504a44f30
+   * - LEF
+     - 0.03, 9b8d30dd3e3346f9
+     - 0.08, cff3f44c816f59e3
+   * - Liberty SS, TT, FF
+     - 0.7 each: fb22235b22caf659, 2227e27d27c344d3, dd52514c879198d8
+     - 1.5 each: 71ba05b8ffa00cae, 1e2dc687bc7ee9fd, 9fb38d83c1ff3955
+   * - Netlists (plain, with supplies)
+     - 3.6, 6.6: 57a7f526aabb1c42, fcc8bab79262a19a
+     - 1.9, 5.8: cb26222301c8f945, db6f2da2b3ad7d63
+   * - SPEF
+     - 38.7, 5f1a1975b48cecd9
+     - 28.7, ddef87832a945901
+
+The stand-alone constraints of release 2.0 kept every port slack within 38.6 ps (lane) and 53.0 ps (top) of the project's own constraints in ``make check-views-sdc``; the largest single differences are 24.1 ps on the lane's ``lane_rst_n`` in shift mode at SS and 27.7 ps on the top's ``cfg_in_data[11]`` in functional mode at SS.
+The spare cells are in the netlists, with their inputs on tie-low cells and their outputs open, so a netlist comparison or an LVS at the chip sees them as cells that drive nothing.
+Release 1.2 (the ECO'd top of release 1.1) is built from its own commit, 06b0d79, as the README says.
 
 Not done and not run
 --------------------

@@ -220,3 +220,29 @@ After the release run
 
 The commit after the record makes the change stop before any pin is moved when a gate's kind has no free spare within the spare plan's 30 um of the cells that it joins, and ``make eco2-reach-case`` shows it stopping with a reach of 5 um ("no free spare of kind flop within 5 um of (32.0, 117.7), the nearest is spare_leg_column_0_1_flop_0 at 13.9 um").
 ``make eco2`` of that commit gave the release's GDS again (5a6979950d5b3a6e).
+
+Hand-off views
+--------------
+
+Release 2.1 adds ``STATUS[24]`` seq_done (interface note, Top registers) to release 2.0's routed top in the metal and via layers alone, from spare cells of the top.
+Nothing changes for the chip at the pins or the outline, and the lanes are release 2.0's, with their GDS (b54326f34f648f49), netlist and views.
+The top's GDS, netlists, Liberty views, SPEF and stand-alone constraints are new; its abstract is not, since the change moves no pin and its wires lie under the abstract's obstructions (the LEF's SHA-256 is cff3f44c816f59e3 in both releases).
+At 980da1a, ``make views`` built release 2.1's top views from the database of its change, and the lane's as before. Run views-2.1 built the top's from release 2.1's layout (GDS SHA-256 5a6979950d5b3a6e), and the abstract and keep-out checks passed.
+
+.. list-table:: Release 2.1 top views (run views-2.1, MB and SHA-256)
+   :header-rows: 1
+
+   * - View
+     - Top
+   * - GDS
+     - 68.3, 5a6979950d5b3a6e
+   * - LEF
+     - 0.08, cff3f44c816f59e3 (release 2.0's)
+   * - Liberty SS, TT, FF
+     - 1.5 each: 00cabb64c0ed1eaf, a8063c855c5e67f1, 6358ee1bd1cdbad1
+   * - Netlists (plain, with supplies)
+     - 1.9, 5.8: 5500216bfe31fa83, 4ff1171e4902ced5
+   * - SPEF
+     - 28.8, 1914cedae369e11a
+
+The change joins one spare flop to top scan chain 4, so that chain holds one flop more than in release 2.0 (351 in the top's segment), and five spare cells now drive logic, so a netlist comparison at the chip finds them connected.

@@ -307,3 +307,32 @@ By class, against release 2.0 (the top of this run's release 2.0 build) and rele
 
 One class is worse than in release 2.1: the largest load at SS, 6.86 fF against 6.65 fF, on the AOI21's output net done_next, which runs 37 um from group leg_column_0_0 to the flop in leg_column_0_1.
 In release 2.1 it climbed to M5 to M7, and in release 2.2 it stays on M2 to M4, whose wires carry more capacitance per micron; it leaves 16 fF of the limit, and the flop's D input meets setup by 388 ps.
+
+Hand-off views
+--------------
+
+Release 2.2 is release 2.1's function, ``STATUS[24]`` seq_done (interface note, Top registers), made again on release 2.0's routed top so that only the masks that its new wires need change.
+It became the 8 GBd hand-off, and releases 2.0 to 2.2 are built from commit 980da1a.
+For the chip, six masks of the top are made again: V1, M2, V2, M3, V3 and M4.
+Every other mask is release 2.0's: M1 (every via pad of the change lies inside a cell pin, so the merged M1 layer is unchanged), V4 to V9, M5 to M9, Pad and every cell layer (the mask comparison of release 2.2's run, at 980da1a).
+Nothing changes at the pins, the outline or the lanes, whose GDS (b54326f34f648f49), netlist and views are release 2.0's.
+The top's abstract has release 2.0's pins, shapes, obstructions and size; only the order of its pins differs (VDD and VSS come first, as the database read from the change's DEF lists them), so its SHA-256 is new.
+At 980da1a, ``make views`` built release 2.2's top views from the database of its metal-only change; run views-2.2 built them from release 2.2's layout (GDS SHA-256 1d97161687b37345), and the abstract and keep-out checks passed.
+
+.. list-table:: Release 2.2 top views (run views-2.2, MB and SHA-256)
+   :header-rows: 1
+
+   * - View
+     - Top
+   * - GDS
+     - 68.3, 1d97161687b37345
+   * - LEF
+     - 0.08, 07592ac76cb24c00 (release 2.0's content, pins in another order)
+   * - Liberty SS, TT, FF
+     - 1.5 each: 87adbd5933ea5816, 63145797f7944c1a, 3d69eb0eedf442b2
+   * - Netlists (plain, with supplies)
+     - 1.9, 5.8: d3e85b01aece7c55, b0bc8ba747efb092
+   * - SPEF
+     - 28.8, 69792e243a6f42dc
+
+As in release 2.1, the spare flop is in top scan chain 4 (351 flops in the top's segment), and five spare cells drive logic.
