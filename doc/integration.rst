@@ -22,9 +22,7 @@ Between the grades, only the clock and what follows from it differ:
 * Views: the GDS, the abstracts, the netlists and the SPEF are the same files in both grades. The Liberty models and the stand-alone constraints are written for each grade from its own constraints (Hand-off views).
 * The same in both grades: the ports, the pins and their places, the outline and its keep-out, the supply pins and the bump pattern, the scan chains' ports and order, and the lane's latency of 10 lane cycles in every lane, so the chip takes either grade without change.
 
-Against releases 2.0 to 2.2, the former 8 GBd hand-off, the lanes and the top are new layouts, so every view is new.
-
-Inside the block the lanes and the top are new layouts: each lane's feed registers stand in the channel between the corner and the lane, the top's spare flops stand only where they can join a leaf and a chain of their domain, and the lane keeps its cells off the rail ends beside its tables.
+Against release 3.0 and against releases 2.0 to 2.2, the former 8 GBd hand-off, the lanes and the top are new layouts, so every view is new: each lane's feed registers stand in the channel between the corner and the lane, the top's spare flops stand only where they can join a leaf and a chain of their domain, and the lane keeps its cells off the rail ends beside its tables.
 ``make views`` built every view of both levels from the release run's layouts (run views-3.1), and every view check passed.
 
 .. list-table:: Release 3.1 views (run views-3.1, MB and SHA-256)

@@ -18,6 +18,8 @@ What the grade signs off with
 * The design descriptions ``designs/*_8gbd.json``: the 9 GBd ones with every clock's period and target at 1.0 ns and the 8 GBd constraints, so the sign-off's benches and power run at 1.0 ns. ``make check-grade-files`` fails when the constraints or the descriptions drift from the 9 GBd ones (seen on a 640 ps lane budget, a hand-edited period and a description without one RTL file).
 * The own checks that read the period (clock reports, skew schedule report, flat timing with the top's share at 550 ps, the DRC stand-in on this run) read the 8 GBd constraints and write to folders of their own; the others read the layout or the RTL alone.
 
+The 9 GBd configurations became a file for the grade and the shared body. Run release-3.1-recheck, one ``make signoff`` of d8b3049 on the same layouts (22:48 to 23:20, 32 minutes), gave run release-3.1's verdicts and sign-off figures again (lane +47.6 ps, +9.1 ps, IR 0.20%, 46.5 mW; top +17.8 ps, +12.2 ps, IR 1.64%, 233.7 mW, 1,209 markers on table pins), and all 21 own checks passed.
+
 Trials before the run
 ---------------------
 

@@ -1158,6 +1158,66 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - 0
      - 1,209 on the top (M4.W.3, tool row)
      - 5,197 lane, 2,345 top
+   * - 8gbd-lane-trial
+     - lane
+     - release 3.1 lane, 8 GBd limits with the 9 GBd design description (uncommitted, before ef4be2d)
+     - sign-off of the lane at 1.0 ns, stopped: sdc failed on the description's 0.888 ns target and power on a workload run at 0.888 ns
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 8gbd-first
+     - lane, top
+     - ef4be2d
+     - make signoff GRADE=8gbd, stopped during the top: the lane failed on record alone (no rows for the 8 GBd configurations)
+     - +87.6 (lane), sign-off
+     - 0
+     - +9.1
+     - 0
+     - pass (lane)
+     - 5,197 lane
+   * - views-3.1-8gbd
+     - lane, top
+     - ef4be2d
+     - make views and check-views-sdc with GRADE=8gbd on release 3.1's layouts
+     -
+     -
+     -
+     -
+     -
+     -
+   * - record-8gbd-lane, record-8gbd-top
+     - lane, top
+     - ef4be2d and c6daf6e, release 3.1 layouts
+     - signoff --record of the 8 GBd configurations
+     - +87.6 (lane), +84.4 (top), sign-off at 1.0 ns
+     - 0
+     - +9.1, +12.2 (FF)
+     - 0
+     - 1,209 on the top (M4.W.3, tool row)
+     - 5,197 lane, 2,345 top
+   * - release-3.1-8gbd
+     - lane, top
+     - 5ce2e8c (release 3.1 layouts)
+     - make signoff GRADE=8gbd, the 8 GBd sign-off of release 3.1
+     - +87.6 (lane), +84.4 (top), sign-off at 1.0 ns
+     - 0
+     - +9.1, +12.2 (FF)
+     - 0
+     - 1,209 on the top (M4.W.3, tool row)
+     - 5,197 lane, 2,345 top
+   * - release-3.1-recheck
+     - lane, top
+     - d8b3049 (release 3.1 layouts)
+     - make signoff with the 9 GBd configurations split into a grade file and a shared body, the same verdicts and figures as release-3.1
+     - +47.6 (lane), +17.8 (top), sign-off
+     - 0
+     - +9.1, +12.2 (FF)
+     - 0
+     - 1,209 on the top (M4.W.3, tool row)
+     - 5,197 lane, 2,345 top
 
 Records, in the order of the runs:
 
@@ -1184,3 +1244,4 @@ Records, in the order of the runs:
 * Release 3.0 plan: the 9 GBd grade at 0.888 ns
 * Release 3.0: the 9 GBd grade at 1.125 GHz
 * Release 3.1: sequencer, PRBS and FIFO restart mends at 1.125 GHz
+* Release 3.1 at 8 GBd: release 3.1's layouts signed off at 1.0 ns
