@@ -493,15 +493,17 @@ ir-maps:
 
 # CONTINUOUS INTEGRATION
 # Two streams side by side. One checks function: the lane and the top, each
-# with its mutants, and reads the 8 GBd configurations. The other takes the
-# lane through placement with its checks and its equivalence proof, checks
-# the 8 GBd constraints, runs both levels' early sign-off at each grade, the
+# with its mutants, and the lock and design checks of the 8 GBd
+# configurations. The other takes the lane through placement with its
+# checks and its equivalence proof, checks the 8 GBd constraints and design
+# descriptions, runs both levels' early sign-off at each grade, the
 # four-state reset check, the assertions bound into the lanes, the clamp
 # proof, the FIFO restart check with its bad case, the top bench's release
 # 3.1 runs on the RTL before its mends and the sequencer's hand-made
 # mutants. The first failure ends the run.
 CI_DIR := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_GRADE_CHECKS := lock,design
 
 .PHONY: ci ci-function ci-layout
 ci:
@@ -510,8 +512,8 @@ ci:
 ci-function:
 	$(call signoff_run,signoff/edc_lane.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/edc_lane.function)
 	$(call signoff_run,signoff/lowari_edc.toml --only $(CI_FUNCTION_CHECKS),$(CI_DIR)/lowari_edc.function)
-	$(call signoff_run,signoff/edc_lane_8gbd.toml --only lock,$(CI_DIR)/edc_lane_8gbd.lock)
-	$(call signoff_run,signoff/lowari_edc_8gbd.toml --only lock,$(CI_DIR)/lowari_edc_8gbd.lock)
+	$(call signoff_run,signoff/edc_lane_8gbd.toml --only $(CI_GRADE_CHECKS),$(CI_DIR)/edc_lane_8gbd.design)
+	$(call signoff_run,signoff/lowari_edc_8gbd.toml --only $(CI_GRADE_CHECKS),$(CI_DIR)/lowari_edc_8gbd.design)
 
 ci-layout:
 	$(MAKE) place-lane
