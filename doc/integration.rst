@@ -5,14 +5,14 @@ Lowari-EDC is delivered as one hard block, ``lowari_edc``, which holds the lane 
 The block is an L wrapped around the transmit PLL, which the chip places in the block's northeast notch, and the four serializers sit under its south edge, one under each lane.
 These notes give what the chip team needs to place, feed, clock, reset, time and test the block, and what each hand-off view holds.
 
-Release 3.1 is the hand-off of both grades: one layout of each level, signed off at 0.888 ns for 9 GBd (run release-3.1) and at 1.0 ns for 8 GBd (run release-3.1-8gbd).
+Release 3.1 is the hand-off of both grades: one layout of each level, taken through sign-off at 0.888 ns for 9 GBd (run release-3.1) and at 1.0 ns for 8 GBd (run release-3.1-8gbd).
 Each figure below names the run that made it, and where the grades differ both are given.
 The top is not signed off at either grade, because its DRC stays open on the tables' pin markers (see Known limits).
 
 Release 3.1
 -----------
 
-Release 3.1 is built again from the RTL (run record of release 3.1) and serves both grades: the 9 GBd grade signs its layouts off at 0.888 ns, and the 8 GBd grade signs the same layouts off at 1.0 ns (run record of release 3.1 at 8 GBd).
+Release 3.1 is built again from the RTL (run record of release 3.1) and serves both grades: the 9 GBd grade takes its layouts through sign-off at 0.888 ns, and the 8 GBd grade takes the same layouts through sign-off at 1.0 ns (run record of release 3.1 at 8 GBd).
 Its function mends three faults of release 3.0 (interface note): a ``SEQ_LAST`` or wrap write during playback takes effect at fixed edges and never replays segment 0, a PRBS order change never leaves the generator at 0, and a FIFO restart no longer raises a false second error.
 Between the grades, only the clock and what follows from it differ:
 

@@ -61,20 +61,20 @@ The lane clocks share core_clk's reference but have an unknown and drifting phas
 Every crossing is inside a lane: FIFO pointers, FIFO words, reset status and status flags.
 The top has no crossing of its own apart from its asynchronous reset inputs.
 
-Two modes are signed off:
+Two modes are checked by sign-off:
 
 * ``func``: scan_mode = 0, scan_en = 0, functional clocks.
 * ``shift``: scan_mode = 1, scan_en = 1. A clock mux at every clock root (top ``core_clk``, lane ``core_clk`` and ``lane_clk``) selects ``scan_clk``.
 
 Both modes are timed at SS (0.63 V, 100 C) with maximum RC and at FF with minimum RC, with 5% OCV on cells and nets.
 Uncertainty is 30 ps for setup and 10 ps for hold.
-Capture mode is not signed off.
+Capture mode is not checked by sign-off.
 
 Grades
 ~~~~~~
 
 The block comes in two grades with one function, one netlist interface and one outline.
-From release 3.1 both grades take one layout of each level, built at 0.888 ns and signed off at each grade's period with that grade's sign-off configurations and functional constraints.
+From release 3.1 both grades take one layout of each level, built at 0.888 ns and taken through sign-off at each grade's period with that grade's sign-off configurations and functional constraints.
 
 .. list-table::
    :header-rows: 1
@@ -86,11 +86,11 @@ From release 3.1 both grades take one layout of each level, built at 0.888 ns an
    * - 8 GBd
      - 8 GBd per channel
      - 1.0 GHz (1.0 ns)
-     - 3.1, release 3.1's layouts signed off at 1.0 ns (run release-3.1-8gbd). Releases 2.0 to 2.2 (commit 980da1a) keep the three faults that 3.1 mends and are no longer a hand-off
+     - 3.1, release 3.1's layouts taken through sign-off at 1.0 ns (run release-3.1-8gbd). Releases 2.0 to 2.2 (commit 980da1a) keep the three faults that 3.1 mends and are no longer a hand-off
    * - 9 GBd
      - 9 GBd per channel
      - 1.125 GHz, held to 0.888 ns (0.8889 ns rounded down to the picosecond)
-     - 3.1, built again from the RTL and signed off at 0.888 ns (run release-3.1); 3.0 before it
+     - 3.1, built again from the RTL and taken through sign-off at 0.888 ns (run release-3.1); 3.0 before it
 
 Both grades move 8 symbols per lane cycle, keep the lane's latency of 10 lane cycles, and have the same ports, top-level pins and pin places, outline and spare plan, so that the chip takes either grade without change.
 scan_clk stays at 100 MHz in both.

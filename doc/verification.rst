@@ -391,7 +391,7 @@ Weaknesses of the FIFO check:
 Release 3.1 at 8 GBd
 --------------------
 
-The 8 GBd grade signs off release 3.1's RTL and layouts at 1.0 ns, so it carries the mends and their tests unchanged.
+The 8 GBd grade takes release 3.1's RTL and layouts through sign-off at 1.0 ns, so it carries the mends and their tests unchanged.
 Its design descriptions set every clock to 1.0 ns, so the sign-off's benches, coverage, mutants and power run at 1.0 GHz.
 In the 8 GBd release run (release-3.1-8gbd), the lane's 12 runs and the top's 12 passed, the top's ``sequencer`` and ``prbs`` runs with the release 3.1 cases of the ``SEQ_LAST`` write and the lowered PRBS order among them; coverage was 100% of 290 lines and 86 branches in the lane and of 681 lines and 265 branches at the top, and the mutants 30 of 30 and 20 of 20 at both levels (lane: one and two proved equivalent; top: one set aside by rule, and one proved equivalent and one set aside by rule).
 The project's own simulations run on clocks of their own and gave the same results as in run release-3.1: the FIFO restart check (core_clk at 888 ps), the latency and assertion runs of the top bench, scan shift and four-state reset. They are zero-delay, so the period moves no result of theirs, and none of them was run at the 8 GBd period.

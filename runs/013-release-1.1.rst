@@ -125,7 +125,7 @@ The make target ended with 'not signed off: lowari_edc', its exit status 1, sinc
 Lane timing views
 -----------------
 
-The top is built and signed off against the lane's timing views, which are written one corner a session and from constraints without ``set_driving_cell`` (``flow/lane/views_final.tcl``), so that the fast view keeps the fast delays.
+The top is built and taken through sign-off against the lane's timing views, which are written one corner a session and from constraints without ``set_driving_cell`` (``flow/lane/views_final.tcl``), so that the fast view keeps the fast delays.
 In the release's views the clock-to-output of ``ser_data[0]`` at the smallest load reads 292.4 ps at SS and 166.6 ps at FF.
 Flat timing with the routed lane netlists reads the same hold inside the lanes as the lane's own timing (+6.5 ps at FF).
 

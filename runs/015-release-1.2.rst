@@ -3,7 +3,7 @@ Release 1.2
 
 Release 1.2 is release 1.1 with ECO 1, the endless segment loop (``runs/014-eco1-endless-segment.rst``), on its top.
 Its layouts and sign-off figures come from one ``make signoff`` of commit 06b0d79 on a fresh clone, with ``build/`` a link to an empty folder (run release-1.2).
-That one run rebuilt both levels of release 1.1 from the RTL, then made the ECO on the release top's routed database, signed off the lane, the release 1.1 top and the ECO'd top, and ran the project's own checks on both tops.
+That one run rebuilt both levels of release 1.1 from the RTL, then made the ECO on the release top's routed database, took the lane, the release 1.1 top and the ECO'd top through sign-off, and ran the project's own checks on both tops.
 The commits after 06b0d79 change only documents, this record, the runs table and the pictures, none of which a build stage reads.
 
 What changed and what stayed

@@ -1,16 +1,16 @@
-Release 3.1 at 8 GBd: release 3.1's layouts signed off at 1.0 ns
-=================================================================
+Release 3.1 at 8 GBd: release 3.1's layouts taken through sign-off at 1.0 ns
+=============================================================================
 
 The 8 GBd grade takes release 3.1, so that its hand-off carries the three mends of release 3.1 (run record of release 3.1).
 Releases 2.0 to 2.2, the grade's earlier hand-off, keep the three faults.
-Of the two ways to a mended 8 GBd release, release 3.1's own layouts signed off at 1.0 ns, or a layout of the mended RTL at 1.0 ns, the first was tried first, since it needs no new layout, and it met every limit; so one layout of each level serves both grades.
+Of the two ways to a mended 8 GBd release, release 3.1's own layouts taken through sign-off at 1.0 ns, or a layout of the mended RTL at 1.0 ns, the first was tried first, since it needs no new layout, and it met every limit; so one layout of each level serves both grades.
 
 The run is release-3.1-8gbd: one ``make signoff GRADE=8gbd`` of commit 5ce2e8c, 22:09 to 22:44 (35 minutes), on the build of run release-3.1, whose layout stages were up to date, so ``make`` built nothing.
 The working tree differed from 5ce2e8c in documents only.
 GDS SHA-256: lane a59812aafdcd916a, top bf30e0480684d886, release 3.1's.
 
-What the grade signs off with
------------------------------
+What the grade's sign-off runs with
+-----------------------------------
 
 * The locked 8 GBd limits (``signoff/edc_lane_8gbd.limits.toml``, ``signoff/lowari_edc_8gbd.limits.toml``): release 2.2's, with the period at 1.0 ns and every other target as in the 9 GBd limits.
 * ``signoff/edc_lane_8gbd.toml`` and ``signoff/lowari_edc_8gbd.toml``, which include those limits and the body that both grades share (``signoff/*.common.toml``), and add the 8 GBd constraints, design descriptions at 1.0 ns, the lane's 300 ps share of the core_clk interface (delays of 700 ps) and, at the top, the lane's 8 GBd run for the levels check.
@@ -23,7 +23,7 @@ The 9 GBd configurations became a file for the grade and the shared body. Run re
 Trials before the run
 ---------------------
 
-* 8gbd-lane-trial: the lane's sign-off with the 8 GBd limits and the 9 GBd design description. The ``sdc`` check failed on the description's 0.888 ns target, and ``power`` on a workload run at 0.888 ns against a mode signed off at 1.0 ns; stopped. Hence the 8 GBd design descriptions.
+* 8gbd-lane-trial: the lane's sign-off with the 8 GBd limits and the 9 GBd design description. The ``sdc`` check failed on the description's 0.888 ns target, and ``power`` on a workload run at 0.888 ns against a mode timed at 1.0 ns; stopped. Hence the 8 GBd design descriptions.
 * 8gbd-first: ``make signoff GRADE=8gbd`` of ef4be2d. The lane failed on ``record`` alone, since ``runs/signoff.csv`` had no row for the new configurations; stopped during the top.
 * record-8gbd-lane and record-8gbd-top: ``signoff run --record`` of each 8 GBd configuration (lane SIGNOFF PASS, top SIGNOFF OPEN on the DRC row alone), whose rows are committed in 5ce2e8c.
 

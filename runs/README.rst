@@ -1244,4 +1244,4 @@ Records, in the order of the runs:
 * Release 3.0 plan: the 9 GBd grade at 0.888 ns
 * Release 3.0: the 9 GBd grade at 1.125 GHz
 * Release 3.1: sequencer, PRBS and FIFO restart mends at 1.125 GHz
-* Release 3.1 at 8 GBd: release 3.1's layouts signed off at 1.0 ns
+* Release 3.1 at 8 GBd: release 3.1's layouts taken through sign-off at 1.0 ns
