@@ -1218,6 +1218,16 @@ Overflow and DRC counts are left blank for runs that stopped before global or de
      - 0
      - 1,209 on the top (M4.W.3, tool row)
      - 5,197 lane, 2,345 top
+   * - drc-retry-3.1
+     - top
+     - d153325 (release 3.1 GDS bf30e0480684d886)
+     - DRC alone (signoff run --only drc), command version 1.6d, tried again on the 'tool:' row: the same markers, all 1,209 on an M4 pin of a table in a lane (check-drc-table-pins)
+     -
+     -
+     -
+     -
+     - 1,209 (M4.W.3, tool row)
+     -
 
 Records, in the order of the runs:
 
